@@ -29,6 +29,13 @@ export TYP_LIB_FILES = $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(PLATFORM_LIB)/sg13g2_io_typ_1p2V_3p3V_25C.lib \
   $(foreach macro,$(SRAM_MACROS),$(SRAM_HOME)/lib/$(macro)_typ_1p20V_25C.lib)
 
+# Wire parasitics fitted to the sign-off extraction. The platform's values
+# read long Metal5 wires at half their extracted capacitance, vias at a tenth
+# of their resistance, and leave out the slow corner's capacitance factor,
+# so a routed run that met timing at global route missed by 1.19 ns at
+# sign-off.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
 # Synthesis maps at the corner that binds setup
 export LIB_FILES = $(SLOW_LIB_FILES)
 
