@@ -153,6 +153,17 @@ eco:
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	$(MAKE) --no-print-directory final-gds FLOW_VARIANT=$(ECO_VARIANT)
 
+# Layer RC of the flow, fitted to the sign-off extraction of a routed variant
+# (its parasitics check must have run into RC_FIT_SIGNOFF)
+RC_FIT_SIGNOFF ?= build/signoff/lbs_chip
+
+.PHONY: layer-rc
+layer-rc:
+	RC_FIT_DB=$(FLOW_RESULTS)/6_final.odb RC_FIT_LENGTHS=$(FLOW_WORK)/wire_lengths.txt \
+	  $(OPENROAD) flow/scripts/wire_lengths.tcl > $(FLOW_WORK)/wire_lengths.log 2>&1
+	python3 flow/scripts/fit_layer_rc.py $(RC_FIT_SIGNOFF)/parasitics/typ_1p20V_25C.spef \
+	  $(FLOW_WORK)/wire_lengths.txt --source "the routed $(FLOW_VARIANT) database" --out flow/layer_rc.tcl
+
 # ---------------------------------------------------------------------------
 # Full sign-off
 # ---------------------------------------------------------------------------
@@ -174,7 +185,7 @@ signoff:
 
 signoff-run:
 	mkdir -p build
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j 4 --out $(SIGNOFF_FULL_OUT) > build/signoff_run.log 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j 4 --record --out $(SIGNOFF_FULL_OUT) > build/signoff_run.log 2>&1; \
 	  status=$$?; grep -v "^ *note:" build/signoff_run.log | tail -60; exit $$status
 
 signoff-checks:

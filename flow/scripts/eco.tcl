@@ -1,9 +1,9 @@
 # Timing ECO on the routed database
 #
-# The flow's last repair runs at global route. With the routed wires and the
-# sign-off extraction of each corner, a few paths and slews still miss; here
-# they are repaired on the routed database, and only the nets whose pins
-# changed are routed again.
+# The flow's last repair runs at global route, and sign-off's extraction of
+# the routed chip still finds a few paths and slews that miss. Here the placed
+# cells of the routed database are kept, the clock root moves to the pad, the
+# chip is routed again globally and repaired, and then routed in detail.
 # The result is written as the flow's 6_1_fill stage of another variant, so
 # that the flow's final report and GDS merge run on it unchanged.
 
@@ -32,62 +32,104 @@ foreach corner {slow fast} {
 
 read_db $::env(ECO_INPUT_DB)
 read_sdc $::env(ECO_INPUT_SDC)
-source $platform/setRC.tcl
+source [file dirname [info script]]/../layer_rc.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
-puts "eco: before repair"
-report_worst_slack -max
-report_worst_slack -min
+puts "eco: sign-off extraction"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
 # Repair
 #
-# Fillers come out so that new and resized cells can be legalized. Locking
-# the other cells left overlaps that the legalizer did not report, so all
-# cells may move, and every net on a moved cell is routed again.
+# The resizer estimates the nets that it changes from their global routes.
+# With the SPEF loaded it fell back to wire loads on those nets, called the
+# worst paths repaired and left 0.38 ns at sign-off. A global route on the
+# routed database skipped the routed nets, and the resizer then stopped with
+# RSZ-0074. So every signal wire is removed and the chip is routed again:
+# global route, repair on its parasitics with the fitted layer RC, then a
+# full detailed route. On b3_eco the global route read the worst path 0.57 ns
+# worse than sign-off and hold 0.004 ns better.
 remove_fillers
-global_route -start_incremental
 set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  set start([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+
+# Clock root at the pad
+#
+# The clock input pad drove the whole trunk to the die's centre (0.19 pF), and
+# its output fell 0.54 ns later than it rose at the slow corner, which the
+# falling-edge drive registers took as port skew. A buffer beside the pad now
+# drives the trunk, which keeps its name and rule. It is made in the database,
+# since insert_buffer stopped in the legalizer (signal 8).
+set pad [$block findInst u_pad_core_clk]
+set core [$block getCoreArea]
+set pad_box [$pad getBBox]
+set x [expr { min(max(([$pad_box xMin] + [$pad_box xMax]) / 2, [$core xMin]), [$core xMax] - 20000) }]
+set y [expr { min(max(([$pad_box yMin] + [$pad_box yMax]) / 2, [$core yMin]), [$core yMax] - 20000) }]
+set trunk [$block findNet core_clk_in]
+set pad_net [odb::dbNet_create $block core_clk_pad]
+$pad_net setSigType CLOCK
+$pad_net setNonDefaultRule [$trunk getNonDefaultRule]
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_pad_core_clk]
+set p2c [$pad findITerm p2c]
+$p2c disconnect
+$p2c connect $pad_net
+[$buffer findITerm A] connect $pad_net
+[$buffer findITerm X] connect $trunk
+$buffer setLocation $x $y
+$buffer setPlacementStatus PLACED
+global_connect
+detailed_placement
+
+set wires 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr wires
+  }
 }
+puts "eco: $wires nets to route again"
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source [file dirname [info script]]/global_route.tcl
+global_route
+estimate_parasitics -global_routing
+puts "eco: global-route parasitics, pad buffer in place"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
 # Buffer removal is left out: on the routed database it stops the resizer
 # with a segmentation fault in its unbuffer move.
-repair_timing -setup -setup_margin 0.1 -skip_last_gasp -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin 0.0 -skip_last_gasp -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 
+global_route -start_incremental
 detailed_placement
 check_placement -verbose
-
-# Nets on new, resized or moved cells lose their wires and are routed again
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [info exists start($name)] && $start($name) eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] && [lsearch -exact $changed $net] < 0 } {
-      lappend changed $net
-    }
-  }
-}
-foreach net $changed {
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [llength $changed] nets to route again"
-
 global_route -end_incremental
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+estimate_parasitics -global_routing
+puts "eco: after repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
 detailed_route -verbose 1
+
+# Rerouted nets can break the antenna rule again
+set rounds 0
+while { [check_antennas] && $rounds < 3 } {
+  repair_antennas
+  detailed_route -verbose 1
+  incr rounds
+}
+puts "eco: $rounds antenna repair rounds"
 
 filler_placement $::env(FILL_CELLS)
 global_connect
