@@ -74,7 +74,186 @@ probe, so a pad that drives when it should not fails. Every run ends with
      - DR3
    * - ``mbist``
      - MBIST started through the TAP, run length, a stopped run, a run with
-       macros disabled by ``scan_en`` pulses that flags exactly those macros,
+       faults from scan windows that flags exactly the macros hit,
+       then a clean run with no fail flags, laser blanked and
+       ``tables_loaded`` cleared, table words read back as zero after the run
+       (48 words a table)
+     - DR8, DR4
+   * - ``testmode``
+     - ``test_mode`` high with ``vid_pclk`` stopped: video clocked from
+       ``core_clk`` is received, resets follow ``rst_n``, the TAP answers at
+       once; back in functional mode, frames from ``vid_pclk``
+     - test clock mux
+   * - ``blanking``
+     - no laser before ``tables_loaded``, and each blanking cause with its
+       status bit
+     - DR4
+
+The ADC capture phase, which the constraints treat as a multicycle path, is
+asserted by the wrong-value window of the ADC source: a capture at any other
+count than six cycles after the rising ``adc_clk`` edge fails the exact
+compare. The drive outputs' multicycle relations rest on the receiver, which
+captures at the ``drv_clk`` edges and checks that the pins change only at the
+two launch edges of each drive period.
+
+Every run also checks that every drive sample from the first ``drv_clk`` edge
+after a reset is dark until the host sets ``tables_loaded``.
+
+Results
+=======
+
+``signoff run --only design,bench`` passes all twelve runs on the RTL. The
+bench measures 3 core cycles per drive sample and a latency of 27 cycles on
+every sample of the exact runs, the same as ``LEAD_CYCLES``. ``signoff run
+--only coverage`` passes its 90% line and branch bars. ``signoff run --only
+mutants`` catches 27 of 30 mutants over all modules and 16 of 20 in control
+logic, against bars of 26 and 14.
+
+Surviving mutants
+-----------------
+
+These survivors change nothing that the specification makes visible at the
+pins, so no test can catch them as the design stands:
+
+* the TAP's Capture-DR decode also matching Run-Test/Idle, since every path
+  to Shift-DR passes Capture-DR;
+* a register clock gate's clock inverted, which loads the same data half a
+  cycle early, a timing that the specification does not fix;
+* a line-buffer macro's read capture held on during MBIST, which reloads the
+  same word;
+* the data load of the table request queue's second entry, which SPI words
+  never reach;
+* two blank flags without reset, which reload from reset stages before any
+  sample leaves;
+
+One survivor has not been analysed yet and stands as a miss that needs a
+better test: the synchronized ``spi_cs_n`` stuck low in the select decode of
+``spi_regs`` (mutant 102 of the control draw).
+
+Netlist simulations
+-------------------
+
+Three benches of their own run on the final netlist (``6_final.v``) in
+Icarus Verilog, with the kit's cell, pad and SRAM models. Every register
+output is given a delay of 0.1 ns in a copy of the netlist, since the kit's
+flop models have no delay of their own and a flop behind a deeper clock
+branch would otherwise take the value launched at the same edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Bench
+     - What it checks
+     - Bad inputs (tests/cases/)
+   * - ``make scan-shift-sim``
+     - traces the 12 chains through scan data inputs, buffers, delay cells
+       and the lockup latches, then shifts a pseudo-random pattern through
+       all of them at 25 MHz and compares each ``drv_data[i]`` with the
+       pattern delayed by the traced length
+     - a cut chain, a branch, a swapped output pin
+   * - ``make reset-x-sim``
+     - no control or drive output is X or Z from 200 ns after reset is
+       applied until the end, with every clock running
+     - drive registers without reset
+   * - ``make mbist-netlist-sim``
+     - MBIST through the TAP: a clean run with no fail flag, then one run for
+       each macro with a stuck bit in its array, which must set that macro's
+       flag alone
+     - two macros' names swapped
+
+On the ECO netlist of ``b3_eco`` the 12 chains hold 276 to 278 flops each
+(3,329 flops and 12 lockup latches; the 65 ``tck`` registers are left out),
+and every chain shifts its pattern back at the traced delay. No output is
+unknown in 5,803 samples after reset. MBIST finishes 349.8 us after its
+start with no fail flag, and each of the 11 runs with a stuck bit (stuck-at
+0 and 1, at a different word and bit in each macro) flags its own macro
+alone; the 12 runs took 38 minutes, four at a time.
+
+Coverage
+========
+
+``signoff run --only coverage`` counts the RTL lines and branches (both arms
+of every ``if`` and ``?:``, every case item) that the twelve runs reach
+together, with each module counted once however many instances it has. The
+bar is 90% of each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Points counted
+     - Lines
+     - Branches
+   * - every point
+     - 98.86% (1304 of 1319)
+     - 98.83% (590 of 597)
+
+Most points are reached by the runs in the table above. A few limits and
+test paths need steps of their own, each checked against the specification:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Run
+     - Step
+   * - ``mbist``
+     - A run stopped by clearing ``BIST_CTRL.run``. Then, before the
+       tables are loaded, a full run with a pair of scan windows (a shift with
+       a capture edge on each side, in test mode at 25 MHz) 900 cycles into
+       line-buffer macros e0, e2, o1 and o3, and so also into tables r and b,
+       which are tested alongside e0 and e2. The macros are disabled while
+       ``scan_en`` is high. On the RTL and the synthesized netlist, which have
+       no chains, the engine runs on and loses the accesses of both windows.
+       On the final netlist the second window shifts back the state saved at
+       the start of the first, so the engine repeats accesses and reads back
+       what it wrote. Either way exactly those six fail flags must be set,
+       and must hold after ``BIST_CTRL.run`` is cleared and after a
+       Test-Logic-Reset. The full run in the locked window that follows must
+       clear them and find no fault, so a flag that is set or lost wrongly
+       shows in one of the two runs. Before this, the bench finds the chains
+       by shifting a marker from ``vid_data[i]`` to ``drv_data[i]``, and
+       fails when it comes through some chains and not all 12.
+   * - ``track``
+     - lock and tracking of a mirror 0.3% off ``FREQ_NOM``, with a gradient
+       picture; every sample exact, latency measured
+     - estimator, mapper, DR5
+   * - ``stall``
+     - the mirror stops after lock; the laser goes dark where the model says,
+       lock-lost and amplitude-low flags and ``irq``
+     - DR4
+   * - ``thermal``
+     - slow lock and backward sweeps blanked; exact codes show the thermal
+       state took the codes sent
+     - SR3
+   * - ``video``
+     - short and long lines, wrong frame height, video that stops, frame
+       markers shortly after the last line, the lag window driven to both
+       edges, and eight frames at a 250 MHz pixel clock that fill the FIFO
+       (pixels dropped and flagged, no marker lost, recovery at 25 MHz)
+     - lag rules, FIFO
+   * - ``vreset``
+     - ``video_reset`` in mid-line at 25 MHz, the next frame exact, the first
+       pixel after release accepted; the reset set and cleared with
+       ``vid_pclk`` stopped
+     - DR1, SR2
+   * - ``resets``
+     - ``rst_n`` in mid-traffic, SPI during reset, an access in the first cycle
+       after each reset; Test-Logic-Reset alone with the drive output exact
+     - resets
+   * - ``spi``
+     - reset values, read-write fields, read-only and unlisted addresses,
+       RW1C, bursts, table write and prefetched read-back, ``spi_miso``
+       enable with ``spi_cs_n`` high and low, traffic with ``spi_cs_n`` high
+       ignored
+     - DR3
+   * - ``tap``
+     - IDCODE, BYPASS, Capture-IR, ``tdo`` driven in exactly Shift-IR and
+       Shift-DR in all 16 states, reset by TMS
+     - DR3
+   * - ``mbist``
+     - MBIST started through the TAP, run length, a stopped run, a run with
+       faults from scan windows that flags exactly the macros hit,
        then a clean run with no fail flags, laser blanked and
        ``tables_loaded`` cleared, table words read back as zero after the run
        (48 words a table)
@@ -217,7 +396,9 @@ test paths need steps of their own, each checked against the specification:
    * - ``testmode``
      - ``scan_en`` high in test mode, where each drive pin shows its
        rising-edge flop, so no drive pin may change at a falling
-       ``core_clk`` edge. Back in functional mode, a frame of 2051 short lines
+       ``core_clk`` edge. After a shift of zeros longer than any chain every
+       code is 0 and the laser is off, and a reset follows, because the shift
+       overwrote every scanned register. Back in functional mode, a frame of 2051 short lines
        must give ``VIDEO_LINES`` 2047 and a frame error.
    * - ``spi``
      - A line of 2056 pixels, 2048 more than ``PIC_SIZE.width``, must still
@@ -243,5 +424,12 @@ Not covered
   state.
 * SPI and the registers in test mode, beyond the counters the ``testmode``
   run reads.
-* The scan shift simulation through every chain and MBIST with faults on the
-  final netlist, which need the stitched chains and the routed netlist.
+* The MBIST fault step relies on the engine running on through capture
+  edges in test mode and on the clock changing to 25 MHz in the middle of a
+  run, neither of which the specification states.
+* The chains measure 275 to 277 cycles from ``vid_data[i]`` to
+  ``drv_data[i]``, one less than their flop count. This fits the N - 1
+  rising edges of the integration notes, and means that the last
+  falling-edge flop of a chain cannot be loaded on its own. The
+  specification's statement that a chain of N flops holds N bits has not
+  been checked chain by chain against this.

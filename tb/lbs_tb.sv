@@ -75,6 +75,7 @@ module lbs_tb;
   logic        scan_en;
   wire         vid_pclk;
   wire  [11:0] vid_data;
+  wire  [11:0] video_data;
   wire         vid_hsync;
   wire         vid_vsync;
   wire         vid_de;
@@ -148,11 +149,17 @@ module lbs_tb;
   video_source video (
     .ref_clk (core_clk),
     .pclk    (vid_pclk),
-    .data    (vid_data),
+    .data    (video_data),
     .hsync   (vid_hsync),
     .vsync   (vid_vsync),
     .de      (vid_de)
   );
+
+  // The scan inputs share the video data pins
+  bit          scan_feed_on;
+  logic [11:0] scan_feed;
+
+  assign vid_data = scan_feed_on ? scan_feed : video_data;
 
   adc_source adc (
     .adc_clk  (adc_clk),
@@ -207,6 +214,14 @@ module lbs_tb;
 
   task automatic cycles(input int count);
     repeat (count) @(posedge core_clk);
+  endtask
+
+  // The new period starts after the next falling edge
+  task automatic switch_clock(input real period);
+    next_period_ns = period;
+    wait (next_period_ns == 0.0);
+    rx.period_ns = period;
+    spi.core_period_ns = period;
   endtask
 
   // ---------------------------------------------------------------------
@@ -750,6 +765,137 @@ module lbs_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Scan access
+
+  localparam int CHAINS = 12;
+
+  // Every shift runs this many cycles, more than the longest chain
+  localparam int SCAN_CYCLES = 312;
+
+  bit                     have_chains;
+  int                     chain_delay [0:CHAINS-1];
+  logic [SCAN_CYCLES-1:0] chain_out [0:CHAINS-1];
+  logic [SCAN_CYCLES-1:0] chain_saved [0:CHAINS-1];
+
+  // Test mode and scan_en change 8 ns after a rising core_clk edge, and
+  // drv_data is sampled 10 ns before the next one, as on the tester
+  task automatic enter_shift_clock(output real functional_period_ns);
+    functional_period_ns = period_ns;
+    rx.checking = 1'b0;
+    switch_clock(40.0);
+    scan_feed = 12'h000;
+    scan_feed_on = 1'b1;
+    @(posedge core_clk);
+    #(0.2 * period_ns);
+  endtask
+
+  task automatic leave_shift_clock(input real functional_period_ns);
+    scan_feed_on = 1'b0;
+    switch_clock(functional_period_ns);
+    cycles(6);
+    rx.have_rise = 1'b0;
+    rx.checking = 1'b1;
+  endtask
+
+  // Chain delays, from a marker shifted in after a flush of zeros. Bit c
+  // shifted into chain i shows on drv_data[i] chain_delay[i] samples later.
+  // The RTL and the synthesized netlist have no chains, and show no marker.
+  // The flush overwrites every scanned register, so a reset must follow.
+  task automatic find_chains();
+    logic [CHAINS-1:0] samples [0:2*SCAN_CYCLES-1];
+    real               functional_period_ns;
+    int                found;
+    int                shortest;
+    int                longest;
+    int                delay;
+
+    enter_shift_clock(functional_period_ns);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    for (int c = 0; c < 2 * SCAN_CYCLES; c++) begin
+      scan_feed = (c == SCAN_CYCLES || c == SCAN_CYCLES + 2) ? 12'hFFF : 12'h000;
+      #(0.55 * period_ns);
+      samples[c] = drv_data[CHAINS-1:0];
+      @(posedge core_clk);
+      #(0.2 * period_ns);
+    end
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    leave_shift_clock(functional_period_ns);
+
+    found = 0;
+    shortest = SCAN_CYCLES;
+    longest = 0;
+    for (int i = 0; i < CHAINS; i++) begin
+      chain_delay[i] = 0;
+      delay = -1;
+      for (int c = SCAN_CYCLES; c < 2 * SCAN_CYCLES - 2 && delay < 0; c++)
+        if (samples[c][i])
+          delay = c - SCAN_CYCLES;
+      if (delay >= 1 && delay < SCAN_CYCLES - 2 && !samples[SCAN_CYCLES + delay + 1][i] &&
+          samples[SCAN_CYCLES + delay + 2][i]) begin
+        chain_delay[i] = delay;
+        found++;
+        if (delay < shortest)
+          shortest = delay;
+        if (delay > longest)
+          longest = delay;
+      end
+    end
+    have_chains = (found == CHAINS);
+    if (have_chains)
+      $display("scan chains: %0d, delays %0d to %0d cycles", found, shortest, longest);
+    else
+      $display("scan chains: none");
+    check(found == 0 || found == CHAINS,
+          $sformatf("the marker came through %0d of the %0d scan chains", found, CHAINS));
+  endtask
+
+  // One shift window in test mode, with a capture edge on each side so that
+  // the test clock mux switches while scan_en is low. The bits that leave
+  // each chain are fed back in at its delay, which leaves every scanned
+  // register as it was (the last falling-edge flop of a chain takes the value
+  // of the next one, which the function reloads within a drive period). With
+  // restore set, the bits saved by the last window without it are fed in
+  // instead, which returns the chip to that window's start. The macros are
+  // disabled throughout. Where there are no chains only the macros notice.
+  task automatic scan_window(input bit restore, output longint first_edge,
+                             output longint last_edge);
+    real functional_period_ns;
+    int  position;
+
+    enter_shift_clock(functional_period_ns);
+    test_mode = 1'b1;
+    @(posedge core_clk);
+    #(0.2 * period_ns);
+    scan_en = 1'b1;
+    first_edge = core_edge;
+    for (int c = 0; c < SCAN_CYCLES; c++) begin
+      for (int i = 0; i < CHAINS; i++) begin
+        position = c - (SCAN_CYCLES - chain_delay[i]);
+        if (have_chains && position >= 0)
+          scan_feed[i] = restore ? chain_saved[i][position] : chain_out[i][position];
+        else
+          scan_feed[i] = 1'b0;
+      end
+      #(0.55 * period_ns);
+      for (int i = 0; i < CHAINS; i++)
+        chain_out[i][c] = drv_data[i];
+      @(posedge core_clk);
+      #(0.2 * period_ns);
+    end
+    scan_en = 1'b0;
+    last_edge = core_edge;
+    @(posedge core_clk);
+    #(0.2 * period_ns);
+    test_mode = 1'b0;
+    leave_shift_clock(functional_period_ns);
+    if (!restore)
+      for (int i = 0; i < CHAINS; i++)
+        chain_saved[i] = chain_out[i];
+  endtask
+
+  // ---------------------------------------------------------------------
   // Runs
 
   `include "lbs_tb_runs.svh"
@@ -772,6 +918,11 @@ module lbs_tb;
     t0_time = 0;
     window_count = 0;
     adc_clk_edges = 0;
+    scan_feed_on = 1'b0;
+    scan_feed = 12'h000;
+    have_chains = 1'b0;
+    for (int i = 0; i < CHAINS; i++)
+      chain_delay[i] = 0;
     if (!$value$plusargs("test=%s", test))
       test = "none";
     #0.5;

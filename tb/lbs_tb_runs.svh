@@ -1148,25 +1148,37 @@
     end
   endtask
 
-  // Faults for a full run. scan_en disables every macro, so a pulse of it
-  // drops the March writes under way, and a later read element finds the old
-  // value. The pulses fall about 1000 cycles into line-buffer macros e0, e2,
-  // o1 and o3, the middle of their up(r0, w1), and so also into the up(r1, w0)
-  // of tables r and b, which are tested alongside e0 and e2. A line-buffer
-  // macro takes 5120 cycles of March C- and a few idle ones, and 5150 keeps
-  // the last pulse over 250 cycles from the element edges.
+  // Faults for a full run, from a pair of scan windows 900 cycles into
+  // line-buffer macros e0, e2, o1 and o3, the middle of their up(r0, w1), and
+  // so also into the up(r1, w0) of tables r and b, which are tested alongside
+  // e0 and e2. The macros are disabled while the chains shift. Without chains
+  // the engine runs on and loses the accesses of both windows, so a later read
+  // element finds the old values. With chains the second window puts back the
+  // state at the start of the first, so the engine repeats the accesses in
+  // between and reads the values that they wrote. The run then takes longer
+  // by the edges from the first window's start to the second one's end, which
+  // fault_delay adds up.
   localparam logic [10:0] FAULT_FAILS = 11'b101_1010_0101;
 
+  // 5120 cycles of March C- a macro, and ten for its port changes and the next start
+  localparam int          MACRO_CYCLES = 5130;
+
+  longint fault_delay;
+
   task automatic inject_faults(input longint start_edge);
-    int faulty [0:3];
+    int     faulty [0:3];
+    longint first_edge;
+    longint last_edge;
+    longint ignored_edge;
     faulty = '{0, 2, 5, 7};
+    fault_delay = 0;
     for (int i = 0; i < 4; i++) begin
-      wait_edge(start_edge + 5150 * faulty[i] + 1000);
-      #(0.25 * period_ns);
-      scan_en = 1'b1;
-      cycles(100);
-      #(0.25 * period_ns);
-      scan_en = 1'b0;
+      wait_edge(start_edge + MACRO_CYCLES * faulty[i] + 900 + fault_delay);
+      scan_window(1'b0, first_edge, ignored_edge);
+      cycles(48);
+      scan_window(1'b1, ignored_edge, last_edge);
+      if (have_chains)
+        fault_delay += last_edge - first_edge;
     end
   endtask
 
@@ -1178,6 +1190,9 @@
 
     watchdog_us = 4000.0;
     load_case("track");
+    power_on_reset();
+    step = "scan chains";
+    find_chains();
     power_on_reset();
 
     // Clearing BIST_CTRL.run stops a run
@@ -1217,14 +1232,13 @@
         start_edge = core_edge;
       end
     join
-    fork
-      inject_faults(start_edge);
-    join_none
-    wait_edge(start_edge + 40960);
+    inject_faults(start_edge);
+    $display("MBIST with faults: the scan windows delayed the run by %0d cycles", fault_delay);
+    wait_edge(start_edge + 40960 + fault_delay);
     data = 32'h1 << MBIST_BUSY;
     for (int i = 0; i < 10 && data[MBIST_BUSY]; i++)
       read_register(STATUS, data);
-    check(!data[MBIST_BUSY] && core_edge < start_edge + 42350,
+    check(!data[MBIST_BUSY] && core_edge < start_edge + 42350 + fault_delay,
           $sformatf("MBIST with faults still busy %0d cycles after the start", core_edge - start_edge));
     bist_status(value);
     check(value == {FAULT_FAILS, 2'b10},
@@ -1237,6 +1251,13 @@
     jtag.reset_tap();
     bist_status(value);
     check(value == {FAULT_FAILS, 2'b10}, $sformatf("BIST_STATUS %04h after Test-Logic-Reset", value));
+
+    // Test mode opens every clock gate, so the configuration registers took
+    // the SPI shift register at each edge. The case writes all of them again
+    // but the thermal registers of the time constants it leaves out.
+    for (int i = 0; i < 12; i++)
+      if (!thermal_written[i])
+        write_register(THERMAL + 7'(i), 32'h0);
 
     // Full run from the middle of a locked window, with words over the whole
     // range of each table loaded first. It must clear the flags of the run
@@ -1383,14 +1404,6 @@
   always @(posedge vid_pclk)
     pclk_edges++;
 
-  // The new period starts after the next falling edge
-  task automatic switch_clock(input real period);
-    next_period_ns = period;
-    wait (next_period_ns == 0.0);
-    rx.period_ns = period;
-    spi.core_period_ns = period;
-  endtask
-
   // Releases rst_n between core_clk edges
   task automatic release_reset();
     @(posedge core_clk);
@@ -1416,17 +1429,21 @@
   endtask
 
   // With scan_en high in test mode each drive pin shows its rising-edge flop
-  // alone, which ends a scan chain. The pins then change only at rising
-  // core_clk edges, and with tracking off every code is 0.
+  // alone, which ends a scan chain, so the pins change only at rising core_clk
+  // edges. After a shift of zeros longer than any chain every code is 0 and
+  // the laser is off, in a netlist with chains as in the RTL with tracking
+  // off. The shift overwrites every scanned register, so a reset follows.
   task automatic scan_shift_pins();
     logic [16:0] held;
 
     step = "scan_en in test mode";
     rx.checking = 1'b0;
+    scan_feed = 12'h000;
+    scan_feed_on = 1'b1;
     @(posedge core_clk);
     #(0.25 * period_ns);
     scan_en = 1'b1;
-    repeat (60) begin
+    for (int c = 0; c < SCAN_CYCLES + 60; c++) begin
       @(posedge core_clk);
       #(0.4 * period_ns);
       held = {drv_clk, drv_laser_en, drv_data};
@@ -1435,14 +1452,21 @@
       check({drv_clk, drv_laser_en, drv_data} == held,
             $sformatf("drive pins went from %05h to %05h after a falling core_clk edge in scan shift",
                       held, {drv_clk, drv_laser_en, drv_data}));
-      check(drv_laser_en == 1'b0 && drv_data == 15'h0,
-            $sformatf("drv_laser_en %0d, drv_data %04h in scan shift with tracking off",
-                      drv_laser_en, drv_data));
+      if (c >= SCAN_CYCLES)
+        check(drv_laser_en == 1'b0 && drv_data == 15'h0,
+              $sformatf("drv_laser_en %0d, drv_data %04h after a shift of zeros",
+                        drv_laser_en, drv_data));
     end
     @(posedge core_clk);
     #(0.25 * period_ns);
     scan_en = 1'b0;
-    cycles(6);
+    scan_feed_on = 1'b0;
+
+    step = "rst_n after scan shift";
+    rst_n = 1'b0;
+    #(4.0 * period_ns);
+    release_reset();
+    check_drv_clk_start(0, "after scan shift");
     rx.have_rise = 1'b0;
     rx.checking = 1'b1;
   endtask
