@@ -129,7 +129,7 @@ ci-layout:
 # each corner, written as the 6_1_fill stage of the variant
 # $(FLOW_VARIANT)_eco, whose final report, GDS and filled GDS the flow then
 # makes
-ECO_VARIANT = $(FLOW_VARIANT)_eco
+ECO_VARIANT ?= $(FLOW_VARIANT)_eco
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lbs_chip/$(ECO_VARIANT)
 ECO_PARASITICS ?= build/signoff/eco_parasitics/parasitics
 

@@ -135,9 +135,9 @@ reason = "fail flags are static once done is set, and the tester captures BIST_S
 
 [[crossing]]
 scheme = "other"
-from = ["u_core.u_drive_out.data_fall_q", "u_core.u_drive_out.laser_fall_q", "u_core.u_drive_out.clock_fall_q", "u_core.u_predist.u_lut_b.din_fall_q", "u_core.u_predist.u_lut_b.bist_addr_fall_q", "u_core.u_predist.u_lut_g.bist_men_fall_q"]
+from = ["u_core.*_fall_q*"]
 to = ["scan_lockup_*"]
-reason = "scan path only: a lockup latch takes the last falling-edge flop of its chain on the clock of the chain's first rising-edge flop, and its output reaches nothing but that flop's scan data input, which scan_en = 0 deselects"
+reason = "scan path only: a lockup latch takes the last falling-edge flop of its chain on the clock of the chain's first rising-edge flop, and its output reaches nothing but that flop's scan data input, which scan_en = 0 deselects; which falling-edge flop ends a chain follows the placement"
 
 [[crossing]]
 scheme = "reset"

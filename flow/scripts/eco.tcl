@@ -58,27 +58,31 @@ set block [ord::get_db_block]
 # Clock root at the pad
 #
 # The clock input pad drove the whole trunk to the die's centre (0.19 pF), and
-# its output fell 0.54 ns later than it rose at the slow corner, which the
-# falling-edge drive registers took as port skew. A buffer beside the pad now
-# drives the trunk, which keeps its name and rule. It is made in the database,
-# since insert_buffer stopped in the legalizer (signal 8).
-set pad [$block findInst u_pad_core_clk]
-set core [$block getCoreArea]
-set pad_box [$pad getBBox]
-set x [expr { min(max(([$pad_box xMin] + [$pad_box xMax]) / 2, [$core xMin]), [$core xMax] - 20000) }]
-set y [expr { min(max(([$pad_box yMin] + [$pad_box yMax]) / 2, [$core yMin]), [$core yMax] - 20000) }]
-set trunk [$block findNet core_clk_in]
-set pad_net [odb::dbNet_create $block core_clk_pad]
-$pad_net setSigType CLOCK
-$pad_net setNonDefaultRule [$trunk getNonDefaultRule]
-set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_pad_core_clk]
-set p2c [$pad findITerm p2c]
-$p2c disconnect
-$p2c connect $pad_net
-[$buffer findITerm A] connect $pad_net
-[$buffer findITerm X] connect $trunk
-$buffer setLocation $x $y
-$buffer setPlacementStatus PLACED
+# its output fell 0.54 ns later than it rose at the slow corner. A buffer
+# beside the pad now drives the trunk, which keeps its name and rule. Most of
+# that difference is the pad's own: with the buffer its output still falls in
+# 0.66 ns and rises in 0.13 ns, so the falling-edge drive registers keep
+# their port skew. The buffer is made in the database, since insert_buffer
+# stopped in the legalizer (signal 8).
+if { [$block findInst clkbuf_pad_core_clk] eq "NULL" } {
+  set pad [$block findInst u_pad_core_clk]
+  set core [$block getCoreArea]
+  set pad_box [$pad getBBox]
+  set x [expr { min(max(([$pad_box xMin] + [$pad_box xMax]) / 2, [$core xMin]), [$core xMax] - 20000) }]
+  set y [expr { min(max(([$pad_box yMin] + [$pad_box yMax]) / 2, [$core yMin]), [$core yMax] - 20000) }]
+  set trunk [$block findNet core_clk_in]
+  set pad_net [odb::dbNet_create $block core_clk_pad]
+  $pad_net setSigType CLOCK
+  $pad_net setNonDefaultRule [$trunk getNonDefaultRule]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_pad_core_clk]
+  set p2c [$pad findITerm p2c]
+  $p2c disconnect
+  $p2c connect $pad_net
+  [$buffer findITerm A] connect $pad_net
+  [$buffer findITerm X] connect $trunk
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
 global_connect
 detailed_placement
 
@@ -99,7 +103,10 @@ puts "eco: global-route parasitics, pad buffer in place"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+# Nets to three or four SRAMs ran 500 to 1,300 um, and after routing and
+# antenna diodes reached 1.08 ns of slew at SRAM inputs limited to 0.60 ns,
+# so long wires are split as well.
+repair_design -max_wire_length 400 -slew_margin 20 -cap_margin 20 -verbose
 
 global_route -start_incremental
 detailed_placement

@@ -265,20 +265,23 @@ for index in layout.layer_indexes():
     top.shapes(index).insert(container.shapes(index))
 layout.delete_cell(container.cell_index())
 
-# Metal fill squares closer than 0.42 um (MxFil.b) come out, both of each
+# Fill squares closer than the filler space (0.42 um on Metal1 to Metal5,
+# MxFil.b, and 3.00 um on the top metals, TMxFil.b) come out, both of each
 # pair. They are left where two polygons of the fill space lie closer than
 # the fill's own pitch, each filled on a grid of its own.
-for name, number, pitch in metals:
+fill_spaces = [(name, number, 0.42) for name, number, pitch in metals]
+fill_spaces += [("TopMetal1", 126, 3.0), ("TopMetal2", 134, 3.0)]
+for name, number, fill_space_um in fill_spaces:
     fill_layer = layer(number, 22)
     squares = pya.Region(top.shapes(fill_layer))
-    close = squares.space_check(um(0.42)).polygons(1)
+    close = squares.space_check(um(fill_space_um)).polygons(1)
     if close.is_empty():
         continue
     kept = squares.not_interacting(close)
     removed = squares.count() - kept.count()
     top.shapes(fill_layer).clear()
     top.shapes(fill_layer).insert(kept)
-    note(f"{name}: {removed} fill squares closer than 0.42 um removed")
+    note(f"{name}: {removed} fill squares closer than {fill_space_um} um removed")
 
 options = pya.SaveLayoutOptions()
 options.format = "GDS2"
