@@ -115,3 +115,23 @@ stated.
      - 14 (fill spacing)
      - 1,321,783 with macros
      - :doc:`first_full_pass`
+   * - ``base``, fitted RC
+     - clean ``make finish``, then the sign-off extraction
+     - 34,482
+     - -0.185 (sign-off extraction, read in the ECO)
+     - not taken
+     - +0.034 (fast)
+     - 0
+     - 0 (router)
+     - 1,321,810 with macros
+     - :doc:`fitted_parasitics`
+   * - ``base_eco``
+     - ECO, filled GDS, full sign-off run of ``make signoff``
+     - 34,683
+     - -0.053 (sign-off)
+     - -0.053 (1 endpoint)
+     - +0.034 (fast)
+     - 0
+     - 1 (TopMetal2 fill spacing), two extra rule groups unfinished
+     - 1,323,790 with macros
+     - :doc:`fitted_parasitics`
