@@ -74,10 +74,6 @@ Open (each has a row in signoff/pending with its figure):
   against 0.5 at slow), which comes from the clock input pad itself (its
   output falls in 0.66 ns and rises in 0.13 ns); clock slew at four lockup
   latches at the typical corner (227 ps against 150).
-- Crossings: the run's crossing list named the flops that ended each chain in
-  the placement of `b3`; with the new placement two lockup latches took other
-  flops. The entry now names every falling-edge flop, and passes with
-  `signoff run --only crossings` on `base_eco`.
 - The sign-off record: runs/signoff.csv is written when the recording run
   ends, and it had not ended at this writing.
 - The final netlist against the RTL (`rtl`): 17 bits of
@@ -95,6 +91,12 @@ Open (each has a row in signoff/pending with its figure):
   GDS of `c1_eco` it removed two squares and the kit's density rules passed.
   Two of the extra rule groups, single-threaded, had run for more than two
   and a half hours without a result when these figures were written.
+
+Failed in the run and fixed since, so without a row: crossings. The run's
+crossing list named the flops that ended each chain in the placement of
+`b3`, and with the new placement two lockup latches took other flops. The
+entry now names every falling-edge flop of the core, and
+`signoff run --only crossings` on `base_eco` passed with it.
 
 Weakness found by reasoning: the EM check reads the technology LEF's DC
 value of a cut layer as milliamperes per cut. Read as milliamperes per square
