@@ -238,8 +238,11 @@ gave the following:
      - 1,323,790
      - 1,343,420
 
-A full sign-off run of ``c1_eco`` was started after this. Its own checks
-matched those of ``base_eco``: scan shift, MBIST, four-state reset and the
-floorplan check passed, and the clock trunk and clock figures missed as
-before.
+A full sign-off run of ``c1_eco`` was started after this. Apart from
+``slack``, which now failed only because its open row had nothing left under
+it, every check that had finished when this was written agreed with the
+table above, and IR drop was 0.24% on VDD and 0.22% on VSS. Its own checks
+matched those of ``base_eco``: scan shift, MBIST, four-state reset, supply
+EM (38.5% of the derated limit) and the floorplan check passed, and the
+clock trunk and clock figures missed as before.
 ``make signoff`` has not yet run from a clean checkout with this setting.
