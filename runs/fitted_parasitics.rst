@@ -68,9 +68,15 @@ ECO
    flow's global-route stage.
 4. Route the chip again in detail, then repair antennas.
 
-Two shorter versions failed on ``b3_eco``. A global route that kept the
-routed wires skipped the routed nets. Repair inside an incremental global
-route stopped with::
+Two shorter versions failed on ``b3_eco``. With repair inside an
+incremental global route, the resizer stopped on a net that it had just
+buffered::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_35611_/Y' and net '_03137_' at grid (1580400, 579600): found route to 6 pins, expected 7
+
+With a fresh global route of the routed database and repair outside the
+incremental mode, it stopped the same way on another net. The global route
+had evidently left the routed nets without routes of their own::
 
     [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place8880/X' and net 'net8879' at grid (1508400, 601200): found route to 1 pins, expected 4
 
@@ -89,10 +95,12 @@ with signal 8.
 Clean run
 =========
 
-A clean clone of the repository ran ``make finish`` (commit ``fa6d534``) in
-50 minutes on 8 threads, and then ``make signoff`` (commit ``a6d2019``). The
-two commits differ only in the ECO script, the Makefile and the open items,
-so the flow's stages stayed valid.
+A clean clone of the repository ran ``make finish`` at commit ``fa6d534``
+in 50 minutes on 8 threads. It was then brought to ``a6d2019`` and ran
+``make signoff``, and it was brought to ``a404691`` during the ECO, so the
+sign-off step used that commit's bench. These commits changed the ECO
+script, the sign-off targets of the Makefile, the bench, the open items and
+documents, so the flow's stages stayed valid.
 
 .. list-table::
    :header-rows: 1

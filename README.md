@@ -19,10 +19,11 @@ derived in doc/spec.rst (Floorplan).
 ## Targets and results
 
 Figures come from the flow variant `base_eco` of a clean clone: `make finish`
-at commit fa6d534, then `make signoff` at commit a404691 (the commits between
-changed the ECO script, the sign-off targets of the Makefile, the bench and
-documents only, so the flow's stages stayed valid), and from its `signoff run -D variant=base_eco`. See
-runs/fitted_parasitics.rst. Each figure names its run or record.
+at commit fa6d534, then `make signoff` from commit a6d2019, whose sign-off
+step ran with the bench of a404691. The commits between changed the ECO
+script, the sign-off targets of the Makefile, the bench and documents only,
+so the flow's stages stayed valid. See runs/fitted_parasitics.rst. Each
+figure names its run or record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
