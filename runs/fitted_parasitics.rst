@@ -261,9 +261,9 @@ Next
 * Run ``make signoff`` from a clean checkout with the ECO's wire-length
   limit, and let the extra DRC rule groups finish.
 * Port skew: at slow the falling edge reaches the pad buffer at 0.93 ns,
-  and then goes through nine tree levels and a cloned ``sg13g2_inv_1`` to
+  and then goes through ten tree buffers and a cloned ``sg13g2_inv_1`` to
   each falling-edge drive register, at 2.51 ns. One clock inverter for all
-  of those registers, fed from the fourth tree level (0.55 ns earlier than
+  of those registers, fed from a buffer of the fourth level (0.48 ns before
   the leaves) and placed beside them, should bring them within 0.5 ns of the
   mean. This needs to be checked by sign-off's ``clocks`` check.
 * Clock slew at the lockup latches, which the resizer leaves alone because
