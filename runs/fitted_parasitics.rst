@@ -260,7 +260,7 @@ Next
 
 * Run ``make signoff`` from a clean checkout with the ECO's wire-length
   limit, and let the extra DRC rule groups finish.
-* Port skew: at slow the falling edge reaches the pad buffer at 0.93 ns,
+* Port skew: at slow the falling edge leaves the pad buffer at 0.93 ns,
   and then goes through ten tree buffers and a cloned ``sg13g2_inv_1`` to
   each falling-edge drive register, at 2.51 ns. One clock inverter for all
   of those registers, fed from a buffer of the fourth level (0.48 ns before
