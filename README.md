@@ -139,9 +139,8 @@ KLayout and Python 3.
     make ci             # the test command: what CI runs
 
 `make ci` is the test command; `.ci/run` installs what it needs and calls it.
-With an empty HOME it passed on a clean clone of commit a404691 in 17
-minutes; later commits changed documents, the open items, the crossing list
-and the ECO script only.
+With an empty HOME it passed on a clean clone of commit e1cfab6 in 17
+minutes; later commits changed documents only.
 
 `make signoff` takes about four hours on 8 threads and runs outside CI: 50
 minutes to the routed database, 40 for the ECO and its reroute, 15 for the
