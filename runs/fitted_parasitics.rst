@@ -168,8 +168,9 @@ this is the flat timing.
      - the same 17
    * - drc
      - 14 fill spacing errors, two thin Metal5 windows
-     - one TopMetal2 fill spacing error (TM2Fil.b); two extra rule groups
-       unfinished at this writing
+     - one TopMetal2 fill spacing error (TM2Fil.b); latch-up rules clean
+       after three hours; one extra group of front-end rules unfinished at
+       this writing
 
 The one setup miss is an SRAM read::
 

@@ -132,6 +132,6 @@ stated.
      - -0.053 (1 endpoint)
      - +0.034 (fast)
      - 0
-     - 1 (TopMetal2 fill spacing), two extra rule groups unfinished
+     - 1 (TopMetal2 fill spacing), one extra rule group unfinished
      - 1,323,790 with macros
      - :doc:`fitted_parasitics`

@@ -42,7 +42,7 @@ figure names its run or record.
 | Clock trunk | twice minimum width, double vias | every via two cuts, Metal3 and Metal4 at 0.40 um; three Metal2 pin-access segments at 0.20 um (miss) | `make clock-trunk` |
 | Scan | full scan, 12 chains from `vid_data` to `drv_data` | 12 chains of 276 to 278 flops, shifted on the final netlist | `make scan-shift-sim` |
 | MBIST | working on the final netlist | clean run and 11 faulted runs on the final netlist, each fault flagged on its own macro | `make mbist-netlist-sim` |
-| DRC, LVS | clean, no waiver | LVS clean; DRC found one TopMetal2 fill spacing error (TM2Fil.b) in the rule groups that had finished, since fixed in the finishing script; two extra rule groups (front end, latch-up) were still running at this writing | sign-off `drc`, `lvs` |
+| DRC, LVS | clean, no waiver | LVS clean; DRC found one TopMetal2 fill spacing error (TM2Fil.b) in the rule groups that had finished, since fixed in the finishing script; the latch-up rules found nothing, and one extra rule group (front end) was still running at this writing | sign-off `drc`, `lvs` |
 
 ## Closed and open
 
@@ -90,8 +90,9 @@ Open (each has a row in signoff/pending with its figure):
 - DRC: one TopMetal2 fill pair 1.98 um apart (TM2Fil.b, 3.00 um) in the
   GDS of the run. The finishing script now removes such pairs, and on the
   GDS of `c1_eco` it removed two squares and the kit's density rules passed.
-  Two of the extra rule groups, single-threaded, had run for more than two
-  and a half hours without a result when these figures were written.
+  The latch-up rules finished after three hours with no marker. One extra
+  group of front-end rules, single-threaded, had run for more than three
+  hours without a result when these figures were written.
 
 Failed in the run and fixed since, so without a row: crossings. The run's
 crossing list named the flops that ended each chain in the placement of
