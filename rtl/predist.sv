@@ -88,7 +88,7 @@ module predist #(
   logic        blank_thermal_q;
   logic [1:0]  emitter_q;
   logic [1:0]  emitter_captured_q;
-  logic [2:0]  word_select_q;
+  logic [1:0]  word_select_q;
   logic [1:0]  emitter_linear_q;
   logic [1:0]  emitter_thermal_q;
   logic [31:0] word;
@@ -305,7 +305,9 @@ module predist #(
 
   // Sample pipeline to the table word
   // The reset values continue the emitter rotation of a running pipeline.
-  // The word select is also kept one-hot (blue for emitter 3 as well).
+  // Blue, which emitter 3 also selects, takes the top bit of the captured
+  // emitter rather than a select flop of its own, because synthesis merges
+  // such a flop into that bit.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fraction_q <= '0;
@@ -314,7 +316,7 @@ module predist #(
       blank_captured_q <= 1'b1;
       emitter_q <= 2'd1;
       emitter_captured_q <= 2'd0;
-      word_select_q <= 3'b001;
+      word_select_q <= 2'b01;
     end else begin
       fraction_q <= light[3:0];
       fraction_captured_q <= fraction_q;
@@ -322,14 +324,14 @@ module predist #(
       blank_captured_q <= blank_q;
       emitter_q <= light_emitter;
       emitter_captured_q <= emitter_q;
-      word_select_q <= {emitter_q[1], emitter_q == 2'd1, emitter_q == 2'd0};
+      word_select_q <= {emitter_q == 2'd1, emitter_q == 2'd0};
     end
   end
 
   // Base and slope
   assign word = ({32{word_select_q[0]}} & table_word[0])
               | ({32{word_select_q[1]}} & table_word[1])
-              | ({32{word_select_q[2]}} & table_word[2]);
+              | ({32{emitter_captured_q[1]}} & table_word[2]);
 
   assign slope_product = word[31:16] * fraction_captured_q;
   assign code_linear = word[15:0] + slope_product[19:4];

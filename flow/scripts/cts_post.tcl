@@ -76,6 +76,157 @@ foreach inst_name $macros {
   puts [format "cts_post: %s on %s, driver %.0f um away" $inst_name [$best getName] [expr { $best_distance / double([$block getDbUnitsPerMicron]) }]]
 }
 
+# Falling-edge drive registers
+#
+# The clock input pad falls about 0.6 ns later than it rises at the slow
+# corner, so the drive registers on the falling edge would take their edge
+# that much after the rising-edge port registers. Their clock inverters are
+# fed from the tree net five levels above the leaves instead (net of a level-3
+# buffer), one sg13g2_inv_4 beside each group of up to eight registers. With
+# placement parasitics this moved them from 0.62-0.75 ns after the rising
+# drive registers to 0.06-0.32 ns at slow, and from 0.26-0.33 to 0.03-0.14 ns
+# at fast; four levels left them up to 0.45 ns late at slow.
+set fall_tap_levels 5
+set inverter_master [[ord::get_db] findMaster sg13g2_inv_4]
+set taps [dict create]
+set old_inverters {}
+foreach inst [$block getInsts] {
+  if { ![string match u_core.u_drive_out.* [$inst getName]] } {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if { $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" } {
+    continue
+  }
+  set inverter [clock_net_driver [$clock_pin getNet]]
+  if { $inverter eq "NULL" || ![string match sg13g2_inv_* [[$inverter getMaster] getName]] } {
+    continue
+  }
+  set net [[$inverter findITerm A] getNet]
+  for { set level 1 } { $level < $fall_tap_levels } { incr level } {
+    set buffer [clock_net_driver $net]
+    if { $buffer eq "NULL" || ![string match clkbuf_* [$buffer getName]] } {
+      error "cts_post: [$inst getName] has no clock buffer $level levels above its leaf"
+    }
+    set net [[$buffer findITerm A] getNet]
+  }
+  dict lappend taps [$net getName] $inst
+  if { [lsearch -exact $old_inverters $inverter] < 0 } {
+    lappend old_inverters $inverter
+  }
+}
+if { [dict size $taps] == 0 } {
+  error "cts_post: no falling-edge drive register found"
+}
+
+set group 0
+dict for {tap_name registers} $taps {
+  set tap [$block findNet $tap_name]
+  set registers [lsort -command {apply {{a b} {
+    expr { [lindex [$a getLocation] 0] - [lindex [$b getLocation] 0] }
+  }}} $registers]
+  for { set first 0 } { $first < [llength $registers] } { incr first 8 } {
+    set members [lrange $registers $first [expr { $first + 7 }]]
+    set inverter [odb::dbInst_create $block $inverter_master clkinv_drive_fall_$group]
+    set net [odb::dbNet_create $block clknet_drive_fall_$group]
+    $net setSigType CLOCK
+    [$inverter findITerm A] connect $tap
+    [$inverter findITerm Y] connect $net
+    set x 0
+    set y 0
+    foreach register $members {
+      set pin [$register findITerm CLK]
+      $pin disconnect
+      $pin connect $net
+      lassign [$register getLocation] register_x register_y
+      incr x $register_x
+      incr y $register_y
+    }
+    $inverter setLocation [expr { $x / [llength $members] }] [expr { $y / [llength $members] }]
+    $inverter setPlacementStatus PLACED
+    puts "cts_post: clkinv_drive_fall_$group on $tap_name drives [llength $members] registers"
+    incr group
+  }
+}
+
+foreach inverter $old_inverters {
+  set net [[$inverter findITerm Y] getNet]
+  if { [llength [clock_net_sinks $net]] == 0 } {
+    odb::dbInst_destroy $inverter
+    odb::dbNet_destroy $net
+  }
+}
+
+# Lockup latches on leaves
+#
+# Each latch sits on the clock of the rising-edge flop that takes its output,
+# beside that flop. The tree builder had hung them on upper tree nets, whose
+# far ends are too slow for the clock slew limit.
+foreach latch [$block getInsts] {
+  if { ![string match scan_lockup_* [$latch getName]] || [$latch findITerm GATE_N] eq "NULL" } {
+    continue
+  }
+  # through any repair buffers on the scan path
+  set capture NULL
+  set net [[$latch findITerm Q] getNet]
+  for { set depth 0 } { $depth < 10 && $capture eq "NULL" && $net ne "NULL" } { incr depth } {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set load [$iterm getInst]
+      if { [$load findITerm CLK] ne "NULL" } {
+        set capture $load
+      } elseif { [$load findITerm X] ne "NULL" } {
+        set next [[$load findITerm X] getNet]
+      }
+    }
+    set net $next
+  }
+  if { $capture eq "NULL" } {
+    error "cts_post: [$latch getName] drives no flop"
+  }
+  set capture_net [[$capture findITerm CLK] getNet]
+  set leaf_driver [clock_net_driver $capture_net]
+  if { $leaf_driver eq "NULL" || ![regexp {^clkbuf_leaf_[0-9]+_(.*)$} [$leaf_driver getName] -> root] } {
+    error "cts_post: [$capture getName] is not on a leaf of the tree"
+  }
+  set best NULL
+  set best_distance 0
+  foreach net [$block getNets] {
+    set driver [clock_net_driver $net]
+    if { $driver eq "NULL" || ![string match clkbuf_leaf_*_$root [$driver getName]] } {
+      continue
+    }
+    if { [llength [clock_net_sinks $net]] > 7 } {
+      continue
+    }
+    set distance [inst_distance $capture $driver]
+    if { $net eq $capture_net } {
+      set distance -1
+    }
+    if { $best eq "NULL" || $distance < $best_distance } {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if { $best eq "NULL" } {
+    error "cts_post: no leaf with room for [$latch getName]"
+  }
+  set gate [$latch findITerm GATE_N]
+  $gate disconnect
+  $gate connect $best
+  lassign [$capture getLocation] x y
+  $latch setLocation $x $y
+  set tie [$block findInst scan_lockup_tie_[string range [$latch getName] 12 end]]
+  if { $tie ne "NULL" } {
+    $tie setLocation $x $y
+  }
+  puts "cts_post: [$latch getName] on [$best getName], beside [$capture getName]"
+}
+detailed_placement
+
 # Clock trunk
 #
 # From the core_clk pad to the first branch buffers the nets are routed at

@@ -61,9 +61,9 @@ set block [ord::get_db_block]
 # its output fell 0.54 ns later than it rose at the slow corner. A buffer
 # beside the pad now drives the trunk, which keeps its name and rule. Most of
 # that difference is the pad's own: with the buffer its output still falls in
-# 0.66 ns and rises in 0.13 ns, so the falling-edge drive registers keep
-# their port skew. The buffer is made in the database, since insert_buffer
-# stopped in the legalizer (signal 8).
+# 0.66 ns and rises in 0.13 ns, which cts_post.tcl offsets for the
+# falling-edge drive registers. The buffer is made in the database, since
+# insert_buffer stopped in the legalizer (signal 8).
 if { [$block findInst clkbuf_pad_core_clk] eq "NULL" } {
   set pad [$block findInst u_pad_core_clk]
   set core [$block getCoreArea]
