@@ -157,11 +157,47 @@ foreach inverter $old_inverters {
   }
 }
 
-# Lockup latches on leaves
+# Registers on leaves
 #
-# Each latch sits on the clock of the rising-edge flop that takes its output,
-# beside that flop. The tree builder had hung them on upper tree nets, whose
-# far ends are too slow for the clock slew limit.
+# The tree builder hangs a few registers and the lockup latches on upper tree
+# nets, whose far ends are too slow for the clock slew limit (up to 233 ps at
+# typical) and arrive early. Each goes on the nearest leaf of its tree that
+# has room under the fanout limit.
+proc clock_leaf_nets { root } {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [clock_net_driver $net]
+    if { $driver ne "NULL" && [string match clkbuf_leaf_*_$root [$driver getName]] } {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc nearest_leaf { inst leaves preferred } {
+  set best NULL
+  set best_distance 0
+  foreach net $leaves {
+    if { [llength [clock_net_sinks $net]] > 7 } {
+      continue
+    }
+    set distance [inst_distance $inst [clock_net_driver $net]]
+    if { $net eq $preferred } {
+      set distance -1
+    }
+    if { $best eq "NULL" || $distance < $best_distance } {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if { $best eq "NULL" } {
+    error "cts_post: no leaf with room for [$inst getName]"
+  }
+  return $best
+}
+
+# Each lockup latch goes beside the rising-edge flop that takes its output,
+# on that flop's leaf.
 foreach latch [$block getInsts] {
   if { ![string match scan_lockup_* [$latch getName]] || [$latch findITerm GATE_N] eq "NULL" } {
     continue
@@ -192,39 +228,40 @@ foreach latch [$block getInsts] {
   if { $leaf_driver eq "NULL" || ![regexp {^clkbuf_leaf_[0-9]+_(.*)$} [$leaf_driver getName] -> root] } {
     error "cts_post: [$capture getName] is not on a leaf of the tree"
   }
-  set best NULL
-  set best_distance 0
-  foreach net [$block getNets] {
-    set driver [clock_net_driver $net]
-    if { $driver eq "NULL" || ![string match clkbuf_leaf_*_$root [$driver getName]] } {
-      continue
-    }
-    if { [llength [clock_net_sinks $net]] > 7 } {
-      continue
-    }
-    set distance [inst_distance $capture $driver]
-    if { $net eq $capture_net } {
-      set distance -1
-    }
-    if { $best eq "NULL" || $distance < $best_distance } {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if { $best eq "NULL" } {
-    error "cts_post: no leaf with room for [$latch getName]"
-  }
+  set leaf [nearest_leaf $capture [clock_leaf_nets $root] $capture_net]
   set gate [$latch findITerm GATE_N]
   $gate disconnect
-  $gate connect $best
+  $gate connect $leaf
   lassign [$capture getLocation] x y
   $latch setLocation $x $y
   set tie [$block findInst scan_lockup_tie_[string range [$latch getName] 12 end]]
   if { $tie ne "NULL" } {
     $tie setLocation $x $y
   }
-  puts "cts_post: [$latch getName] on [$best getName], beside [$capture getName]"
+  puts "cts_post: [$latch getName] on [$leaf getName], beside [$capture getName]"
 }
+
+set moved 0
+foreach net [$block getNets] {
+  set driver [clock_net_driver $net]
+  if { $driver eq "NULL" || ![regexp {^clkbuf_[0-9]+_[0-9]+_0_(.*)$} [$driver getName] -> root] } {
+    continue
+  }
+  set leaves {}
+  foreach iterm [clock_net_sinks $net] {
+    if { [[$iterm getMTerm] getName] ne "CLK" || [string match *lgcp* [[[$iterm getInst] getMaster] getName]] } {
+      continue
+    }
+    if { [llength $leaves] == 0 } {
+      set leaves [clock_leaf_nets $root]
+    }
+    set leaf [nearest_leaf [$iterm getInst] $leaves NULL]
+    $iterm disconnect
+    $iterm connect $leaf
+    incr moved
+  }
+}
+puts "cts_post: $moved registers moved from upper tree nets to leaves"
 detailed_placement
 
 # Clock trunk
