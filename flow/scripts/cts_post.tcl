@@ -76,87 +76,6 @@ foreach inst_name $macros {
   puts [format "cts_post: %s on %s, driver %.0f um away" $inst_name [$best getName] [expr { $best_distance / double([$block getDbUnitsPerMicron]) }]]
 }
 
-# Falling-edge drive registers
-#
-# The clock input pad falls about 0.6 ns later than it rises at the slow
-# corner, so the drive registers on the falling edge would take their edge
-# that much after the rising-edge port registers. Their clock inverters are
-# fed from the tree net five levels above the leaves instead (net of a level-3
-# buffer), one sg13g2_inv_4 beside each group of up to eight registers. With
-# placement parasitics this moved them from 0.62-0.75 ns after the rising
-# drive registers to 0.06-0.32 ns at slow, and from 0.26-0.33 to 0.03-0.14 ns
-# at fast; four levels left them up to 0.45 ns late at slow.
-set fall_tap_levels 5
-set inverter_master [[ord::get_db] findMaster sg13g2_inv_4]
-set taps [dict create]
-set old_inverters {}
-foreach inst [$block getInsts] {
-  if { ![string match u_core.u_drive_out.* [$inst getName]] } {
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  if { $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" } {
-    continue
-  }
-  set inverter [clock_net_driver [$clock_pin getNet]]
-  if { $inverter eq "NULL" || ![string match sg13g2_inv_* [[$inverter getMaster] getName]] } {
-    continue
-  }
-  set net [[$inverter findITerm A] getNet]
-  for { set level 1 } { $level < $fall_tap_levels } { incr level } {
-    set buffer [clock_net_driver $net]
-    if { $buffer eq "NULL" || ![string match clkbuf_* [$buffer getName]] } {
-      error "cts_post: [$inst getName] has no clock buffer $level levels above its leaf"
-    }
-    set net [[$buffer findITerm A] getNet]
-  }
-  dict lappend taps [$net getName] $inst
-  if { [lsearch -exact $old_inverters $inverter] < 0 } {
-    lappend old_inverters $inverter
-  }
-}
-if { [dict size $taps] == 0 } {
-  error "cts_post: no falling-edge drive register found"
-}
-
-set group 0
-dict for {tap_name registers} $taps {
-  set tap [$block findNet $tap_name]
-  set registers [lsort -command {apply {{a b} {
-    expr { [lindex [$a getLocation] 0] - [lindex [$b getLocation] 0] }
-  }}} $registers]
-  for { set first 0 } { $first < [llength $registers] } { incr first 8 } {
-    set members [lrange $registers $first [expr { $first + 7 }]]
-    set inverter [odb::dbInst_create $block $inverter_master clkinv_drive_fall_$group]
-    set net [odb::dbNet_create $block clknet_drive_fall_$group]
-    $net setSigType CLOCK
-    [$inverter findITerm A] connect $tap
-    [$inverter findITerm Y] connect $net
-    set x 0
-    set y 0
-    foreach register $members {
-      set pin [$register findITerm CLK]
-      $pin disconnect
-      $pin connect $net
-      lassign [$register getLocation] register_x register_y
-      incr x $register_x
-      incr y $register_y
-    }
-    $inverter setLocation [expr { $x / [llength $members] }] [expr { $y / [llength $members] }]
-    $inverter setPlacementStatus PLACED
-    puts "cts_post: clkinv_drive_fall_$group on $tap_name drives [llength $members] registers"
-    incr group
-  }
-}
-
-foreach inverter $old_inverters {
-  set net [[$inverter findITerm Y] getNet]
-  if { [llength [clock_net_sinks $net]] == 0 } {
-    odb::dbInst_destroy $inverter
-    odb::dbNet_destroy $net
-  }
-}
-
 # Registers on leaves
 #
 # The tree builder hangs a few registers and the lockup latches on upper tree
@@ -262,6 +181,284 @@ foreach net [$block getNets] {
   }
 }
 puts "cts_post: $moved registers moved from upper tree nets to leaves"
+# Clock balance
+#
+# The tree builder leaves two groups far from the leaf registers' latency.
+# The clock gates hang on a short tree of their own, so their registers take
+# the edge about 0.4 ns early at the slow corner. The falling-edge registers
+# sit behind an inverter on a leaf, and the clock input pad falls about 0.6 ns
+# later than it rises, so they take their edge about 0.7 ns late. Each gate's
+# clock pin, and a new sg13g2_inv_8 for each group of up to eight falling-edge
+# registers, goes on the register tree net whose arrival (placement
+# parasitics, slow corner) brings their registers nearest the leaf registers'
+# mean latency, counting 0.04 ns for each 100 um to the net's driver.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::half_period [expr { [get_property [get_clocks core_clk] period] / 2.0 }]
+
+proc pin_arrival { name edge } {
+  set pin [get_pins -quiet $name]
+  if { [llength $pin] != 1 } {
+    error "cts_post: no pin $name"
+  }
+  return [get_property $pin arrival_max_$edge]
+}
+
+proc is_register { iterm } {
+  return [expr { [[$iterm getMTerm] getName] eq "CLK"
+                 && [string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]] }]
+}
+
+proc register_latency { inst } {
+  set arrival [pin_arrival "[$inst getName]/CLK" rise]
+  if { $arrival > $::half_period } {
+    set arrival [expr { $arrival - $::half_period }]
+  }
+  return $arrival
+}
+
+proc mean { values } {
+  return [expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }]
+}
+
+# registers below a clock net, through buffers, inverters and gates
+proc clock_registers { net } {
+  set found {}
+  set nets [list $net]
+  while { [llength $nets] > 0 } {
+    set nets [lassign $nets net]
+    foreach iterm [clock_net_sinks $net] {
+      set inst [$iterm getInst]
+      if { [is_register $iterm] } {
+        lappend found $inst
+        continue
+      }
+      if { ![regexp {^sg13g2_(buf|inv|s?lgcp)_} [[$inst getMaster] getName]] } {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set ::taps {}
+foreach net [$block getNets] {
+  set driver [clock_net_driver $net]
+  if { $driver eq "NULL" || ![string match clkbuf_*_core_clk_in_regs [$driver getName]] } {
+    continue
+  }
+  set box [$driver getBBox]
+  lappend ::taps [list $net [pin_arrival "[$driver getName]/X" rise] [pin_arrival "[$driver getName]/X" fall] \
+    [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc choose_tap { x y desired edge } {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set best NULL
+  set best_cost 0
+  foreach tap $::taps {
+    lassign $tap net rise fall tap_x tap_y
+    if { [llength [clock_net_sinks $net]] > 7 } {
+      continue
+    }
+    set distance [expr { (abs($x - $tap_x) + abs($y - $tap_y)) / double($units) }]
+    set cost [expr { abs([set $edge] - $desired) + 0.0004 * $distance }]
+    if { $best eq "NULL" || $cost < $best_cost } {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  if { $best eq "NULL" } {
+    error "cts_post: no register tree net with room"
+  }
+  return $best
+}
+
+set latencies {}
+foreach net [clock_leaf_nets core_clk_in_regs] {
+  foreach iterm [clock_net_sinks $net] {
+    if { [is_register $iterm] } {
+      lappend latencies [register_latency [$iterm getInst]]
+    }
+  }
+}
+set target [mean $latencies]
+puts [format "cts_post: leaf registers' mean latency %.3f ns over %d registers" $target [llength $latencies]]
+
+# Clock gates
+foreach gate [$block getInsts] {
+  if { ![string match *lgcp* [[$gate getMaster] getName]] } {
+    continue
+  }
+  set driver [clock_net_driver [[$gate findITerm CLK] getNet]]
+  if { $driver eq "NULL" || ![string match clkbuf_*_core_clk_in* [$driver getName]] } {
+    continue
+  }
+  set registers [clock_registers [[$gate findITerm GCLK] getNet]]
+  if { [llength $registers] == 0 } {
+    continue
+  }
+  set shift [expr { $target - [mean [lmap register $registers { register_latency $register }]] }]
+  if { abs($shift) < 0.05 } {
+    continue
+  }
+  set desired [expr { [pin_arrival "[$driver getName]/X" rise] + $shift }]
+  lassign [$gate getLocation] x y
+  set tap [choose_tap $x $y $desired rise]
+  set pin [$gate findITerm CLK]
+  $pin disconnect
+  $pin connect $tap
+  puts [format "cts_post: %s (%d registers, %+.3f ns) on %s" [$gate getName] [llength $registers] $shift [$tap getName]]
+}
+
+# Falling-edge registers
+set inverter_master [[ord::get_db] findMaster sg13g2_inv_8]
+set old_inverters {}
+set groups [dict create]
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm CLK]
+  if { $pin eq "NULL" || ![is_register $pin] || [$pin getNet] eq "NULL" } {
+    continue
+  }
+  set inverter [clock_net_driver [$pin getNet]]
+  if { $inverter eq "NULL" || ![string match sg13g2_inv_* [[$inverter getMaster] getName]]
+       || [string match clkinv_* [$inverter getName]] } {
+    continue
+  }
+  set driver [clock_net_driver [[$inverter findITerm A] getNet]]
+  if { $driver eq "NULL" || ![string match clkbuf_*_core_clk_in_regs [$driver getName]] } {
+    continue
+  }
+  set desired [expr { [pin_arrival "[$driver getName]/X" fall] + $target - [register_latency $inst] }]
+  lassign [$inst getLocation] x y
+  dict lappend groups [choose_tap $x $y $desired fall] [list $inst $x $desired]
+  if { [lsearch -exact $old_inverters $inverter] < 0 } {
+    lappend old_inverters $inverter
+  }
+}
+
+set group 0
+dict for {first_tap members} $groups {
+  set members [lsort -integer -index 1 $members]
+  for { set first 0 } { $first < [llength $members] } { incr first 8 } {
+    set chunk [lrange $members $first [expr { $first + 7 }]]
+    set x 0
+    set y 0
+    foreach member $chunk {
+      lassign [[lindex $member 0] getLocation] register_x register_y
+      incr x $register_x
+      incr y $register_y
+    }
+    set x [expr { $x / [llength $chunk] }]
+    set y [expr { $y / [llength $chunk] }]
+    set tap [choose_tap $x $y [mean [lmap member $chunk { lindex $member 2 }]] fall]
+    set inverter [odb::dbInst_create $block $inverter_master clkinv_fall_$group]
+    set net [odb::dbNet_create $block clknet_fall_$group]
+    $net setSigType CLOCK
+    [$inverter findITerm A] connect $tap
+    [$inverter findITerm Y] connect $net
+    foreach member $chunk {
+      set pin [[lindex $member 0] findITerm CLK]
+      $pin disconnect
+      $pin connect $net
+    }
+    $inverter setLocation $x $y
+    $inverter setPlacementStatus PLACED
+    incr group
+  }
+}
+puts "cts_post: $group clock inverters in place of [llength $old_inverters] for the falling-edge registers"
+
+# Unloaded inverters and tree buffers
+set removed 0
+set again 1
+while { $again } {
+  set again 0
+  foreach inst [$block getInsts] {
+    if { [lsearch -exact $old_inverters $inst] < 0 && ![string match clkbuf_* [$inst getName]] } {
+      continue
+    }
+    set output NULL
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set output $iterm
+      }
+    }
+    if { $output eq "NULL" || [$output getNet] eq "NULL" || [llength [clock_net_sinks [$output getNet]]] > 0 } {
+      continue
+    }
+    set net [$output getNet]
+    set index [lsearch -exact $old_inverters $inst]
+    if { $index >= 0 } {
+      set old_inverters [lreplace $old_inverters $index $index]
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set again 1
+  }
+}
+puts "cts_post: $removed unloaded clock cells removed"
+
+# Two more rounds, since the added loads slow the tree nets that take them
+for { set round 1 } { $round <= 2 } { incr round } {
+  estimate_parasitics -placement
+  set ::taps [lmap tap $::taps {
+    lassign $tap net rise fall x y
+    set driver [clock_net_driver $net]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    list $net [pin_arrival "[$driver getName]/X" rise] [pin_arrival "[$driver getName]/X" fall] $x $y
+  }]
+  set latencies {}
+  foreach net [clock_leaf_nets core_clk_in_regs] {
+    foreach iterm [clock_net_sinks $net] {
+      if { [is_register $iterm] } {
+        lappend latencies [register_latency [$iterm getInst]]
+      }
+    }
+  }
+  set target [mean $latencies]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { [string match *lgcp* $master] } {
+      set input [$inst findITerm CLK]
+      set output [$inst findITerm GCLK]
+      set edge rise
+    } elseif { [string match clkinv_fall_* [$inst getName]] } {
+      set input [$inst findITerm A]
+      set output [$inst findITerm Y]
+      set edge fall
+    } else {
+      continue
+    }
+    set driver [clock_net_driver [$input getNet]]
+    if { $driver eq "NULL" || ![string match clkbuf_*_core_clk_in* [$driver getName]] } {
+      continue
+    }
+    set registers [clock_registers [$output getNet]]
+    set shift [expr { $target - [mean [lmap register $registers { register_latency $register }]] }]
+    if { abs($shift) < 0.04 } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set current [$input getNet]
+    $input disconnect
+    set tap [choose_tap $x $y [expr { [pin_arrival "[$driver getName]/X" $edge] + $shift }] $edge]
+    $input connect $tap
+    if { $tap ne $current } {
+      incr moved
+    }
+  }
+  puts [format "cts_post: round %d, leaf mean %.3f ns, %d clock cells moved" $round $target $moved]
+}
 detailed_placement
 
 # Clock trunk
