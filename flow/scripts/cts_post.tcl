@@ -109,11 +109,33 @@ proc nearest_leaf { inst leaves preferred } {
       set best_distance $distance
     }
   }
-  if { $best eq "NULL" } {
-    error "cts_post: no leaf with room for [$inst getName]"
-  }
   return $best
 }
+
+set moved 0
+foreach net [$block getNets] {
+  set driver [clock_net_driver $net]
+  if { $driver eq "NULL" || ![regexp {^clkbuf_[0-9]+_[0-9]+_0_(.*)$} [$driver getName] -> root] } {
+    continue
+  }
+  set leaves {}
+  foreach iterm [clock_net_sinks $net] {
+    if { [[$iterm getMTerm] getName] ne "CLK" || [string match *lgcp* [[[$iterm getInst] getMaster] getName]] } {
+      continue
+    }
+    if { [llength $leaves] == 0 } {
+      set leaves [clock_leaf_nets $root]
+    }
+    set leaf [nearest_leaf [$iterm getInst] $leaves NULL]
+    if { $leaf eq "NULL" } {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $leaf
+    incr moved
+  }
+}
+puts "cts_post: $moved registers moved from upper tree nets to leaves"
 
 # Each lockup latch goes beside the rising-edge flop that takes its output,
 # on that flop's leaf.
@@ -144,10 +166,17 @@ foreach latch [$block getInsts] {
   }
   set capture_net [[$capture findITerm CLK] getNet]
   set leaf_driver [clock_net_driver $capture_net]
-  if { $leaf_driver eq "NULL" || ![regexp {^clkbuf_leaf_[0-9]+_(.*)$} [$leaf_driver getName] -> root] } {
-    error "cts_post: [$capture getName] is not on a leaf of the tree"
+  set leaf NULL
+  if { $leaf_driver ne "NULL" && [regexp {^clkbuf_leaf_[0-9]+_(.*)$} [$leaf_driver getName] -> root] } {
+    set leaf [nearest_leaf $capture [clock_leaf_nets $root] $capture_net]
   }
-  set leaf [nearest_leaf $capture [clock_leaf_nets $root] $capture_net]
+  if { $leaf eq "NULL" && [llength [clock_net_sinks $capture_net]] <= 7 } {
+    set leaf $capture_net
+  }
+  if { $leaf eq "NULL" } {
+    puts "cts_post: [$latch getName] left in place, [$capture getName] has a full clock net"
+    continue
+  }
   set gate [$latch findITerm GATE_N]
   $gate disconnect
   $gate connect $leaf
@@ -160,27 +189,6 @@ foreach latch [$block getInsts] {
   puts "cts_post: [$latch getName] on [$leaf getName], beside [$capture getName]"
 }
 
-set moved 0
-foreach net [$block getNets] {
-  set driver [clock_net_driver $net]
-  if { $driver eq "NULL" || ![regexp {^clkbuf_[0-9]+_[0-9]+_0_(.*)$} [$driver getName] -> root] } {
-    continue
-  }
-  set leaves {}
-  foreach iterm [clock_net_sinks $net] {
-    if { [[$iterm getMTerm] getName] ne "CLK" || [string match *lgcp* [[[$iterm getInst] getMaster] getName]] } {
-      continue
-    }
-    if { [llength $leaves] == 0 } {
-      set leaves [clock_leaf_nets $root]
-    }
-    set leaf [nearest_leaf [$iterm getInst] $leaves NULL]
-    $iterm disconnect
-    $iterm connect $leaf
-    incr moved
-  }
-}
-puts "cts_post: $moved registers moved from upper tree nets to leaves"
 # Clock balance
 #
 # The tree builder leaves two groups far from the leaf registers' latency.
