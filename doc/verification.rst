@@ -45,7 +45,8 @@ probe, so a pad that drives when it should not fails. Every run ends with
      - DR4
    * - ``thermal``
      - slow lock and backward sweeps blanked; exact codes show the thermal
-       state took the codes sent
+       state took the codes sent; then the instant at which a ``THERMAL``
+       write takes effect for each emitter
      - SR3
    * - ``video``
      - short and long lines, wrong frame height, video that stops, frame
@@ -66,7 +67,7 @@ probe, so a pad that drives when it should not fails. Every run ends with
      - reset values, read-write fields, read-only and unlisted addresses,
        RW1C, bursts, table write and prefetched read-back, ``spi_miso``
        enable with ``spi_cs_n`` high and low, traffic with ``spi_cs_n`` high
-       ignored
+       ignored, also by the bits of the next read
      - DR3
    * - ``tap``
      - IDCODE, BYPASS, Capture-IR, ``tdo`` driven in exactly Shift-IR and
@@ -85,9 +86,9 @@ probe, so a pad that drives when it should not fails. Every run ends with
        once; back in functional mode, frames from ``vid_pclk``
      - test clock mux
    * - ``blanking``
-     - no laser before ``tables_loaded``, and each blanking cause with its
-       status bit
-     - DR4
+     - no laser before ``tables_loaded``, each blanking cause with its
+       status bit, and a reset in test mode with lit samples in flight
+     - DR4, resets
 
 The ADC capture phase, which the constraints treat as a multicycle path, is
 asserted by the wrong-value window of the ADC source: a capture at any other
@@ -106,29 +107,84 @@ Results
 bench measures 3 core cycles per drive sample and a latency of 27 cycles on
 every sample of the exact runs, the same as ``LEAD_CYCLES``. ``signoff run
 --only coverage`` passes its 90% line and branch bars. ``signoff run --only
-mutants`` catches 27 of 30 mutants over all modules and 16 of 20 in control
-logic, against bars of 26 and 14.
+mutants`` catches 28 of 30 mutants over all modules and 18 of 20 in control
+logic, against bars of 26 and 14, and its four survivors are the ones below
+that no input can reveal.
 
 Surviving mutants
 -----------------
 
-These survivors change nothing that the specification makes visible at the
-pins, so no test can catch them as the design stands:
+Before the steps below, the mutant check of the default draw left seven
+survivors. Three of them change what the pins show, and we added a step for
+each, from a rule of :doc:`spec` that no run had reached before. The mutant
+check now catches all three:
 
-* the TAP's Capture-DR decode also matching Run-Test/Idle, since every path
-  to Shift-DR passes Capture-DR;
-* a register clock gate's clock inverted, which loads the same data half a
-  cycle early, a timing that the specification does not fix;
-* a line-buffer macro's read capture held on during MBIST, which reloads the
-  same word;
-* the data load of the table request queue's second entry, which SPI words
-  never reach;
-* two blank flags without reset, which reload from reset stages before any
-  sample leaves;
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
 
-One survivor has not been analysed yet and stands as a miss that needs a
-better test: the synchronized ``spi_cs_n`` stuck low in the select decode of
-``spi_regs`` (mutant 102 of the control draw).
+   * - Run
+     - Step
+     - Mutant caught
+   * - ``spi``
+     - A read takes the next register's word when its own word completes,
+       and the falling edge that ends the word shifts out that word's top
+       bit. With the top bit of ``LEAD_OFFSET`` set, a read of ``AMP_FLOOR``
+       leaves a one behind. The same read is made again after frames to
+       another slave, and must shift out the same bits, command byte
+       included.
+     - the synchronized ``spi_cs_n`` stuck low in the select decode of
+       ``spi_regs`` (control mutant 102), which leaves the ``spi_miso``
+       register uncleared while ``spi_cs_n`` is high
+   * - ``blanking``
+     - The window ends in a run of lit samples. With samples still in
+       flight the clock goes to 25 MHz, and ``rst_n`` is pulsed low for 4 ns
+       in test mode, between two ``core_clk`` edges. Every reset follows
+       ``rst_n`` at once in test mode, so every drive sample after the pulse
+       must be dark with all codes 0.
+     - the interpolator's blank flag without reset (control mutant 97),
+       which sent red's code for table word 0 (100 in this case) with the
+       laser off
+   * - ``thermal``
+     - After the exact window the sensor plays the case's last mirror turn
+       again, so the lock holds. The thermal registers are set to shift 0,
+       and ``THERMAL[e][0]`` is toggled between coefficients 0 and 0x8000 by
+       writes whose last SPI bit is sampled 0, 1 and 2 core cycles after a
+       sample edge. The picture is uniform white, so each lit code follows
+       from the emitter's code before it, and the bench finds the first
+       sample that used the new value. A write takes effect at one instant
+       and the emitters are processed one a cycle, so each cycle of delay
+       must move exactly one emitter by one sample, in the order red, green,
+       blue.
+     - the clock gate of ``THERMAL[1][0]`` on the inverted clock (mutant 17),
+       which makes that register take a write one cycle before the others
+
+The other four change nothing at the pins under any input that the
+specification allows, so no bench can catch them. We applied each of them
+by hand to a copy of the RTL and ran the runs that come nearest, and all
+passed:
+
+* The TAP's Capture-DR decode also matching Run-Test/Idle (mutant 4). The
+  shift stage then also loads in Run-Test/Idle, but every path from there to
+  Shift-DR or Update-DR passes Capture-DR, which loads it again, and ``tdo``
+  is driven only in the shift states.
+* The read capture of line-buffer macro o2 also loading at MBIST writes
+  (mutant 30). The macro's output keeps the last word read during a write,
+  so the capture register takes that word again, and every compare and
+  every sample uses the word of a read made after it.
+* The data of the table request queue's head loading in every cycle in
+  which no request enters the head, and holding when one does (control
+  mutant 90). The data comes from the SPI shift register, which keeps a
+  written word for a whole ``spi_sclk`` period after its last bit (at least
+  11.8 core cycles at 10 MHz), and the write leaves the queue within three
+  cycles, so the macro gets the same word.
+* The blank flag of the predistortion stage after the table read without
+  reset (control mutant 98). In functional mode it takes its reset value
+  from the stage before at the two edges for which the reset synchronizer
+  holds the core in reset. After a reset in test mode without an edge it
+  keeps a stale value for one edge, but that value always travels with red,
+  whose table word and fraction registers are reset to 0, so the code is 0
+  either way, and ``drv_laser_en`` follows green.
 
 Netlist simulations
 -------------------
@@ -214,178 +270,6 @@ test paths need steps of their own, each checked against the specification:
        shows in one of the two runs. Before this, the bench finds the chains
        by shifting a marker from ``vid_data[i]`` to ``drv_data[i]``, and
        fails when it comes through some chains and not all 12.
-   * - ``track``
-     - lock and tracking of a mirror 0.3% off ``FREQ_NOM``, with a gradient
-       picture; every sample exact, latency measured
-     - estimator, mapper, DR5
-   * - ``stall``
-     - the mirror stops after lock; the laser goes dark where the model says,
-       lock-lost and amplitude-low flags and ``irq``
-     - DR4
-   * - ``thermal``
-     - slow lock and backward sweeps blanked; exact codes show the thermal
-       state took the codes sent
-     - SR3
-   * - ``video``
-     - short and long lines, wrong frame height, video that stops, frame
-       markers shortly after the last line, the lag window driven to both
-       edges, and eight frames at a 250 MHz pixel clock that fill the FIFO
-       (pixels dropped and flagged, no marker lost, recovery at 25 MHz)
-     - lag rules, FIFO
-   * - ``vreset``
-     - ``video_reset`` in mid-line at 25 MHz, the next frame exact, the first
-       pixel after release accepted; the reset set and cleared with
-       ``vid_pclk`` stopped
-     - DR1, SR2
-   * - ``resets``
-     - ``rst_n`` in mid-traffic, SPI during reset, an access in the first cycle
-       after each reset; Test-Logic-Reset alone with the drive output exact
-     - resets
-   * - ``spi``
-     - reset values, read-write fields, read-only and unlisted addresses,
-       RW1C, bursts, table write and prefetched read-back, ``spi_miso``
-       enable with ``spi_cs_n`` high and low, traffic with ``spi_cs_n`` high
-       ignored
-     - DR3
-   * - ``tap``
-     - IDCODE, BYPASS, Capture-IR, ``tdo`` driven in exactly Shift-IR and
-       Shift-DR in all 16 states, reset by TMS
-     - DR3
-   * - ``mbist``
-     - MBIST started through the TAP, run length, a stopped run, a run with
-       faults from scan windows that flags exactly the macros hit,
-       then a clean run with no fail flags, laser blanked and
-       ``tables_loaded`` cleared, table words read back as zero after the run
-       (48 words a table)
-     - DR8, DR4
-   * - ``testmode``
-     - ``test_mode`` high with ``vid_pclk`` stopped: video clocked from
-       ``core_clk`` is received, resets follow ``rst_n``, the TAP answers at
-       once; back in functional mode, frames from ``vid_pclk``
-     - test clock mux
-   * - ``blanking``
-     - no laser before ``tables_loaded``, and each blanking cause with its
-       status bit
-     - DR4
-
-The ADC capture phase, which the constraints treat as a multicycle path, is
-asserted by the wrong-value window of the ADC source: a capture at any other
-count than six cycles after the rising ``adc_clk`` edge fails the exact
-compare. The drive outputs' multicycle relations rest on the receiver, which
-captures at the ``drv_clk`` edges and checks that the pins change only at the
-two launch edges of each drive period.
-
-Every run also checks that every drive sample from the first ``drv_clk`` edge
-after a reset is dark until the host sets ``tables_loaded``.
-
-Results
-=======
-
-``signoff run --only design,bench`` passes all twelve runs on the RTL. The
-bench measures 3 core cycles per drive sample and a latency of 27 cycles on
-every sample of the exact runs, the same as ``LEAD_CYCLES``. ``signoff run
---only coverage`` passes its 90% line and branch bars. ``signoff run --only
-mutants`` catches 27 of 30 mutants over all modules and 16 of 20 in control
-logic, against bars of 26 and 14.
-
-Surviving mutants
------------------
-
-These survivors change nothing that the specification makes visible at the
-pins, so no test can catch them as the design stands:
-
-* the TAP's Capture-DR decode also matching Run-Test/Idle, since every path
-  to Shift-DR passes Capture-DR;
-* a register clock gate's clock inverted, which loads the same data half a
-  cycle early, a timing that the specification does not fix;
-* a line-buffer macro's read capture held on during MBIST, which reloads the
-  same word;
-* the data load of the table request queue's second entry, which SPI words
-  never reach;
-* two blank flags without reset, which reload from reset stages before any
-  sample leaves;
-
-One survivor has not been analysed yet and stands as a miss that needs a
-better test: the synchronized ``spi_cs_n`` stuck low in the select decode of
-``spi_regs`` (mutant 102 of the control draw).
-
-Netlist simulations
--------------------
-
-Three benches of their own run on the final netlist (``6_final.v``) in
-Icarus Verilog, with the kit's cell, pad and SRAM models. Every register
-output is given a delay of 0.1 ns in a copy of the netlist, since the kit's
-flop models have no delay of their own and a flop behind a deeper clock
-branch would otherwise take the value launched at the same edge.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 48 30
-
-   * - Bench
-     - What it checks
-     - Bad inputs (tests/cases/)
-   * - ``make scan-shift-sim``
-     - traces the 12 chains through scan data inputs, buffers, delay cells
-       and the lockup latches, then shifts a pseudo-random pattern through
-       all of them at 25 MHz and compares each ``drv_data[i]`` with the
-       pattern delayed by the traced length
-     - a cut chain, a branch, a swapped output pin
-   * - ``make reset-x-sim``
-     - no control or drive output is X or Z from 200 ns after reset is
-       applied until the end, with every clock running
-     - drive registers without reset
-   * - ``make mbist-netlist-sim``
-     - MBIST through the TAP: a clean run with no fail flag, then one run for
-       each macro with a stuck bit in its array, which must set that macro's
-       flag alone
-     - two macros' names swapped
-
-On the ECO netlist of ``b3_eco`` the 12 chains hold 276 to 278 flops each
-(3,329 flops and 12 lockup latches; the 65 ``tck`` registers are left out),
-and every chain shifts its pattern back at the traced delay. No output is
-unknown in 5,803 samples after reset. MBIST finishes 349.8 us after its
-start with no fail flag, and each of the 11 runs with a stuck bit (stuck-at
-0 and 1, at a different word and bit in each macro) flags its own macro
-alone; the 12 runs took 38 minutes, four at a time.
-
-Coverage
-========
-
-``signoff run --only coverage`` counts the RTL lines and branches (both arms
-of every ``if`` and ``?:``, every case item) that the twelve runs reach
-together, with each module counted once however many instances it has. The
-bar is 90% of each.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Points counted
-     - Lines
-     - Branches
-   * - every point
-     - 98.86% (1304 of 1319)
-     - 98.83% (590 of 597)
-
-Most points are reached by the runs in the table above. A few limits and
-test paths need steps of their own, each checked against the specification:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 88
-
-   * - Run
-     - Step
-   * - ``mbist``
-     - A run stopped by clearing ``BIST_CTRL.run``. Then, before the
-       tables are loaded, a full run in which four pulses of ``scan_en``
-       disable the macros for 100 cycles each in the middle of line-buffer
-       macros e0, e2, o1 and o3, and so also of tables r and b, which are
-       tested alongside e0 and e2. The dropped March writes must set exactly
-       those six fail flags, and the flags must hold after ``BIST_CTRL.run``
-       is cleared and after a Test-Logic-Reset. The full run in the locked
-       window that follows must clear them and find no fault, so a flag that
-       is set or lost wrongly shows in one of the two runs.
    * - ``track``
      - With ``FREQ_NOM`` at half a turn per sample, ``dc_shift`` and
        ``lpf_shift`` at 0, and a sensor that swings from 0 to 4095 on every

@@ -9,6 +9,7 @@ module adc_source (
   int  sample_count;
   bit  armed;
   int  index;
+  int  replay_length;
   realtime overrun_time;
 
   bit  sine;
@@ -22,6 +23,7 @@ module adc_source (
     sample_count = 0;
     armed = 1'b0;
     index = 0;
+    replay_length = 0;
     overrun_time = -1;
     sine = 1'b0;
     sine_phase = 0.0;
@@ -30,9 +32,11 @@ module adc_source (
     sine_offset = 2048.0;
   end
 
-  // Sample 0 at the next rising edge
+  // Sample 0 at the next rising edge. Past the last sample the source plays
+  // the last replay_length samples again, or holds the last one if that is 0.
   task automatic arm();
     index = 0;
+    replay_length = 0;
     overrun_time = -1;
     armed = 1'b1;
   endtask
@@ -52,6 +56,8 @@ module adc_source (
     logic [11:0] value;
     value = 12'h800;
     if (armed) begin
+      if (index >= sample_count && replay_length > 0 && replay_length <= sample_count)
+        index = index - replay_length;
       if (index < sample_count)
         value = samples[index][11:0];
       else begin

@@ -209,14 +209,182 @@
   endtask
 
   // ---------------------------------------------------------------------
-  // Thermal state after blanked samples
+  // Thermal state after blanked samples, and the instant a THERMAL write
+  // takes effect
 
+  // The sensor plays the case's last mirror turn again after its end, so that
+  // the lock holds for the write timing step
   task automatic run_thermal();
     watchdog_us = 3000.0;
     case_setup("thermal", 32'h0, 32'h0);
+    adc.replay_length = int'(4294967296.0 / (8.0 * real'(case_freq_nom)) + 0.5);
     wait_sample(sample_total - 1);
     end_window(sample_total - 1, 1'b1);
+    thermal_write_timing();
     required_checks = sample_total + 20;
+  endtask
+
+  // A THERMAL write takes effect at one instant, and the emitters of a sample
+  // are processed one a cycle, red, green, then blue. So a write of
+  // THERMAL[e][0] that lands one core cycle later than another moves the first
+  // sample that uses the new value by one sample for exactly one emitter, and
+  // three such moves take red, green and blue in turn. The step lands writes
+  // at 0, 1 and 2 cycles after a sample edge for each emitter.
+  //
+  // The case's picture is uniform white, so every lit sample of emitter e has
+  // the linear code of table word 255. The thermal registers are set to shift
+  // 0, so each state follows the last code, and a lit sample's code is
+  //   min((base + ((previous * 64 * coef) >> 16) + 32) >> 6, 1023)
+  // from the previous sample's code of the emitter. The coefficient changes
+  // between 0 and TIMING_COEF, which gives codes far apart, and the first
+  // sample that follows the new coefficient is found from the pins.
+  localparam int TIMING_COEF = 'h8000;
+
+  // Samples from the first lit sample of a run to the one whose edge the write
+  // is placed after. Runs of lit samples are about 210 samples long.
+  localparam int LAND_AFTER = 170;
+
+  function automatic int thermal_code(input int base, input int previous, input int coef);
+    longint total;
+    total = (longint'(base) + ((longint'(previous) * 64 * longint'(coef)) >> 16) + 32) >> 6;
+    return (total > 1023) ? 1023 : int'(total);
+  endfunction
+
+  function automatic int emitter_code(input logic [31:0] value, input int e);
+    if (e == 0)
+      return int'(value[29:20]);
+    if (e == 1)
+      return int'(value[19:10]);
+    return int'(value[9:0]);
+  endfunction
+
+  function automatic bit lit_at_pins(input int first, input int last);
+    for (int s = first; s <= last; s++)
+      if (!rx.captured_valid[s] || !rx.captured[s][30])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // One write of THERMAL[e][0] whose last SPI bit is sampled half a cycle
+  // after the core edge delay cycles past a sample edge, inside a run of lit
+  // samples. Offset is the first sample that follows the new coefficient,
+  // less the sample of that edge. Valid is clear when the run of lit samples
+  // was too short to tell.
+  task automatic timed_thermal_write(input int e, input int delay, input int coef_old,
+                                     input int coef_new, output int offset, output bit valid);
+    logic [32:0] word;
+    int          base;
+    int          index;
+    int          run_start;
+    int          target;
+    int          boundary;
+    int          previous;
+    int          observed;
+    realtime     start;
+    longint      deadline;
+
+    offset = 0;
+    valid = 1'b0;
+    word = (e == 0) ? table_red[255] : (e == 1) ? table_green[255] : table_blue[255];
+    base = int'(word[15:0]);
+
+    // Start of the next run of lit samples at the pins
+    deadline = core_edge + 60000;
+    index = rx.last_index;
+    run_start = -1;
+    while (run_start < 0 && core_edge < deadline) begin
+      wait (rx.last_index > index || core_edge >= deadline);
+      index = rx.last_index;
+      if (rx.captured[index][30] && !rx.captured[index - 1][30])
+        run_start = index;
+    end
+    if (run_start < 0) begin
+      fail("no run of lit samples for the THERMAL write timing");
+      return;
+    end
+
+    target = run_start + LAND_AFTER;
+    start = edge_time(sample_edge(target) + delay) + 0.5 * period_ns - spi.write_length_ns();
+    spi.port.get(1);
+    if (start > $realtime)
+      #(start - $realtime);
+    spi.tx_words[0] = coef_new;
+    spi.run(1'b0, THERMAL + 7'(4 * e), 1, 0);
+    spi.port.put(1);
+    wait_sample(target + 24);
+    if (!lit_at_pins(target - 12, target + 24))
+      return;
+    valid = 1'b1;
+
+    boundary = -1;
+    for (int s = target - 11; s <= target + 24; s++) begin
+      previous = emitter_code(rx.captured[s - 1], e);
+      observed = emitter_code(rx.captured[s], e);
+      if (boundary < 0 && observed != thermal_code(base, previous, coef_old))
+        boundary = s;
+      if (boundary >= 0)
+        check(observed == thermal_code(base, previous, coef_new),
+              $sformatf("emitter %0d code %0d at sample %0d after code %0d, expected %0d with coefficient %04h or %0d with %04h",
+                        e, observed, s, previous, thermal_code(base, previous, coef_old), coef_old,
+                        thermal_code(base, previous, coef_new), coef_new));
+    end
+    check(boundary >= 0, $sformatf("THERMAL[%0d][0] = %04h had no effect on emitter %0d", e, coef_new, e));
+    offset = boundary - target;
+  endtask
+
+  task automatic thermal_write_timing();
+    int offset [0:2][0:2];
+    int coef [0:2];
+    int moved [0:1];
+    int moves;
+    int step_size;
+    bit valid;
+
+    step = "THERMAL write timing";
+    rx.sample_count = 65536;
+    rx.add_segment(sample_edge(sample_total), NEVER, IGNORE);
+    for (int e = 0; e < 3; e++) begin
+      coef[e] = 0;
+      for (int j = 0; j < thermal_taus; j++)
+        write_register(THERMAL + 7'(4 * e + j), 32'h0);
+    end
+
+    for (int delay = 0; delay < 3; delay++)
+      for (int e = 0; e < 3; e++) begin
+        valid = 1'b0;
+        for (int attempt = 0; attempt < 4 && !valid; attempt++) begin
+          timed_thermal_write(e, delay, coef[e], TIMING_COEF - coef[e], offset[delay][e], valid);
+          coef[e] = TIMING_COEF - coef[e];
+        end
+        check(valid, $sformatf("no run of lit samples long enough for emitter %0d, delay %0d", e, delay));
+      end
+    $display("THERMAL write timing: first samples with the new value %0d %0d %0d, %0d %0d %0d, %0d %0d %0d",
+             offset[0][0], offset[0][1], offset[0][2], offset[1][0], offset[1][1], offset[1][2],
+             offset[2][0], offset[2][1], offset[2][2]);
+
+    for (int delay = 0; delay < 3; delay++)
+      check(offset[delay][0] >= offset[delay][1] && offset[delay][1] >= offset[delay][2] &&
+            offset[delay][0] - offset[delay][2] <= 1,
+            $sformatf("a THERMAL write %0d cycles after a sample edge reached red, green and blue at samples %0d %0d %0d",
+                      delay, offset[delay][0], offset[delay][1], offset[delay][2]));
+    for (int delay = 0; delay < 2; delay++) begin
+      moves = 0;
+      moved[delay] = -1;
+      for (int e = 0; e < 3; e++) begin
+        step_size = offset[delay + 1][e] - offset[delay][e];
+        if (step_size != 0) begin
+          moves++;
+          moved[delay] = e;
+        end
+        check(step_size == 0 || step_size == 1,
+              $sformatf("emitter %0d moved by %0d samples for one cycle later", e, step_size));
+      end
+      check(moves == 1, $sformatf("%0d emitters moved when the write came %0d instead of %0d cycles after the sample edge",
+                                  moves, delay + 1, delay));
+    end
+    check(moved[0] < 0 || moved[1] == (moved[0] + 1) % 3,
+          $sformatf("emitter %0d moved first and emitter %0d next, not in the order red, green, blue",
+                    moved[0], moved[1]));
   endtask
 
   // ---------------------------------------------------------------------
@@ -795,6 +963,9 @@
     int          middle;
     logic [6:0]  unlisted [0:5];
     logic [31:0] snapshot [0:13];
+    logic [31:0] read_before;
+    logic [31:0] read_after;
+    logic [7:0]  command_before;
     int          long_line;
 
     watchdog_us = 2500.0;
@@ -890,17 +1061,30 @@
     write_register(FREQ_NOM, 32'h0);
     write_register(LEAD_OFFSET, 32'h0);
 
-    // Traffic to another slave, with spi_cs_n high, changes no register
+    // Traffic to another slave, with spi_cs_n high, changes no register and
+    // nothing that the next read shifts out. A read takes the next register's
+    // word when its own word completes, and the falling edge that ends the
+    // word shifts out that word's top bit. With LEAD_OFFSET's top bit set, a
+    // read of AMP_FLOOR leaves a one behind, and a read after it must shift
+    // out the same bits, command byte included, with or without such frames
+    // in between.
     step = "frames to another slave";
-    write_register(LEAD_OFFSET, 32'h13579BDF);
+    write_register(LEAD_OFFSET, 32'h93579BDF);
     write_register(THERMAL, 32'h00055AA5);
     burst_read(7'h00, 14);
     for (int a = 0; a < 14; a++)
       snapshot[a] = burst_words[a];
+    read_register(AMP_FLOOR, read_before);
+    read_register(AMP_FLOOR, read_before);
+    command_before = spi.command_in;
     spi.foreign_frame(1'b0, LEAD_OFFSET, 32'h2468ACE0);
     spi.foreign_frame(1'b0, CTRL, 32'h0000001F);
     spi.foreign_frame(1'b0, THERMAL, 32'h001F0000);
     spi.foreign_frame(1'b1, ID, 32'h0);
+    read_register(AMP_FLOOR, read_after);
+    check(spi.command_in == command_before && read_after == read_before,
+          $sformatf("a read of AMP_FLOOR shifted out %02h %08h after frames to another slave, %02h %08h before",
+                    spi.command_in, read_after, command_before, read_before));
     burst_read(7'h00, 14);
     for (int a = 0; a < 14; a++)
       check(burst_words[a] == snapshot[a],
@@ -1332,6 +1516,7 @@
 
   task automatic run_blanking();
     int          segment;
+    int          last;
     logic [31:0] flags;
 
     watchdog_us = 3000.0;
@@ -1381,13 +1566,63 @@
     segment = rx.segment_count - 1;
     cycles(3000);
     write_with_rule(CTRL, case_ctrl, 0);
-    wait_sample(sample_total - 1);
+
+    // The window ends in a run of lit samples, which are still in flight
+    // when the reset in test mode comes
+    last = sample_total - 40;
+    while (last > first_lit + 4200 && !lit_run(last - 4, last + 24))
+      last--;
+    if (last <= first_lit + 4200)
+      stop_on_bad_case("no run of lit samples near the end of the window");
+    wait_sample(last);
+    rx.sample_count = last + 1;
     if (case_ctrl[BIDIR])
       check(rx.segment_missed[segment] > 50 && rx.segment_lit[segment] > 50,
             $sformatf("with bidir off %0d samples lit and %0d of the model's lit ones dark",
                       rx.segment_lit[segment], rx.segment_missed[segment]));
-    end_window(sample_total - 1, 1'b0);
+    end_window(last, 1'b0);
+    reset_in_test_mode();
     required_checks = sample_total;
+  endtask
+
+  function automatic bit lit_run(input int first, input int last);
+    for (int s = first; s <= last; s++)
+      if (!rx.expected[s][30])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // In test mode every reset follows rst_n at once, so a pulse of rst_n
+  // between two core_clk edges must reset the chip with no edge in it. It
+  // comes while lit samples are in flight, in the scan capture mode at
+  // 25 MHz. Every sample from the pulse on must be dark with all codes 0.
+  task automatic reset_in_test_mode();
+    int seen;
+
+    step = "rst_n in test mode";
+    rx.checking = 1'b0;
+    switch_clock(40.0);
+    cycles(6);
+    rx.have_rise = 1'b0;
+    rx.checking = 1'b1;
+    @(posedge core_clk);
+    #(0.2 * period_ns);
+    check(drv_laser_en == 1'b1, "the laser was off before the reset in test mode");
+    test_mode = 1'b1;
+    #(0.1 * period_ns);
+    rst_n = 1'b0;
+    rx.all_dark = 1'b1;
+    #(0.1 * period_ns);
+    check(drv_clk == 1'b0 && drv_laser_en == 1'b0 && drv_data == 15'h0,
+          "drive outputs not in their reset state during rst_n in test mode");
+    rst_n = 1'b1;
+    seen = rx.samples_seen;
+    cycles(3);
+    #(0.2 * period_ns);
+    test_mode = 1'b0;
+    cycles(90);
+    check(rx.samples_seen >= seen + 25,
+          $sformatf("%0d drive samples after the reset in test mode", rx.samples_seen - seen));
   endtask
 
   // ---------------------------------------------------------------------

@@ -22,6 +22,7 @@ module spi_master (
 
   logic [31:0] tx_words [0:511];
   logic [31:0] rx_words [0:511];
+  logic [7:0]  command_in;
 
   // Request to the serving process. Callers hold the port while they fill
   // tx_words and read rx_words.
@@ -48,6 +49,7 @@ module spi_master (
     request_address = 7'h0;
     request_words = 0;
     request_cut = 0;
+    command_in = 8'h0;
   end
 
   task automatic fail(input string message);
@@ -135,6 +137,7 @@ module spi_master (
 
       for (int i = 7; i >= 0; i--) begin
         shift_bit(command[i], i != 7, in_bit, driven);
+        command_in[i] = in_bit;
         if (!driven)
           undriven_seen = 1'b1;
       end
