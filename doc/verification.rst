@@ -103,13 +103,15 @@ after a reset is dark until the host sets ``tables_loaded``.
 Results
 =======
 
-``signoff run --only design,bench`` passes all twelve runs on the RTL. The
-bench measures 3 core cycles per drive sample and a latency of 27 cycles on
-every sample of the exact runs, the same as ``LEAD_CYCLES``. ``signoff run
---only coverage`` passes its 90% line and branch bars. ``signoff run --only
-mutants`` catches 28 of 30 mutants over all modules and 18 of 20 in control
-logic, against bars of 26 and 14, and its four survivors are the ones below
-that no input can reveal.
+In the full sign-off run of the routed chip (``make signoff`` from a clean
+clone of commit 13f5b2e) the bench passes all twelve runs and its 17 items on
+the RTL. It measures 3 core cycles per drive sample and a latency of 27
+cycles on every sample of the exact runs, the same as ``LEAD_CYCLES``. Every
+run also passes on the synthesized and on the final netlist from four
+starting states (``gatesim``, 24 items). Coverage is 98.9% of lines and 98.8%
+of branches against bars of 90%. The mutant check catches 28 of 30 mutants
+over all modules and 18 of 20 in control logic, against bars of 26 and 14,
+and its four survivors are the ones below that no input can reveal.
 
 Surviving mutants
 -----------------
@@ -218,13 +220,14 @@ branch would otherwise take the value launched at the same edge.
        flag alone
      - two macros' names swapped
 
-On the ECO netlist of ``b3_eco`` the 12 chains hold 276 to 278 flops each
-(3,329 flops and 12 lockup latches; the 65 ``tck`` registers are left out),
+On the final netlist of the ``make signoff`` run of commit 13f5b2e the 12
+chains hold 276 to 278 flops each (18 or 19 falling-edge flops, a lockup
+latch and 258 or 259 rising-edge flops; the ``tck`` registers are left out),
 and every chain shifts its pattern back at the traced delay. No output is
 unknown in 5,803 samples after reset. MBIST finishes 349.8 us after its
 start with no fail flag, and each of the 11 runs with a stuck bit (stuck-at
 0 and 1, at a different word and bit in each macro) flags its own macro
-alone; the 12 runs took 38 minutes, four at a time.
+alone; the 12 runs took 22 minutes, all at once.
 
 Coverage
 ========

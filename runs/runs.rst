@@ -135,3 +135,13 @@ stated.
      - 1 (TopMetal2 fill spacing), one extra rule group unfinished
      - 1,323,790 with macros
      - :doc:`fitted_parasitics`
+   * - ``base_eco`` of 13f5b2e, balanced clock tree
+     - ECO, filled GDS, full sign-off run and own checks of ``make signoff``
+     - 35,376 (the flow report's standard cells)
+     - +0.413 (sign-off)
+     - 0.00
+     - +0.046 (fast)
+     - 0
+     - 0 (sign-off ``drc``, extra rule groups left out)
+     - 1,339,902 with macros
+     - :doc:`clock_balance`

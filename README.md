@@ -11,100 +11,99 @@ sends the codes as 15-bit double data rate with a forwarded clock. The chip,
 ![Routed layout](runs/routed_layout.png)
 
 The chip is routed, filled and sealed, and `make signoff` has run in one
-piece from a clean checkout, to a filled GDS and a full sign-off run in every
-mode and corner. It is **not signed off**: the misses listed below remain,
-each in signoff/pending with its figure. The RTL is frozen, with the outline
-derived in doc/spec.rst (Floorplan).
+piece from a clean clone of commit 13f5b2e, to a filled GDS, a full sign-off
+run in every mode and corner, and the project's own checks. It is **not
+signed off**: the sign-off command ended with SIGNOFF FAIL, since its
+`clocks` check failed on clock slew at 27 pins and its `electrical` check is
+open on two pads, and the project's clock-trunk and clock-figures checks
+fail. Each miss stands in signoff/pending with its figure. The RTL is frozen, with the outline derived
+in doc/spec.rst (Floorplan).
 
 ## Targets and results
 
-Figures come from the flow variant `base_eco` of a clean clone: `make finish`
-at commit fa6d534, then `make signoff` from commit a6d2019, whose sign-off
-step ran with the bench of a404691. The commits between changed the ECO
-script, the sign-off targets of the Makefile, the bench and documents only,
-so the flow's stages stayed valid. See runs/fitted_parasitics.rst. Each
-figure names its run or record.
+Figures come from the flow variant `base_eco` of that run: `make signoff`
+from a clean clone of commit 13f5b2e, sign-off command version 1.6d, with
+its record in runs/signoff.csv and the run's account in
+runs/clock_balance.rst. The commits after 13f5b2e change documents and the
+open items only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | one drive sample every 3 core cycles | 3 | bench `workload` through `signoff` |
 | Phase latency | at most 28 cycles, always the same | 27 on every sample, spread 0 | bench `workload` and `track` |
-| Core clock | 118 MHz (8.474 ns) at 1.08 V, 125 C | setup -0.053 ns on 1 of 7,715 endpoints (an SRAM read into `u_lut_b.dout[12]`); fast and typical corners and `shift` met | sign-off `slack` |
-| Hold | every mode at the slow and fast corners | met everywhere; worst +0.034 ns at fast | sign-off `slack` |
+| Core clock | 118 MHz (8.474 ns) at 1.08 V, 125 C | met in every mode and corner; worst +0.413 ns in `func` at slow (an SRAM read into `u_ram_o3.dout[21]`); `shift` at 0.000 ns on a lockup latch that borrows | sign-off `slack` |
+| Hold | every mode at the slow and fast corners | met everywhere; worst +0.046 ns at fast | sign-off `slack` |
 | Drive port | 5.7 ns setup, 1 ns hold at the laser driver, 10 pF | met at every corner | sign-off `slack` |
 | Video and ADC inputs | 2 to 8 ns from PCLK, 30 ns after `adc_clk` | met at every corner | sign-off `slack` |
-| Size | about 31,000 placed instances | 34,683 core cells placed and routed, plus 11 macros and 79 pads; 28,560 logic cells synthesized (`THERMAL_TAUS` = 1) | flow report of `base_eco`, sign-off `size` |
-| Outline | square die; core by the pad ring or 52% utilization | die 2364 um, core 1624 um set by the pad ring (1543 um at 52%) | doc/spec.rst |
+| Size | about 31,000 placed instances | 35,376 standard cells placed and routed (with tap, antenna and clock cells), plus 11 macros and 79 pads; 28,721 cells synthesized without buffers and ties (`THERMAL_TAUS` = 1) | flow report of `base_eco`, sign-off `size` |
+| Outline | square die; core by the pad ring or 52% utilization | die 2364 um, core 1624 um set by the pad ring (1543 um at 52%); utilization 50.9% with macros | doc/spec.rst, `make clock-figures` |
 | Layers | signals on Metal1 to Metal5 | met, no router marker, no open or short | sign-off `routing` |
 | Antennas | the kit's rules | met | sign-off `antenna` |
-| IR drop | 2% per rail at 1.25 x the workload's power | VDD 0.22%, VSS 0.22% at the workload's power (limit 1.6%) | sign-off `ir` |
-| EM | 60% of the LEF DC limits at 1.25 x the workload's current | worst 38.2% of that derated limit (VSS, TopVia2), reading the LEF's cut-layer values as mA per cut | `make em-supply` |
-| Clock trunk | twice minimum width, double vias | every via two cuts, Metal3 and Metal4 at 0.40 um; three Metal2 pin-access segments at 0.20 um (miss) | `make clock-trunk` |
-| Scan | full scan, 12 chains from `vid_data` to `drv_data` | 12 chains of 276 to 278 flops, shifted on the final netlist | `make scan-shift-sim` |
-| MBIST | working on the final netlist | clean run and 11 faulted runs on the final netlist, each fault flagged on its own macro | `make mbist-netlist-sim` |
-| DRC, LVS | clean, no waiver | LVS clean; DRC found one TopMetal2 fill spacing error (TM2Fil.b) in the rule groups that had finished, since fixed in the finishing script; the latch-up rules found nothing, and one extra rule group (front end) was still running at this writing | sign-off `drc`, `lvs` |
+| IR drop | 2% per rail at 1.25 x the workload's power | VDD 0.31%, VSS 0.24% (limit 1.6%) | sign-off `ir` |
+| Power | reported | 53.89 mW at the typical corner on the `workload` run | sign-off `power` |
+| EM | 60% of the LEF DC limits at 1.25 x the workload's current | worst 45.1% of that derated limit (VSS, Metal1), reading the LEF's cut-layer values as mA per cut | `make em-supply` |
+| Clock tree | skew 0.30 ns, insertion delay 2.5 ns | skew 0.535 ns at slow (miss) and 0.255 ns at fast; insertion delay 2.465 ns | `make clock-figures` |
+| Clock slew | 150 ps at the typical corner | 27 falling-edge register pins over, worst 201.7 ps (miss) | sign-off `clocks` |
+| Port skew | the larger of 3% of the period and 0.5 ns | met at every port register | sign-off `clocks` |
+| Clock trunk | twice minimum width, double vias | every via two cuts and every segment at 0.40 um but four Metal2 pin-access segments at 0.20 um (miss) | `make clock-trunk` |
+| Scan | full scan, 12 chains from `vid_data` to `drv_data` | 12 chains of 276 to 278 flops, each shifting its pattern back at the traced delay on the final netlist | `make scan-shift-sim` |
+| MBIST | working on the final netlist | a clean run and 11 faulted runs on the final netlist, each fault flagged on its own macro alone | `make mbist-netlist-sim` |
+| DRC, LVS | clean, no waiver | clean: 591 KLayout rules with density, LVS of the whole chip; the kit's extra rule groups left out, as at a release of over 10,000 cells | sign-off `drc`, `lvs` |
 
 ## Closed and open
 
 Closed (passing in the sign-off run of `base_eco` or in the project's own
 checks):
 
-- Function: design, bench (12 runs on the RTL), gate-level simulation of
-  every run on the synthesized and the final netlist, coverage and mutants.
+- Function: design, bench (12 runs and 17 items on the RTL), gate-level
+  simulation of every run on the synthesized and the final netlist, coverage
+  (98.9% of lines, 98.8% of branches), mutants (28 of 30 in all, 18 of 20
+  in the control logic).
 - Logic: size, structure, equivalence of the final netlist with the
-  synthesized one.
-- Layout: placement, macros, grid, routing, antennas, power and IR drop, LVS,
-  extraction and corners.
-- Constraints: sdc, constrained, exceptions; hold in every mode and corner;
-  the drive, video and ADC port budgets.
+  synthesized one and with the RTL (`rtl`), clock-domain crossings.
+- Layout: placement, macros, grid, routing, antennas, power and IR drop,
+  DRC, LVS, extraction and corners.
+- Constraints: sdc, constrained, exceptions; setup and hold in every mode and
+  corner; the drive, video and ADC port budgets; port skew.
 - Own checks: floorplan and scan targets on the final database, scan shift
-  through all 12 chains, MBIST with a fault in each macro, four-state reset,
-  supply EM.
+  through all 12 chains, MBIST with a fault in each macro, four-state reset
+  (23 outputs known in 5,803 samples), supply EM.
 
 Open (each has a row in signoff/pending with its figure):
 
-- Setup at the slow corner: -0.053 ns on one SRAM read path, whose
-  `sg13g2_nand2_1` drives 251 fF across the macro. The ECO's new wire-length
-  limit met setup in every mode and corner on the same routed database, and
-  left one slew miss (`c1_eco` in runs/fitted_parasitics.rst).
-- Electrical: slew over the limit at 14 pins at the slow corner (SRAM data
-  inputs on nets to three or four macros, worst 1.08 ns against 0.60 ns),
-  and the tri-state pads `spi_miso` and `tdo` at 10.25 pF, beyond the 10 pF
-  tables of every tri-state pad in the kit.
-- Clocks: port-register skew of the falling-edge drive registers (0.79 ns
-  against 0.5 at slow), which comes from the clock input pad itself (its
-  output falls in 0.66 ns and rises in 0.13 ns); clock slew at four lockup
-  latches at the typical corner (227 ps against 150).
-- The sign-off record: runs/signoff.csv is written when the recording run
-  ends, and it had not ended at this writing.
-- The final netlist against the RTL (`rtl`): 17 bits of
-  `u_predist.code_linear_q` differ in next state. Synthesis merged
-  `word_select_q[2]` into `emitter_captured_q[1]` and stores
-  `word_select_q[0]` inverted; under that mapping the logic is equal, and
-  differs only in states that no clock reaches. The RTL change that removes
-  the duplicate register is not yet made.
-- Clock trunk: three Metal2 pin-access segments at minimum width, at the
-  clock pad and the buffer beside it. Clock figures: register skew 1.37 ns
-  at slow and 0.64 ns at fast against 0.30, insertion delay 2.92 ns against
-  2.5 (`make clock-figures`).
-- DRC: one TopMetal2 fill pair 1.98 um apart (TM2Fil.b, 3.00 um) in the
-  GDS of the run. The finishing script now removes such pairs, and on the
-  GDS of `c1_eco` it removed two squares and the kit's density rules passed.
-  The latch-up rules finished after three hours with no marker. One extra
-  group of front-end rules, single-threaded, had run for more than three
-  hours without a result when these figures were written.
-
-Failed in the run and fixed since, so without a row: crossings. The run's
-crossing list named the flops that ended each chain in the placement of
-`b3`, and with the new placement two lockup latches took other flops. The
-entry now names every falling-edge flop of the core, and
-`signoff run --only crossings` on `base_eco` passed with it.
+- Clock slew (`clocks`): 27 falling-edge register pins over 150 ps at the
+  typical corner, worst 201.7 ps. Their clock inverters each take up to
+  eight SRAM input registers, which stand in a column along a macro's pin
+  edge, so the nets run 330 to 620 um. Compact groups cured the slew at the
+  tree step but, with two to three times as many inverters on the tree,
+  worsened the skew, and were not kept (runs/clock_balance.rst).
+- Clock figures: register skew 0.535 ns at slow against 0.30 ns. The gated
+  and falling-edge registers now sit inside the leaves' range; what is left
+  is the spread of the tree builder's own leaves once routed.
+- Electrical: the tri-state pads `spi_miso` and `tdo` at 10.25 pF, their own
+  0.25 pF on top of the 10 pF board load, beyond the 10 pF tables of every
+  tri-state and bidirectional pad in the kit. Every slew, capacitance and
+  fanout limit of the core is met.
+- Clock trunk: four Metal2 segments of 1.9 to 3.1 um at minimum width, where
+  the trunk meets the clock pad's output and the pins of its two buffers.
+  The detailed router narrows a non-default-rule wire at a pin, and the
+  installed version has no setting to keep it wide.
 
 Weakness found by reasoning: the EM check reads the technology LEF's DC
 value of a cut layer as milliamperes per cut. Read as milliamperes per square
 micron of cut area, the limit of Via1 to Via4 would be 0.0144 mA a cut, and
 the worst Via1 would exceed it; the kit's documents that would settle the
 unit were not read.
+
+## RTL freeze
+
+The RTL is frozen with a square die of 2364 um and a square core of 1624 um
+(doc/spec.rst, Floorplan). One change was made after the freeze, for a
+failing sign-off check: `rtl` found 17 bits of `u_predist.code_linear_q`
+that differed in next state, because synthesis had merged the third bit of
+`word_select_q` into `emitter_captured_q[1]`. Commit 350fd32 makes
+`word_select_q` two bits and takes blue from `emitter_captured_q[1]`; the
+bench and coverage passed on it, and `rtl` passed in the run above.
 
 ## Layout of the repository
 
@@ -140,13 +139,10 @@ KLayout and Python 3.
     make ci             # the test command: what CI runs
 
 `make ci` is the test command; `.ci/run` installs what it needs and calls it.
-With an empty HOME it passed on a clean clone of commit e1cfab6 in 17
-minutes; later commits changed documents only.
+With an empty HOME it passed on a clean clone of commit 13f5b2e in 27
+minutes, beside other runs on the machine.
 
-`make signoff` takes about four hours on 8 threads and runs outside CI: 50
-minutes to the routed database, 40 for the ECO and its reroute, 15 for the
-GDS finishing, and the rest for the sign-off command and the own checks. The
-figures above come from one such run on a clean clone. The ECO script has
-since gained a wire-length limit for the SRAM input nets, tried once on the
-same routed database (runs/fitted_parasitics.rst), and `make signoff` has not
-yet run with it.
+`make signoff` runs outside CI. On 8 threads the run above took 75 minutes
+to the routed database, 6 more for the merged GDS, 6 for sign-off's
+extraction that the ECO reads, 30 for the ECO and its reroute, 9 for the GDS
+finishing, 55 for the sign-off command and 34 for the own checks.
