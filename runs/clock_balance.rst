@@ -251,6 +251,48 @@ and the leaf spread grew (leaves 2.056 to 2.476 ns at 200 um). The change
 was not kept. The next try will put the inverters of one tree net behind a
 buffer of their own, so that the tree sees a single load.
 
+Registers above the leaf clusters
+=================================
+
+Of the early registers, 34 hang on the register tree's last level above the
+leaf clusters (nets ``clknet_7_*__leaf_core_clk_in_regs``), one buffer short
+of the leaves. Routed, they took their edge at 1.900 to 2.117 ns against the
+leaves' 2.017 to 2.385 ns, a mean 0.14 ns earlier. The pass that moves
+registers from upper nets onto leaves matched only nets whose driver is
+named ``clkbuf_N_M_0_*`` and missed these drivers (``clkbuf_N_M__f_*``). It
+now takes both in the register tree. The gated trees are left as they are,
+since there the ``__f`` nets are the leaves.
+
+At the tree step on the same placement (slow corner, placement parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree step
+     - Registers moved
+     - Leaves (ns)
+     - Register skew
+     - Worst register clock slew
+   * - as in the run above
+     - 6
+     - 2.084 to 2.360
+     - 0.353 ns
+     - 181 ps
+   * - with the ``__f`` nets
+     - 40
+     - 2.211 to 2.336
+     - 0.228 ns
+     - 189 ps
+   * - as well, falling-edge groups sorted along their longer side
+     - 40
+     - 2.198 to 2.375
+     - 0.287 ns
+     - 176 ps
+
+The second row is the flow as it now stands. Sorting along the longer
+side left an 805 um group, since many groups are spread in both directions,
+and was not kept. A routed run with the new pass has not yet been made.
+
 Open
 ====
 

@@ -81,7 +81,10 @@ foreach inst_name $macros {
 # The tree builder hangs a few registers and the lockup latches on upper tree
 # nets, whose far ends are too slow for the clock slew limit (up to 233 ps at
 # typical) and arrive early. Each goes on the nearest leaf of its tree that
-# has room under the fanout limit.
+# has room under the fanout limit. In the register tree this takes in the
+# nets of the last level above the leaf clusters (clkbuf_N_M__f_*), whose 34
+# registers took the edge 0.14 ns before the leaves once routed. The gated
+# trees keep theirs, since those nets are their leaves.
 proc clock_leaf_nets { root } {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
@@ -115,7 +118,10 @@ proc nearest_leaf { inst leaves preferred } {
 set moved 0
 foreach net [$block getNets] {
   set driver [clock_net_driver $net]
-  if { $driver eq "NULL" || ![regexp {^clkbuf_[0-9]+_[0-9]+_0_(.*)$} [$driver getName] -> root] } {
+  if { $driver eq "NULL" || ![regexp {^clkbuf_[0-9]+_[0-9]+_(0|_f)_(.*)$} [$driver getName] -> level root] } {
+    continue
+  }
+  if { $level eq "_f" && $root ne "core_clk_in_regs" } {
     continue
   }
   set leaves {}
