@@ -25,7 +25,10 @@ Figures come from the flow variant `base_eco` of that run: `make signoff`
 from a clean clone of commit 13f5b2e, sign-off command version 1.6d, with
 its record in runs/signoff.csv and the run's account in
 runs/clock_balance.rst. The commits after 13f5b2e change documents and the
-open items only.
+open items, and commit cec1b12 changes the clock tree step: registers that
+the tree builder hung one level above the leaf clusters now go onto leaves,
+which took the register skew at the tree step from 0.353 to 0.228 ns. No
+routed run of that change is complete at this writing.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -78,7 +81,9 @@ Open (each has a row in signoff/pending with its figure):
   tree step but, with two to three times as many inverters on the tree,
   worsened the skew, and were not kept (runs/clock_balance.rst).
 - Clock figures: register skew 0.535 ns at slow against 0.30 ns. The gated
-  and falling-edge registers now sit inside the leaves' range; what is left
+  and falling-edge registers now sit inside the leaves' range. Of the rest,
+  34 registers hung one level above the leaf clusters and took the edge
+  0.14 ns early, which the tree step now corrects (cec1b12); the remainder
   is the spread of the tree builder's own leaves once routed.
 - Electrical: the tri-state pads `spi_miso` and `tdo` at 10.25 pF, their own
   0.25 pF on top of the 10 pF board load, beyond the 10 pF tables of every
