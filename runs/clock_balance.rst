@@ -220,6 +220,13 @@ they stand in a column, so most inverter nets ran 330 to 620 um in y
 ``clknet_fall_12`` eight registers over 620 um, with five antenna diodes that
 the router added for its length).
 
+The inverters' inputs add to it. Each inverter stands at its group's centre
+and takes its input from a level-2 or level-3 tree net whose driver stands
+65 to 925 um away (median 375 um), so those upper nets carry long
+branches. At the typical corner the inverters' input slew reached 274 ps
+(``clkinv_fall_18``, 799 um from its driver), and their outputs 177 ps at
+the pin. The same long branches load the upper nets that feed the leaves.
+
 We tried splitting each tree net's group across its longer side until every
 chunk had at most eight registers within a box of given width plus height,
 and judged it at the tree step on the same placement (slow corner, placement
@@ -249,7 +256,8 @@ The slew was cured, but each inverter's input is one more load on an upper
 tree net, and with two to three times as many inverters those nets slowed
 and the leaf spread grew (leaves 2.056 to 2.476 ns at 200 um). The change
 was not kept. The next try will put the inverters of one tree net behind a
-buffer of their own, so that the tree sees a single load.
+buffer of their own near them, so that the tree sees a single load and no
+long branch.
 
 Registers above the leaf clusters
 =================================
