@@ -94,6 +94,13 @@ Open (each has a row in signoff/pending with its figure):
   The detailed router narrows a non-default-rule wire at a pin, and the
   installed version has no setting to keep it wide.
 
+DRC runs without the kit's extra rule groups, which the sign-off
+configuration leaves out as a release run does for a design of over 10,000
+cells. On earlier GDS files of this chip five of the six groups ran to the
+end with no marker (four on the first clean `base_eco`, one on `c1_eco`,
+runs/fitted_parasitics.rst); the front-end group ran over three hours
+single-threaded without a result and was stopped.
+
 Weakness found by reasoning: the EM check reads the technology LEF's DC
 value of a cut layer as milliamperes per cut. Read as milliamperes per square
 micron of cut area, the limit of Via1 to Via4 would be 0.0144 mA a cut, and
