@@ -297,9 +297,40 @@ At the tree step on the same placement (slow corner, placement parasitics):
      - 0.287 ns
      - 176 ps
 
-The second row is the flow as it now stands. Sorting along the longer
+The second row is the flow of commit cec1b12. Sorting along the longer
 side left an 805 um group, since many groups are spread in both directions,
-and was not kept. A routed run with the new pass has not yet been made.
+and was not kept.
+
+Routed with the new pass
+========================
+
+Commit cec1b12 was taken from the tree step through detailed routing, with
+synthesis, floorplan and placement copied from the ``make signoff`` run
+above (their inputs did not change). Read with sign-off's extraction of the
+routed ``base``, before the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 13f5b2e
+     - cec1b12
+   * - register latency, slow
+     - 2.064 to 2.632 ns
+     - 2.231 to 2.602 ns
+   * - register skew, slow
+     - 0.568 ns
+     - 0.371 ns
+   * - register skew, fast
+     - 0.283 ns
+     - 0.222 ns
+   * - register clock pins over 150 ps, typical (probe)
+     - not taken
+     - 52, worst 217 ps
+
+The skew figures come from ``tests/clock_figures.tcl`` on the routed
+database and the ECO's extraction, so they are pre-ECO figures. The ECO of
+13f5b2e took its skew from 0.568 to 0.535 ns.
 
 Open
 ====
