@@ -27,8 +27,11 @@ its record in runs/signoff.csv and the run's account in
 runs/clock_balance.rst. The commits after 13f5b2e change documents and the
 open items, and commit cec1b12 changes the clock tree step: registers that
 the tree builder hung one level above the leaf clusters now go onto leaves,
-which took the register skew at the tree step from 0.353 to 0.228 ns. No
-routed run of that change is complete at this writing.
+which took the register skew at the tree step from 0.353 to 0.228 ns. A
+routed run of it, read before its ECO with sign-off's extraction, had
+register skew 0.371 ns at slow (0.568 ns for 13f5b2e at the same point) and
+0.222 ns at fast (runs/clock_balance.rst). Its ECO and sign-off run had not
+finished at this writing.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
