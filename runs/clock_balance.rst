@@ -328,8 +328,41 @@ routed ``base``, before the ECO:
      - not taken
      - 52, worst 217 ps
 
+A second routed run tried the falling-edge groups again on top of
+cec1b12, from a working copy that was not committed: each tree net's
+registers were halved across their longer side into chunks of at most eight
+within 200 um, each with an ``sg13g2_inv_8`` at its centre, and up to six
+chunks of a tree net shared one ``sg13g2_buf_8`` at their centre, which the
+retune rounds moved like a clock gate. At the tree step it gave 67
+inverters behind 12 buffers, register skew 0.313 ns and worst register clock
+slew 71 ps (slow, placement parasitics). Routed, before the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - cec1b12
+     - shared buffers
+   * - register skew, slow
+     - 0.371 ns
+     - 0.513 ns
+   * - register skew, fast
+     - 0.222 ns
+     - 0.284 ns
+   * - register clock pins over 150 ps, typical (probe)
+     - 52, worst 217 ps
+     - none, worst 147 ps (a macro clock pin)
+
+The shared buffers cure the clock slew but cost 0.14 ns of skew, so neither
+closes both. At the tree step the falling-edge registers already spread
+from 2.104 to 2.417 ns, since the retune moves all chunks behind one buffer
+together. The next step is to keep the shared buffers and balance the chunks
+behind each buffer against each other.
+
 The skew figures come from ``tests/clock_figures.tcl`` on the routed
-database and the ECO's extraction, so they are pre-ECO figures. The ECO of
+database and the ECO's extraction, so they are pre-ECO figures. The slew
+counts come from a probe that reads every register clock pin's slew at the
+typical corner with the same extraction. The ECO of
 13f5b2e took its skew from 0.568 to 0.535 ns.
 
 Open

@@ -31,7 +31,10 @@ which took the register skew at the tree step from 0.353 to 0.228 ns. A
 routed run of it, read before its ECO with sign-off's extraction, had
 register skew 0.371 ns at slow (0.568 ns for 13f5b2e at the same point) and
 0.222 ns at fast (runs/clock_balance.rst). Its ECO and sign-off run had not
-finished at this writing.
+finished at this writing. A further routed trial, not committed, gave each
+compact group of falling-edge registers its own inverter behind a shared
+buffer: it cured the clock slew (worst 147 ps at typical) but left 0.513 ns
+of skew before its ECO, and is described in the same record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
