@@ -133,12 +133,14 @@ ECO_VARIANT ?= $(FLOW_VARIANT)_eco
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lbs_chip/$(ECO_VARIANT)
 ECO_PARASITICS ?= build/signoff/eco_parasitics/parasitics
 
-.PHONY: eco eco-parasitics
+.PHONY: eco eco-db eco-gds eco-parasitics
 eco-parasitics:
 	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(FLOW_VARIANT) -j 2 --out build/signoff/eco_parasitics > build/eco_parasitics.log 2>&1; \
 	  ls $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef
 
-eco:
+eco: eco-db eco-gds
+
+eco-db:
 	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/logs/ihp-sg13g2/lbs_chip/$(ECO_VARIANT)
 	cp -p $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
@@ -150,8 +152,47 @@ eco:
 	  $(OPENROAD) flow/scripts/eco.tcl > $(FLOW_WORK)/logs/ihp-sg13g2/lbs_chip/$(ECO_VARIANT)/eco.log 2>&1 || \
 	  { tail -30 $(FLOW_WORK)/logs/ihp-sg13g2/lbs_chip/$(ECO_VARIANT)/eco.log; exit 1; }
 	grep "^eco:\|worst slack" $(FLOW_WORK)/logs/ihp-sg13g2/lbs_chip/$(ECO_VARIANT)/eco.log
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
+
+eco-gds:
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
 	$(MAKE) --no-print-directory final-gds FLOW_VARIANT=$(ECO_VARIANT)
+
+# Clock balance on the timing ECO's routed database, in two passes: each reads
+# the sign-off extraction of its input. The first writes the variant
+# $(FLOW_VARIANT)_bal1, the second the 6_1_fill stage of $(FLOW_VARIANT)_bal,
+# whose final report, GDS and filled GDS the flow then makes.
+BALANCE_VARIANT ?= $(FLOW_VARIANT)_bal
+BALANCE1_VARIANT = $(FLOW_VARIANT)_bal1
+BALANCE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lbs_chip/$(BALANCE_VARIANT)
+BALANCE1_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lbs_chip/$(BALANCE1_VARIANT)
+BALANCE_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/lbs_chip/$(BALANCE_VARIANT)
+
+# $(call balance_pass,input variant,input results,output odb,log name,window rule)
+define balance_pass
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(1) -j 2 --out build/signoff/$(4)_parasitics > build/$(4)_parasitics.log 2>&1; \
+	  ls build/signoff/$(4)_parasitics/parasitics/slow_1p08V_125C.spef build/signoff/$(4)_parasitics/parasitics/fast_1p32V_m40C.spef
+	FLOW_HOME=$(FLOW_HOME) BALANCE_INPUT_DB=$(2)/6_final.odb BALANCE_INPUT_SDC=$(2)/6_final.sdc \
+	  BALANCE_SPEF_SLOW=build/signoff/$(4)_parasitics/parasitics/slow_1p08V_125C.spef \
+	  BALANCE_SPEF_FAST=build/signoff/$(4)_parasitics/parasitics/fast_1p32V_m40C.spef \
+	  BALANCE_OUTPUT_DB=$(3) BALANCE_WINDOW=$(5) \
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 DONT_USE_CELLS="sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
+	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	  $(OPENROAD) flow/scripts/clock_balance.tcl > $(BALANCE_LOGS)/$(4).log 2>&1 || \
+	  { tail -30 $(BALANCE_LOGS)/$(4).log; exit 1; }
+	grep "^balance:\|worst slack" $(BALANCE_LOGS)/$(4).log | grep -v "nets routed again"
+endef
+
+.PHONY: balance
+balance:
+	mkdir -p $(BALANCE1_RESULTS) $(BALANCE_RESULTS) $(BALANCE_LOGS)
+	cp -p $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/6_final.sdc $(BALANCE1_RESULTS)/
+	cp -p $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/6_final.sdc $(BALANCE_RESULTS)/
+	cp $(ECO_RESULTS)/6_final.sdc $(BALANCE_RESULTS)/6_1_fill.sdc
+	$(call balance_pass,$(ECO_VARIANT),$(ECO_RESULTS),$(BALANCE1_RESULTS)/6_final.odb,balance1,median)
+	$(call balance_pass,$(BALANCE1_VARIANT),$(BALANCE1_RESULTS),$(BALANCE_RESULTS)/6_1_fill.odb,balance2,densest)
+	$(ORFS) FLOW_VARIANT=$(BALANCE_VARIANT) do-6_report do-gds
+	$(MAKE) --no-print-directory final-gds FLOW_VARIANT=$(BALANCE_VARIANT)
 
 # Layer RC of the flow, fitted to the sign-off extraction of a routed variant
 # (its parasitics check must have run into RC_FIT_SIGNOFF)
@@ -168,33 +209,50 @@ layer-rc:
 # Full sign-off
 # ---------------------------------------------------------------------------
 
-# Every result from the sources: the flow to a filled GDS, the sign-off
-# command in every mode, and the project's own checks on the final layout and
-# netlist. Each step runs even when an earlier check fails; the summary lists
-# the failures.
+# Every result from the sources: the flow, the timing ECO and the clock
+# balance to a filled GDS, the sign-off command in every mode, and the
+# project's own checks on the final layout and netlist. The checks that read
+# none of the sign-off run's output run beside it; EM and the clock figures
+# read its current files and extraction, and follow it. Each step runs even
+# when an earlier check fails; the summary lists the failures.
 SIGNOFF_FULL_OUT = build/signoff/lbs_chip
-SIGNOFF_CHECKS = scan-shift-sim mbist-netlist-sim reset-x-sim em-supply clock-trunk clock-figures floorplan-check
+SIGNOFF_CHECKS_BESIDE = scan-shift-sim mbist-netlist-sim reset-x-sim clock-trunk floorplan-check
+SIGNOFF_CHECKS_AFTER = em-supply clock-figures
+SIGNOFF_CHECKS = $(SIGNOFF_CHECKS_BESIDE) $(SIGNOFF_CHECKS_AFTER)
 
-.PHONY: signoff signoff-run signoff-checks
+.PHONY: signoff signoff-run signoff-checks signoff-checks-beside signoff-checks-after
 
 signoff:
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory eco-parasitics
-	$(MAKE) --no-print-directory eco
-	$(MAKE) -k --no-print-directory signoff-run signoff-checks FLOW_VARIANT=$(ECO_VARIANT)
+	$(MAKE) --no-print-directory eco-db
+	$(MAKE) --no-print-directory balance
+	$(MAKE) -k -j 2 --no-print-directory signoff-run signoff-checks-beside FLOW_VARIANT=$(BALANCE_VARIANT); \
+	  status=$$?; $(MAKE) --no-print-directory signoff-checks-after FLOW_VARIANT=$(BALANCE_VARIANT) && exit $$status
 
 signoff-run:
 	mkdir -p build
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j 4 --record --out $(SIGNOFF_FULL_OUT) > build/signoff_run.log 2>&1; \
 	  status=$$?; grep -v "^ *note:" build/signoff_run.log | tail -60; exit $$status
 
-signoff-checks:
+# $(call own_checks,LIST)
+define own_checks
 	failed=""; \
-	for check in $(SIGNOFF_CHECKS); do \
+	for check in $(1); do \
 	  $(MAKE) --no-print-directory $$check FLOORPLAN_DB=$(FLOW_RESULTS)/6_final.odb || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
-	echo "own checks passed: $(SIGNOFF_CHECKS)"
+	echo "own checks passed: $(1)"
+endef
+
+signoff-checks:
+	$(call own_checks,$(SIGNOFF_CHECKS))
+
+signoff-checks-beside:
+	$(call own_checks,$(SIGNOFF_CHECKS_BESIDE))
+
+signoff-checks-after:
+	$(call own_checks,$(SIGNOFF_CHECKS_AFTER))
 
 # Picture of the placed chip for runs/ and the README
 IMAGE_DB ?= $(FLOW_RESULTS)/3_place.odb
