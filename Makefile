@@ -160,8 +160,9 @@ eco-gds:
 
 # Clock balance on the timing ECO's routed database, in two passes: each reads
 # the sign-off extraction of its input. The first writes the variant
-# $(FLOW_VARIANT)_bal1, the second the 6_1_fill stage of $(FLOW_VARIANT)_bal,
-# whose final report, GDS and filled GDS the flow then makes.
+# $(FLOW_VARIANT)_bal1, the second $(FLOW_VARIANT)_bal; then the clock trunk
+# is routed again into its 6_1_fill stage, whose final report, GDS and filled
+# GDS the flow then makes.
 BALANCE_VARIANT ?= $(FLOW_VARIANT)_bal
 BALANCE1_VARIANT = $(FLOW_VARIANT)_bal1
 BALANCE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lbs_chip/$(BALANCE_VARIANT)
@@ -190,7 +191,12 @@ balance:
 	cp -p $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/6_final.sdc $(BALANCE_RESULTS)/
 	cp $(ECO_RESULTS)/6_final.sdc $(BALANCE_RESULTS)/6_1_fill.sdc
 	$(call balance_pass,$(ECO_VARIANT),$(ECO_RESULTS),$(BALANCE1_RESULTS)/6_final.odb,balance1,median)
-	$(call balance_pass,$(BALANCE1_VARIANT),$(BALANCE1_RESULTS),$(BALANCE_RESULTS)/6_1_fill.odb,balance2,densest)
+	$(call balance_pass,$(BALANCE1_VARIANT),$(BALANCE1_RESULTS),$(BALANCE_RESULTS)/6_1_balanced.odb,balance2,densest)
+	# the trunk routed again; 4 threads, as in the run of record
+	TRUNK_INPUT_DB=$(BALANCE_RESULTS)/6_1_balanced.odb TRUNK_OUTPUT_DB=$(BALANCE_RESULTS)/6_1_fill.odb \
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	  openroad -no_init -threads 4 -exit flow/scripts/trunk_reroute.tcl > $(BALANCE_LOGS)/trunk_reroute.log 2>&1 || \
+	  { tail -30 $(BALANCE_LOGS)/trunk_reroute.log; exit 1; }
 	$(ORFS) FLOW_VARIANT=$(BALANCE_VARIANT) do-6_report do-gds
 	$(MAKE) --no-print-directory final-gds FLOW_VARIANT=$(BALANCE_VARIANT)
 
@@ -209,9 +215,10 @@ layer-rc:
 # Full sign-off
 # ---------------------------------------------------------------------------
 
-# Every result from the sources: the flow, the timing ECO and the clock
-# balance to a filled GDS, the sign-off command in every mode, and the
-# project's own checks on the final layout and netlist. The checks that read
+# Every result from the sources: the flow and the timing ECO to a filled GDS,
+# the sign-off command in every mode, and the project's own checks on the
+# final layout and netlist. The clock balance stage (make balance) is left
+# out until a sign-off run of it with the trunk routed again has passed. The checks that read
 # none of the sign-off run's output run beside it; EM and the clock figures
 # read its current files and extraction, and follow it. Each step runs even
 # when an earlier check fails; the summary lists the failures.
@@ -225,10 +232,9 @@ SIGNOFF_CHECKS = $(SIGNOFF_CHECKS_BESIDE) $(SIGNOFF_CHECKS_AFTER)
 signoff:
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory eco-parasitics
-	$(MAKE) --no-print-directory eco-db
-	$(MAKE) --no-print-directory balance
-	$(MAKE) -k -j 2 --no-print-directory signoff-run signoff-checks-beside FLOW_VARIANT=$(BALANCE_VARIANT); \
-	  status=$$?; $(MAKE) --no-print-directory signoff-checks-after FLOW_VARIANT=$(BALANCE_VARIANT) && exit $$status
+	$(MAKE) --no-print-directory eco
+	$(MAKE) -k -j 2 --no-print-directory signoff-run signoff-checks-beside FLOW_VARIANT=$(ECO_VARIANT); \
+	  status=$$?; $(MAKE) --no-print-directory signoff-checks-after FLOW_VARIANT=$(ECO_VARIANT) && exit $$status
 
 signoff-run:
 	mkdir -p build

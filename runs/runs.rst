@@ -145,3 +145,23 @@ stated.
      - 0 (sign-off ``drc``, extra rule groups left out)
      - 1,339,902 with macros
      - :doc:`clock_balance`
+   * - ``base_eco`` of cec1b12 (run F), registers onto leaves at the tree step
+     - ECO, filled GDS, full sign-off run and own checks of ``make signoff``
+     - 35,426 (sign-off's placed cells)
+     - +0.294 (sign-off)
+     - 0.00
+     - +0.054 (fast)
+     - 0
+     - 0 (sign-off ``drc``, extra rule groups left out)
+     - 1,340,499 with macros (554,274 standard cells)
+     - :doc:`routed_balance`
+   * - ``base_bal`` of c855e5c, clock balance on run F's ``base_eco``
+     - two balance passes, filled GDS, full sign-off run and own checks
+     - 35,515 (sign-off's placed cells)
+     - +0.265 (sign-off)
+     - 0.00
+     - +0.015 (fast)
+     - 0
+     - 0 (sign-off ``drc``); ``routing`` and ``lvs`` fail on an open trunk net
+     - 1,342,487 with macros (556,262 standard cells)
+     - :doc:`routed_balance`
