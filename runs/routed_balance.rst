@@ -199,9 +199,11 @@ sign-off command beside the own checks that read none of its output.
   routed again; the detailed router rerouted them itself, as it did on the
   first version's database (62 Metal2 segments of ``core_clk_in`` before,
   11 after).
-* The project's clock-trunk check passed this database: it reads the width
-  and cuts of the wires that exist, not whether they reach every pin. That
-  is a weakness of the check, which sign-off's ``routing`` covers here.
+* The project's clock-trunk check passed this database: it read the width
+  and cuts of the wires that exist, not whether they join. It now also
+  counts each trunk net's connected pieces of metal, and fails this
+  database with ``core_clk_in`` in 2 pieces (run F's trunk and the balanced
+  database with the trunk routed again read one piece each).
 
 Its other figures: setup +0.265 ns in ``func`` at slow, hold +0.015 ns at
 fast, worst clock-pin slew 141.0 ps at typical, 35,515 placed cells,

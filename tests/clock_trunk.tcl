@@ -1,4 +1,5 @@
-# core_clk trunk on the routed database: twice minimum width and double vias
+# core_clk trunk on the routed database: twice minimum width, double vias,
+# and each net's metal in one piece
 
 set database build/flow/results/ihp-sg13g2/lbs_chip/base/6_final.odb
 if { [info exists ::env(CLOCK_TRUNK_DB)] } {
@@ -115,7 +116,67 @@ proc record_via { via } {
   incr vias($name)
 }
 
+# Pieces of metal, for connectivity: a via counts on both its layers, and
+# its two pieces are joined
+proc record_piece { layer box } {
+  global pieces
+  lappend pieces [list [$layer getName] {*}$box]
+}
+
+proc record_via_pieces { via box } {
+  global pieces links
+  record_piece [$via getBottomLayer] $box
+  record_piece [$via getTopLayer] $box
+  set last [expr { [llength $pieces] - 1 }]
+  lappend links [list [expr { $last - 1 }] $last]
+}
+
+# Number of connected groups among the pieces: two pieces join where they
+# touch or overlap on one layer
+proc piece_groups {} {
+  global pieces links
+  set count [llength $pieces]
+  for { set i 0 } { $i < $count } { incr i } {
+    set parent($i) $i
+  }
+  proc find { parent_name i } {
+    upvar 1 $parent_name parent
+    while { $parent($i) != $i } {
+      set i $parent($i)
+    }
+    return $i
+  }
+  foreach link $links {
+    lassign $link i j
+    set root_a [find parent $i]
+    set root_b [find parent $j]
+    if { $root_a != $root_b } {
+      set parent($root_a) $root_b
+    }
+  }
+  for { set i 0 } { $i < $count } { incr i } {
+    lassign [lindex $pieces $i] layer_a ax0 ay0 ax1 ay1
+    for { set j [expr { $i + 1 }] } { $j < $count } { incr j } {
+      lassign [lindex $pieces $j] layer_b bx0 by0 bx1 by1
+      if { $layer_a eq $layer_b && $ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1 } {
+        set root_a [find parent $i]
+        set root_b [find parent $j]
+        if { $root_a != $root_b } {
+          set parent($root_a) $root_b
+        }
+      }
+    }
+  }
+  set roots {}
+  for { set i 0 } { $i < $count } { incr i } {
+    lappend roots [find parent $i]
+  }
+  return [llength [lsort -unique $roots]]
+}
+
 foreach net $trunk {
+  set pieces {}
+  set links {}
   array unset narrowest
   array unset segments
   array unset fewest_cuts
@@ -134,12 +195,16 @@ foreach net $trunk {
       while { [$paths getNextShape $path_shape] } {
         set shape [$path_shape cget -shape]
         set type [$shape getType]
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
         if { $type == $odb::dbShape_VIA } {
           record_via [$shape getVia]
+          record_via_pieces [$shape getVia] $box
         } elseif { $type == $odb::dbShape_TECH_VIA } {
           record_via [$shape getTechVia]
+          record_via_pieces [$shape getTechVia] $box
         } else {
           record_segment [$path_shape cget -layer] [expr { min([$shape getDX], [$shape getDY]) }]
+          record_piece [$path_shape cget -layer] $box
         }
       }
     }
@@ -148,14 +213,18 @@ foreach net $trunk {
   # Special wires, in case the trunk is drawn by a script
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       if { [$box isVia] } {
         if { [$box getTechVia] != "NULL" } {
-          record_via [$box getTechVia]
+          set via [$box getTechVia]
         } else {
-          record_via [$box getBlockVia]
+          set via [$box getBlockVia]
         }
+        record_via $via
+        record_via_pieces $via $rect
       } else {
         record_segment [$box getTechLayer] [expr { min([$box getDX], [$box getDY]) }]
+        record_piece [$box getTechLayer] $rect
       }
     }
   }
@@ -184,6 +253,11 @@ foreach net $trunk {
     if { $fewest_cuts($via_name) < 2 } {
       fail "clock trunk: $name has $vias($via_name) single-cut via(s) $via_name"
     }
+  }
+  set groups [piece_groups]
+  puts "  metal in $groups connected piece(s)"
+  if { $groups > 1 } {
+    fail "clock trunk: $name is in $groups pieces of metal that do not touch"
   }
   if { $failures == $net_failures } {
     puts "PASS clock trunk: $name"

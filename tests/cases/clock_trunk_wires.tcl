@@ -6,9 +6,10 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
 # wide: twice minimum width and double-cut vias throughout. narrow and
-# single_cut spoil one route of the pad's net, and unrouted removes the wires.
+# single_cut spoil one route of the pad's net, split leaves a 20 um gap in
+# one, and unrouted removes the wires.
 set style $::env(TRUNK_STYLE)
-if { $style ni {wide narrow single_cut unrouted} } {
+if { $style ni {wide narrow single_cut unrouted split} } {
   error "unknown style $style"
 }
 
@@ -103,6 +104,16 @@ foreach net $nets {
     } elseif { !$spoiled && $style == "single_cut" } {
       set via2 Via2_XX
       set spoiled 1
+    }
+    if { !$spoiled && $style == "split" } {
+      # a 20 um gap halfway: the route is in two pieces
+      lassign [center $driver] x0 y0
+      lassign [center $sink] x1 y1
+      set xm [expr { ($x0 + $x1) / 2 }]
+      draw $encoder [center $driver] [list $xm $y1] $rule $via1 $via2
+      draw $encoder [list [expr { $xm + 20 * [[ord::get_db_block] getDbUnitsPerMicron] }] $y1] [center $sink] $rule $via1 $via2
+      set spoiled 1
+      continue
     }
     draw $encoder [center $driver] [center $sink] $rule $via1 $via2
   }

@@ -120,10 +120,14 @@ Open (each has a row in signoff/pending with its figure):
   the two nets again on purpose cleared `routing`; the rest of a sign-off
   run on that database is still to be seen.
 
-Weakness found by a run: the project's clock-trunk check passed the balanced
-database, in which `core_clk_in` is open at one sink, since it checks the
-width and cuts of the wires that exist and not that they reach every pin.
-Sign-off's `routing` check found the open.
+Weakness found by a run, now mended: the project's clock-trunk check passed
+the balanced database, in which `core_clk_in` is open at one sink, since it
+read the width and cuts of the wires that exist and not whether they join.
+It now also counts each trunk net's connected pieces of metal: it fails that
+database (`core_clk_in` in 2 pieces, as sign-off's `lvs` found) and a new
+`split` case with a 20 um gap, and still passes the correct `wide` case and
+reads one piece on run F's trunk. It does not check that every pin is
+reached, which sign-off's `routing` and `lvs` do.
 
 DRC runs without the kit's extra rule groups, which the sign-off
 configuration leaves out as a release run does for a design of over 10,000
