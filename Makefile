@@ -215,10 +215,9 @@ layer-rc:
 # Full sign-off
 # ---------------------------------------------------------------------------
 
-# Every result from the sources: the flow and the timing ECO to a filled GDS,
-# the sign-off command in every mode, and the project's own checks on the
-# final layout and netlist. The clock balance stage (make balance) is left
-# out until a sign-off run of it with the trunk routed again has passed. The checks that read
+# Every result from the sources: the flow, the timing ECO and the clock
+# balance to a filled GDS, the sign-off command in every mode, and the
+# project's own checks on the final layout and netlist. The checks that read
 # none of the sign-off run's output run beside it; EM and the clock figures
 # read its current files and extraction, and follow it. Each step runs even
 # when an earlier check fails; the summary lists the failures.
@@ -232,9 +231,10 @@ SIGNOFF_CHECKS = $(SIGNOFF_CHECKS_BESIDE) $(SIGNOFF_CHECKS_AFTER)
 signoff:
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory eco-parasitics
-	$(MAKE) --no-print-directory eco
-	$(MAKE) -k -j 2 --no-print-directory signoff-run signoff-checks-beside FLOW_VARIANT=$(ECO_VARIANT); \
-	  status=$$?; $(MAKE) --no-print-directory signoff-checks-after FLOW_VARIANT=$(ECO_VARIANT) && exit $$status
+	$(MAKE) --no-print-directory eco-db
+	$(MAKE) --no-print-directory balance
+	$(MAKE) -k -j 2 --no-print-directory signoff-run signoff-checks-beside FLOW_VARIANT=$(BALANCE_VARIANT); \
+	  status=$$?; $(MAKE) --no-print-directory signoff-checks-after FLOW_VARIANT=$(BALANCE_VARIANT) && exit $$status
 
 signoff-run:
 	mkdir -p build

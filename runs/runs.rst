@@ -165,3 +165,13 @@ stated.
      - 0 (sign-off ``drc``); ``routing`` and ``lvs`` fail on an open trunk net
      - 1,342,487 with macros (556,262 standard cells)
      - :doc:`routed_balance`
+   * - balanced ``base_eco`` of run F with the trunk routed again (c855e5c, 619d3a0)
+     - balance, trunk reroute, filled GDS, full sign-off run (OPEN on ``electrical`` only) and own checks
+     - 35,515 (sign-off's placed cells)
+     - +0.265 (sign-off)
+     - 0.00
+     - +0.016 (fast)
+     - 0
+     - 0 (sign-off ``drc``); ``routing`` and ``lvs`` pass
+     - 1,342,487 with macros (556,262 standard cells)
+     - :doc:`routed_balance`

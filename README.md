@@ -10,101 +10,91 @@ sends the codes as 15-bit double data rate with a forwarded clock. The chip,
 
 ![Routed layout](runs/routed_layout.png)
 
-The chip is routed, filled and sealed, and `make signoff` has run to a
-filled GDS, a full sign-off run in every mode and corner, and the project's
-own checks on the flow of commit cec1b12 (run F). It is **not signed off**:
-the sign-off command ended with SIGNOFF OPEN, since its `clocks` check fails
-on clock slew at 37 pins and its `electrical` check on two pads, both listed
-in signoff/pending, and the project's clock-figures and clock-trunk checks
-fail. Each miss stands in signoff/pending with its figure. The best routed
-database is run F's `base_eco`. The RTL is frozen, with the outline derived
+The chip is routed, filled and sealed, and its full sign-off run in every
+mode and corner ended with **SIGNOFF OPEN**: 27 checks passed and only
+`electrical` is open, on the two tri-state pads, as listed in
+signoff/pending. It is **not signed off**: that item stays open, and two of
+the project's own checks fail, register skew at the slow corner (0.367 ns
+against 0.30 ns) and the clock trunk's Metal2 width. Each miss stands in
+signoff/pending with its figure. The RTL is frozen, with the outline derived
 in doc/spec.rst (Floorplan).
 
 ## Targets and results
 
-Figures come from the flow variant `base_eco` of run F: `make signoff` of
-commit cec1b12 in a clean clone, with the synthesis, floorplan and
-placement stages copied from the run of 13f5b2e (the same inputs to those
-stages), resumed in a second session from the written ECO database; sign-off
-command version 1.6d. Its record is runs/signoff.csv and
-runs/routed_balance.rst. The commits after cec1b12 change documents, the
-order in which `make signoff` runs its checks, and add the clock balance
-stage below, which `make signoff` does not run.
+Figures come from the balanced database (run F with the clock balance, the
+variant that `make balance` names `base_bal`), sign-off command version
+1.6d; its record is runs/signoff.csv and runs/routed_balance.rst. It was
+built in steps in one folder rather than by one `make signoff`: the flow of
+commit cec1b12 to the routed and ECO'd database (run F, with synthesis,
+floorplan and placement copied from the run of 13f5b2e, whose inputs to those
+stages are the same), then `make balance` of commit c855e5c (its first pass
+from a working copy that differs only in code that the first pass does not
+reach), then flow/scripts/trunk_reroute.tcl as committed in 619d3a0, then
+the flow's final report, GDS, filled GDS, the sign-off run and the own
+checks. `make signoff` at this commit runs the same steps in that order.
 
-`make balance` (commit c855e5c) balances the clock tree on the routed
-database with sign-off's extraction, in two passes after the timing ECO.
-Run on run F's `base_eco`, it cured the clock slew (sign-off's `clocks`
-check passed every slew and port-skew item, and failed only on the stale
-pending row) and took register skew at slow from 0.380 to 0.366 ns (fast
-0.235 to 0.189 ns), with setup and hold met in every mode and corner; but
-its detailed route left the clock trunk net
-`core_clk_in` open at one buffer input and shorted `core_clk_pad` to the
-clock pad twice, so its sign-off run fails `routing`, `parasitics` and
-`lvs`. Routing the two trunk nets again afterwards
-(flow/scripts/trunk_reroute.tcl, now the last step of `make balance`)
-passed sign-off's `routing` check; its full sign-off run had not finished
-at this writing. The stage is described in runs/routed_balance.rst and is
-not yet the database of record.
+The balance stage cured the clock slew that failed `clocks` in run F (37
+pins over 150 ps, worst 193.0 ps; now worst 141.0 ps) and took register
+skew at slow from 0.380 to 0.367 ns. Its detailed route rerouted the clock
+trunk on its own and left `core_clk_in` open at one buffer input; routing
+the two trunk nets again afterwards cleared `routing`, `parasitics` and
+`lvs`. Run F's database (SIGNOFF OPEN with `clocks` also open) is the
+fallback.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | one drive sample every 3 core cycles | 3 | bench `workload` through `signoff` |
 | Phase latency | at most 28 cycles, always the same | 27 on every sample, spread 0 | bench `workload` and `track` |
-| Core clock | 118 MHz (8.474 ns) at 1.08 V, 125 C | met in every mode and corner; worst +0.294 ns in `func` and `mbist` at slow; `shift` at 0.000 ns on a lockup latch that borrows | sign-off `slack` |
-| Hold | every mode at the slow and fast corners | met everywhere; worst +0.054 ns at fast | sign-off `slack` |
+| Core clock | 118 MHz (8.474 ns) at 1.08 V, 125 C | met in every mode and corner; worst +0.265 ns in `func` and `mbist` at slow; `shift` at 0.000 ns on a lockup latch that borrows | sign-off `slack` |
+| Hold | every mode at the slow and fast corners | met everywhere; worst +0.016 ns at fast | sign-off `slack` |
 | Drive port | 5.7 ns setup, 1 ns hold at the laser driver, 10 pF | met at every corner | sign-off `slack` |
 | Video and ADC inputs | 2 to 8 ns from PCLK, 30 ns after `adc_clk` | met at every corner | sign-off `slack` |
-| Size | about 31,000 placed instances | 35,426 placed cells (with tap, antenna and clock cells), plus 11 macros and 79 pads; 28,721 cells synthesized without buffers and ties (`THERMAL_TAUS` = 1) | sign-off `size` |
-| Outline | square die; core by the pad ring or 52% utilization | die 2364 um, core 1624 um set by the pad ring (1543 um at 52%); standard cells 30.0% of the core left by macros | doc/spec.rst, `make clock-figures` |
+| Size | about 31,000 placed instances | 35,515 placed cells (with tap, antenna and clock cells), plus 11 macros and 79 pads; 28,721 cells synthesized without buffers and ties (`THERMAL_TAUS` = 1) | sign-off `size` |
+| Outline | square die; core by the pad ring or 52% utilization | die 2364 um, core 1624 um set by the pad ring (1543 um at 52%); utilization 51.0% with macros, standard cells 30.1% of the core left by macros | doc/spec.rst, `make clock-figures` |
 | Layers | signals on Metal1 to Metal5 | met, no router marker, no open or short | sign-off `routing` |
 | Antennas | the kit's rules | met | sign-off `antenna` |
 | IR drop | 2% per rail at 1.25 x the workload's power | worst rail 0.32% (limit 1.6%) | sign-off `ir` |
-| Power | reported | 53.94 mW at the typical corner on the `workload` run | sign-off `power` |
-| EM | 60% of the LEF DC limits at 1.25 x the workload's current | worst 44.0% of that derated limit (VSS, Metal1), reading the LEF's cut-layer values as mA per cut | `make em-supply` |
-| Clock tree | skew 0.30 ns, insertion delay 2.5 ns | skew 0.380 ns at slow (miss) and 0.235 ns at fast; insertion delay 2.492 ns | `make clock-figures` |
-| Clock slew | 150 ps at the typical corner | 37 of 3,406 clock pins over, worst 193.0 ps (miss); our probe finds every register pin over 150 ps on a falling-edge inverter's net | sign-off `clocks` |
+| Power | reported | 54.40 mW at the typical corner on the `workload` run | sign-off `power` |
+| EM | 60% of the LEF DC limits at 1.25 x the workload's current | worst 42.8% of that derated limit (VSS, Metal1), reading the LEF's cut-layer values as mA per cut | `make em-supply` |
+| Clock tree | skew 0.30 ns, insertion delay 2.5 ns | skew 0.367 ns at slow (miss) and 0.190 ns at fast; insertion delay 2.483 ns | `make clock-figures` |
+| Clock slew | 150 ps at the typical corner | met at every clock pin, worst 141.0 ps | sign-off `clocks` |
 | Port skew | the larger of 3% of the period and 0.5 ns | met at every port register | sign-off `clocks` |
-| Clock trunk | twice minimum width, double vias | every via two cuts, Metal3 and Metal4 at 0.40 um; Metal2 at 0.20 um on `core_clk_pad` and `core_clk_in` (miss) | `make clock-trunk` |
+| Clock trunk | twice minimum width, double vias | every via two cuts, Metal3 and Metal4 at 0.40 um, each net in one piece; Metal2 at 0.20 um on `core_clk_pad` and `core_clk_in` (miss) | `make clock-trunk` |
 | Scan | full scan, 12 chains from `vid_data` to `drv_data` | 12 chains of 276 to 278 flops, each shifting its pattern back at the traced delay on the final netlist | `make scan-shift-sim` |
 | MBIST | working on the final netlist | a clean run and 11 faulted runs on the final netlist, each fault flagged on its own macro alone | `make mbist-netlist-sim` |
 | DRC, LVS | clean, no waiver | clean: 591 KLayout rules with density, LVS of the whole chip; the kit's extra rule groups left out, as at a release of over 10,000 cells | sign-off `drc`, `lvs` |
 
 ## Closed and open
 
-Closed (passing in run F's sign-off run or in the project's own checks):
+Closed (passing in the sign-off run of the balanced database or in the
+project's own checks):
 
 - Function: design, bench (12 runs and 17 items on the RTL), gate-level
   simulation of every run on the synthesized and the final netlist, coverage
-  and mutants. Run F's report with the coverage and mutant figures was
-  emptied by the next run into the same folder; on the same RTL and bench,
-  the run of 13f5b2e measured 98.9% of lines, 98.8% of branches, and 28 of
-  30 mutants killed in all, 18 of 20 in the control logic.
+  (98.9% of lines, 98.8% of branches), mutants (28 of 30 in all, 18 of 20
+  in the control logic).
 - Logic: size, structure, equivalence of the final netlist with the
   synthesized one and with the RTL (`rtl`), clock-domain crossings.
 - Layout: placement, macros, grid, routing, antennas, power and IR drop,
   DRC, LVS, extraction and corners.
-- Constraints: sdc, constrained, exceptions; setup and hold in every mode and
-  corner; the drive, video and ADC port budgets; port skew.
+- Constraints and clocks: sdc, constrained, exceptions; setup and hold in
+  every mode and corner; the drive, video and ADC port budgets; clock slew
+  and port skew (`clocks`).
 - Own checks: floorplan and scan targets on the final database, scan shift
-  through all 12 chains, MBIST with a fault in each macro, four-state reset
-  (23 outputs known in 5,803 samples), supply EM.
+  through all 12 chains, MBIST with a fault in each macro, four-state reset,
+  supply EM.
 
 Open (each has a row in signoff/pending with its figure):
 
-- Clock slew (`clocks`): 37 clock pins over 150 ps at the typical corner,
-  worst 193.0 ps. The falling-edge inverters of the SRAM input registers
-  hang on upper tree nets 300 to 800 um away and each drives up to eight
-  registers along a macro's pin edge. The balance stage cures it (sign-off
-  `clocks` passed its slew items) but is not in the flow yet, for the
-  reason below.
-- Clock figures: register skew 0.380 ns at slow against 0.30 ns (2.092 to
-  2.472 ns). The late end is the leaves under two overloaded tree nets and
-  five falling-edge groups; the balance stage took it to 0.366 ns, where
-  the gated `u_mirror_est.state_clk` tree and the spread inside the
-  falling-edge chunks that share a new buffer set the ends. Three different
-  approaches have now missed this target: the balance at the tree step
-  (0.535 ns), registers moved onto leaves (0.380 ns) and the balance on the
-  routed chip (0.366 ns).
+- Clock figures: register skew 0.367 ns at slow against 0.30 ns (2.116 to
+  2.483 ns). The late end is the gated `u_mirror_est.state_clk` tree, whose
+  gate hangs on a second-level tree net that the balance stage loaded; the
+  early end is split falling-edge inverters behind one shared buffer, whose
+  chunk spreads 0.16 ns inside. Three different approaches have missed this
+  target: the balance at the tree step (0.535 ns), registers moved onto
+  leaves (0.380 ns) and the balance on the routed chip (0.367 ns); a third
+  balance pass, tried by hand, read 0.395 ns. Insertion delay is 2.483 ns
+  against 2.5, so the late end cannot simply be waited for.
 - Electrical: the tri-state pads `spi_miso` and `tdo` at 10.25 pF, their own
   0.25 pF on top of the 10 pF board load, beyond the 10 pF tables of every
   tri-state and bidirectional pad in the kit. Every slew, capacitance and
@@ -113,12 +103,7 @@ Open (each has a row in signoff/pending with its figure):
   In the run of 13f5b2e the four such segments were pin-access segments at
   the clock pad and the trunk's buffers: the detailed router narrows a
   non-default-rule wire at a pin, and the installed version has no setting
-  to keep it wide. Run F's segments were not located one by one.
-- Clock balance stage: its detailed route, which we did not ask to touch the
-  trunk, rerouted `core_clk_in` and `core_clk_pad` and left an open and two
-  Metal2 shorts there (sign-off `routing`, `parasitics` and `lvs`). Routing
-  the two nets again on purpose cleared `routing`; the rest of a sign-off
-  run on that database is still to be seen.
+  to keep it wide. This run's segments were not located one by one.
 
 Weakness found by a run, now mended: the project's clock-trunk check passed
 the balanced database, in which `core_clk_in` is open at one sink, since it
@@ -179,10 +164,10 @@ KLayout and Python 3.
     make bench          # every bench run on the RTL, through signoff
     make finish         # synthesis to the routed database and merged GDS, in build/flow
     make eco            # timing ECO on the routed database, as the variant <variant>_eco
-    make balance        # clock balance on the ECO's database and the trunk routed again, as <variant>_bal (not in make signoff yet)
+    make balance        # clock balance on the ECO's database and the trunk routed again, as <variant>_bal
     make layer-rc       # the flow's layer RC, fitted to the sign-off extraction of a routed variant
     make final-gds      # seal ring and fill on the merged GDS; make density checks it
-    make signoff        # everything from the sources: flow, ECO, GDS, signoff run, own checks
+    make signoff        # everything from the sources: flow, ECO, balance, GDS, signoff run, own checks
     make image-routed   # runs/routed_layout.png from the final database
     make ci             # the test command: what CI runs
 
@@ -196,4 +181,6 @@ extraction that the ECO reads, 30 for the ECO and its reroute, 9 for the GDS
 finishing, 55 for the sign-off command and 34 for the own checks; the own
 checks that read none of the sign-off run's output now run beside it. The
 balance stage took 4.5 minutes for each extraction and about 30 for each
-pass, most of it in detailed routing.
+pass, most of it in detailed routing, and the trunk's reroute about 5
+minutes of detailed routing; the sign-off run of the balanced database and
+the own checks took 51 minutes together.
