@@ -172,8 +172,8 @@ KLayout and Python 3.
     make ci             # the test command: what CI runs
 
 `make ci` is the test command; `.ci/run` installs what it needs and calls it.
-With an empty HOME it passed on a clean clone of commit c855e5c in 18
-minutes, beside other runs on the machine.
+With an empty HOME it passed on a clean clone of commit a3233fd in 11
+minutes.
 
 `make signoff` runs outside CI. On 8 threads the run of 13f5b2e took 75
 minutes to the routed database, 6 more for the merged GDS, 6 for sign-off's
