@@ -161,8 +161,8 @@ eco-gds:
 # Clock balance on the timing ECO's routed database, in two passes: each reads
 # the sign-off extraction of its input. The first writes the variant
 # $(FLOW_VARIANT)_bal1, the second $(FLOW_VARIANT)_bal; then the clock trunk
-# is routed again into its 6_1_fill stage, whose final report, GDS and filled
-# GDS the flow then makes.
+# is routed again and its pin-access paths widened into the 6_1_fill stage,
+# whose final report, GDS and filled GDS the flow then makes.
 BALANCE_VARIANT ?= $(FLOW_VARIANT)_bal
 BALANCE1_VARIANT = $(FLOW_VARIANT)_bal1
 BALANCE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lbs_chip/$(BALANCE_VARIANT)
@@ -193,10 +193,15 @@ balance:
 	$(call balance_pass,$(ECO_VARIANT),$(ECO_RESULTS),$(BALANCE1_RESULTS)/6_final.odb,balance1,median)
 	$(call balance_pass,$(BALANCE1_VARIANT),$(BALANCE1_RESULTS),$(BALANCE_RESULTS)/6_1_balanced.odb,balance2,densest)
 	# the trunk routed again; 4 threads, as in the run of record
-	TRUNK_INPUT_DB=$(BALANCE_RESULTS)/6_1_balanced.odb TRUNK_OUTPUT_DB=$(BALANCE_RESULTS)/6_1_fill.odb \
+	TRUNK_INPUT_DB=$(BALANCE_RESULTS)/6_1_balanced.odb TRUNK_OUTPUT_DB=$(BALANCE_RESULTS)/6_1_rerouted.odb \
 	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
 	  openroad -no_init -threads 4 -exit flow/scripts/trunk_reroute.tcl > $(BALANCE_LOGS)/trunk_reroute.log 2>&1 || \
 	  { tail -30 $(BALANCE_LOGS)/trunk_reroute.log; exit 1; }
+	# the trunk's pin-access paths at its non-default width
+	WIDEN_INPUT_DB=$(BALANCE_RESULTS)/6_1_rerouted.odb WIDEN_OUTPUT_DB=$(BALANCE_RESULTS)/6_1_fill.odb \
+	  $(OPENROAD) flow/scripts/trunk_widen.tcl > $(BALANCE_LOGS)/trunk_widen.log 2>&1 || \
+	  { tail -30 $(BALANCE_LOGS)/trunk_widen.log; exit 1; }
+	grep "^trunk:" $(BALANCE_LOGS)/trunk_widen.log
 	$(ORFS) FLOW_VARIANT=$(BALANCE_VARIANT) do-6_report do-gds
 	$(MAKE) --no-print-directory final-gds FLOW_VARIANT=$(BALANCE_VARIANT)
 
