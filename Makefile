@@ -265,6 +265,56 @@ signoff-checks-beside:
 signoff-checks-after:
 	$(call own_checks,$(SIGNOFF_CHECKS_AFTER))
 
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# From the final database and the sign-off run's extraction: the filled GDS,
+# netlists, abstract LEF, SPEF and a Liberty model for every corner, and the
+# SDC of every mode
+HANDOFF_DIR = build/handoff
+HANDOFF_LOGS = build/handoff_logs
+HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES = func mbist shift
+HANDOFF_MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+handoff_io_slow_1p08V_125C = sg13g2_io_slow_1p08V_3p0V_125C
+handoff_io_typ_1p20V_25C = sg13g2_io_typ_1p2V_3p3V_25C
+handoff_io_fast_1p32V_m40C = sg13g2_io_fast_1p32V_3p6V_m40C
+
+# The kit has the SRAM's fast corner at -55 C only; sign-off reads it too.
+handoff_sram_slow_1p08V_125C = slow_1p08V_125C
+handoff_sram_typ_1p20V_25C = typ_1p20V_25C
+handoff_sram_fast_1p32V_m40C = fast_1p32V_m55C
+
+handoff_libs = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/$(handoff_io_$(1)).lib \
+  $(foreach macro,$(HANDOFF_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_$(handoff_sram_$(1)).lib)
+
+HANDOFF_ENV = HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SDC=constraints/lbs_chip.sdc HANDOFF_DIR=$(HANDOFF_DIR)
+
+.PHONY: handoff
+handoff:
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS)
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
+	cp $(FLOW_RESULTS)/6_final_filled.gds $(HANDOFF_DIR)/lbs_chip.gds
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(SIGNOFF_FULL_OUT)/parasitics/$$corner.spef $(HANDOFF_DIR)/lbs_chip_$$corner.spef || exit 1; \
+	done
+	$(HANDOFF_ENV) HANDOFF_LIBS="$(call handoff_libs,slow_1p08V_125C)" \
+	  $(OPENROAD) flow/scripts/handoff_views.tcl > $(HANDOFF_LOGS)/views.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/views.log; exit 1; }
+	for mode in $(HANDOFF_MODES); do \
+	  $(HANDOFF_ENV) HANDOFF_LIBS="$(call handoff_libs,slow_1p08V_125C)" HANDOFF_MODE=$$mode \
+	    $(OPENROAD) flow/scripts/handoff_views.tcl > $(HANDOFF_LOGS)/sdc_$$mode.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/sdc_$$mode.log; exit 1; }; \
+	done
+	$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(HANDOFF_ENV) HANDOFF_LIBS="$(call handoff_libs,$(corner))" HANDOFF_CORNER=$(corner) \
+	    HANDOFF_SPEF=$(HANDOFF_DIR)/lbs_chip_$(corner).spef \
+	    $(OPENROAD) flow/scripts/handoff_views.tcl > $(HANDOFF_LOGS)/lib_$(corner).log 2>&1 || \
+	    { tail -20 $(HANDOFF_LOGS)/lib_$(corner).log; exit 1; };)
+	cat $(HANDOFF_LOGS)/*.log | grep "^handoff:"
+	ls -l $(HANDOFF_DIR)
+
 # Picture of the placed chip for runs/ and the README
 IMAGE_DB ?= $(FLOW_RESULTS)/3_place.odb
 
