@@ -158,15 +158,18 @@ eco-gds:
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
 	$(MAKE) --no-print-directory final-gds FLOW_VARIANT=$(ECO_VARIANT)
 
-# Clock balance on the timing ECO's routed database, in two passes: each reads
-# the sign-off extraction of its input. The first writes the variant
-# $(FLOW_VARIANT)_bal1, the second $(FLOW_VARIANT)_bal; then the clock trunk
-# is routed again and its pin-access paths widened into the 6_1_fill stage,
-# whose final report, GDS and filled GDS the flow then makes.
+# Clock balance on the timing ECO's routed database, in two passes and a
+# leaf stage, each on the sign-off extraction of its input. The passes write
+# the variants $(FLOW_VARIANT)_bal1 and $(FLOW_VARIANT)_bal2, the leaf stage
+# $(FLOW_VARIANT)_bal; then the clock trunk is routed again and its
+# pin-access paths widened into the 6_1_fill stage, whose final report, GDS
+# and filled GDS the flow then makes.
 BALANCE_VARIANT ?= $(FLOW_VARIANT)_bal
 BALANCE1_VARIANT = $(FLOW_VARIANT)_bal1
+BALANCE2_VARIANT = $(FLOW_VARIANT)_bal2
 BALANCE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lbs_chip/$(BALANCE_VARIANT)
 BALANCE1_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lbs_chip/$(BALANCE1_VARIANT)
+BALANCE2_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lbs_chip/$(BALANCE2_VARIANT)
 BALANCE_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/lbs_chip/$(BALANCE_VARIANT)
 
 # $(call balance_pass,input variant,input results,output odb,log name,window rule)
@@ -184,16 +187,49 @@ define balance_pass
 	grep "^balance:\|worst slack" $(BALANCE_LOGS)/$(4).log | grep -v "nets routed again"
 endef
 
-.PHONY: balance
+.PHONY: balance balance-leaves balance-trunk
 balance:
-	mkdir -p $(BALANCE1_RESULTS) $(BALANCE_RESULTS) $(BALANCE_LOGS)
+	mkdir -p $(BALANCE1_RESULTS) $(BALANCE2_RESULTS) $(BALANCE_RESULTS) $(BALANCE_LOGS)
 	cp -p $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/6_final.sdc $(BALANCE1_RESULTS)/
+	cp -p $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/6_final.sdc $(BALANCE2_RESULTS)/
 	cp -p $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/6_final.sdc $(BALANCE_RESULTS)/
 	cp $(ECO_RESULTS)/6_final.sdc $(BALANCE_RESULTS)/6_1_fill.sdc
 	$(call balance_pass,$(ECO_VARIANT),$(ECO_RESULTS),$(BALANCE1_RESULTS)/6_final.odb,balance1,median)
-	$(call balance_pass,$(BALANCE1_VARIANT),$(BALANCE1_RESULTS),$(BALANCE_RESULTS)/6_1_balanced.odb,balance2,densest)
+	$(call balance_pass,$(BALANCE1_VARIANT),$(BALANCE1_RESULTS),$(BALANCE2_RESULTS)/6_final.odb,balance2,densest)
+	$(MAKE) --no-print-directory balance-leaves LEAF_INPUT_VARIANT=$(BALANCE2_VARIANT)
+	$(MAKE) --no-print-directory balance-trunk
+	$(ORFS) FLOW_VARIANT=$(BALANCE_VARIANT) do-6_report do-gds
+	$(MAKE) --no-print-directory final-gds FLOW_VARIANT=$(BALANCE_VARIANT)
+
+# Early leaves delayed: the slow corner chooses the buffers, the fast corner
+# reports hold with them, and the slow corner makes the edit and routes it
+LEAF_INPUT_VARIANT ?= $(BALANCE2_VARIANT)
+LEAF_INPUT_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lbs_chip/$(LEAF_INPUT_VARIANT)
+LEAF_PARASITICS = build/signoff/leaves_parasitics/parasitics
+LEAF_PLAN = $(BALANCE_LOGS)/leaves.plan
+LEAF_ENV = LEAF_INPUT_DB=$(LEAF_INPUT_RESULTS)/6_final.odb LEAF_SDC=constraints/lbs_chip.sdc LEAF_PLAN=$(LEAF_PLAN) \
+  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 DONT_USE_CELLS="sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
+  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" FLOW_HOME=$(FLOW_HOME)
+
+balance-leaves:
+	mkdir -p $(BALANCE_RESULTS) $(BALANCE_LOGS)
+	rm -f $(LEAF_PLAN)
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(LEAF_INPUT_VARIANT) -j 2 --out build/signoff/leaves_parasitics > build/leaves_parasitics.log 2>&1; \
+	  ls $(LEAF_PARASITICS)/slow_1p08V_125C.spef $(LEAF_PARASITICS)/fast_1p32V_m40C.spef
+	$(LEAF_ENV) LEAF_CORNER=slow LEAF_SPEF=$(LEAF_PARASITICS)/slow_1p08V_125C.spef LEAF_PLAN_ONLY=1 \
+	  $(OPENROAD) flow/scripts/clock_leaf_delay.tcl > $(BALANCE_LOGS)/leaves_plan.log 2>&1 || \
+	  { tail -30 $(BALANCE_LOGS)/leaves_plan.log; exit 1; }
+	$(LEAF_ENV) LEAF_CORNER=fast LEAF_SPEF=$(LEAF_PARASITICS)/fast_1p32V_m40C.spef LEAF_PLAN_ONLY=1 \
+	  $(OPENROAD) flow/scripts/clock_leaf_delay.tcl > $(BALANCE_LOGS)/leaves_fast.log 2>&1 || \
+	  { tail -30 $(BALANCE_LOGS)/leaves_fast.log; exit 1; }
+	$(LEAF_ENV) LEAF_CORNER=slow LEAF_SPEF=$(LEAF_PARASITICS)/slow_1p08V_125C.spef LEAF_OUTPUT_DB=$(BALANCE_RESULTS)/6_1_leaves.odb \
+	  $(OPENROAD) flow/scripts/clock_leaf_delay.tcl > $(BALANCE_LOGS)/leaves.log 2>&1 || \
+	  { tail -30 $(BALANCE_LOGS)/leaves.log; exit 1; }
+	grep -h "^leaf: .*corner\|^leaf: [0-9]\|worst slack" $(BALANCE_LOGS)/leaves_plan.log $(BALANCE_LOGS)/leaves_fast.log
+
+balance-trunk:
 	# the trunk routed again; 4 threads, as in the run of record
-	TRUNK_INPUT_DB=$(BALANCE_RESULTS)/6_1_balanced.odb TRUNK_OUTPUT_DB=$(BALANCE_RESULTS)/6_1_rerouted.odb \
+	TRUNK_INPUT_DB=$(BALANCE_RESULTS)/6_1_leaves.odb TRUNK_OUTPUT_DB=$(BALANCE_RESULTS)/6_1_rerouted.odb \
 	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
 	  openroad -no_init -threads 4 -exit flow/scripts/trunk_reroute.tcl > $(BALANCE_LOGS)/trunk_reroute.log 2>&1 || \
 	  { tail -30 $(BALANCE_LOGS)/trunk_reroute.log; exit 1; }
@@ -202,8 +238,6 @@ balance:
 	  $(OPENROAD) flow/scripts/trunk_widen.tcl > $(BALANCE_LOGS)/trunk_widen.log 2>&1 || \
 	  { tail -30 $(BALANCE_LOGS)/trunk_widen.log; exit 1; }
 	grep "^trunk:" $(BALANCE_LOGS)/trunk_widen.log
-	$(ORFS) FLOW_VARIANT=$(BALANCE_VARIANT) do-6_report do-gds
-	$(MAKE) --no-print-directory final-gds FLOW_VARIANT=$(BALANCE_VARIANT)
 
 # Layer RC of the flow, fitted to the sign-off extraction of a routed variant
 # (its parasitics check must have run into RC_FIT_SIGNOFF)

@@ -59,3 +59,37 @@ rising edges. The tester changes its inputs 5 to 10 ns after each rising
 edge and samples 10 ns before the next one. Capture cycles lower ``scan_en``
 with ``test_mode`` held high. MBIST runs through the TAP (``BIST_CTRL`` and
 ``BIST_STATUS``, see the interface) and takes about 0.35 ms at 118 MHz.
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of the final database into
+``build/handoff``, after ``make signoff`` has run, since the SPEF files are
+the sign-off run's own extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``lbs_chip.gds``
+     - the layout with pads, seal ring and metal fill
+   * - ``lbs_chip.v``
+     - gate-level netlist without filler and antenna diode cells, for
+       simulation and timing
+   * - ``lbs_chip_pg.v``
+     - gate-level netlist with supply connections and every cell, for LVS
+   * - ``lbs_chip.lef``
+     - abstract of the die with its bond pad pins and blockages
+   * - ``lbs_chip_<corner>.spef``
+     - extracted parasitics at the slow, typical and fast corners
+   * - ``lbs_chip_<corner>.lib``
+     - Liberty timing model of the chip in the ``func`` mode, one per
+       corner, each written in a session with only that corner loaded
+   * - ``lbs_chip_<mode>.sdc``
+     - constraints of the ``func``, ``mbist`` and ``shift`` modes as the
+       timer holds them
+
+The Liberty models describe the chip from its pad pins. The output arcs
+keep the pads' load tables (2 to 30 pF on the drive pads), so the board's
+own load picks the delay. The netlist and SPEF give the full timing.
