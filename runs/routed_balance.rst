@@ -280,3 +280,6 @@ Next
 * The trunk's detailed routing: hold the trunk out of the balance stage's
   router rather than route it again afterwards, so that its delay does not
   move the whole tree.
+
+Both points were taken up later: :doc:`clock_leaves` delays only the early
+leaves, below the tree, and keeps the trunk at its width at the clock pad.

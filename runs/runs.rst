@@ -175,3 +175,23 @@ stated.
      - 0 (sign-off ``drc``); ``routing`` and ``lvs`` pass
      - 1,342,487 with macros (556,262 standard cells)
      - :doc:`routed_balance`
+   * - ``base_balw``: the balanced database with the trunk's pin-access paths widened (30f2d25)
+     - report, filled GDS, full sign-off run (FAIL on ``routing``) and own checks
+     - 35,515 (sign-off's placed cells)
+     - +0.265 (sign-off)
+     - 0.00
+     - +0.016 (fast)
+     - 0
+     - 0 (sign-off ``drc``); ``routing``: 2 Metal2 shorts to the clock pad's obstruction
+     - 1,342,487 with macros (556,262 standard cells)
+     - :doc:`clock_leaves`
+   * - ``base_leaf``: leaf stage, trunk routed again into the pad's Metal3 and widened (573c1a2)
+     - leaf stage, trunk, filled GDS, full sign-off run (OPEN on ``electrical`` only) and own checks, all passed
+     - 35,539 (sign-off's placed cells)
+     - +0.265 (sign-off)
+     - 0.00
+     - +0.028 (fast)
+     - 0
+     - 0 (sign-off ``drc``); ``routing`` and ``lvs`` pass
+     - 1,343,423 with macros (557,199 standard cells)
+     - :doc:`clock_leaves`

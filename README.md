@@ -13,61 +13,62 @@ sends the codes as 15-bit double data rate with a forwarded clock. The chip,
 The chip is routed, filled and sealed, and its full sign-off run in every
 mode and corner ended with **SIGNOFF OPEN**: 27 checks passed and only
 `electrical` is open, on the two tri-state pads, as listed in
-signoff/pending. It is **not signed off**: that item stays open, and two of
-the project's own checks fail, register skew at the slow corner (0.367 ns
-against 0.30 ns) and the clock trunk's Metal2 width. Each miss stands in
-signoff/pending with its figure. The RTL is frozen, with the outline derived
-in doc/spec.rst (Floorplan).
+signoff/pending. Every one of the project's own checks passes, the clock
+figures and the clock trunk included. It is **not signed off** while that
+item stays open. The RTL is frozen, with the outline derived in
+doc/spec.rst (Floorplan).
 
 ## Targets and results
 
-Figures come from the balanced database (run F with the clock balance, the
-variant that `make balance` names `base_bal`), sign-off command version
-1.6d; its record is runs/signoff.csv and runs/routed_balance.rst. It was
-built in steps in one folder rather than by one `make signoff`: the flow of
-commit cec1b12 to the routed and ECO'd database (run F, with synthesis,
-floorplan and placement copied from the run of 13f5b2e, whose inputs to those
-stages are the same), then `make balance` of commit c855e5c (its first pass
-from a working copy that differs only in code that the first pass does not
-reach), then flow/scripts/trunk_reroute.tcl as committed in 619d3a0, then
-the flow's final report, GDS, filled GDS, the sign-off run and the own
-checks. `make signoff` at this commit runs the same steps in that order.
+Figures come from the database `base_leaf` of run F, sign-off command
+version 1.6d; its record is runs/signoff.csv and runs/clock_leaves.rst. It
+was built in steps in one folder rather than by one `make signoff`: the flow
+of commit cec1b12 to the routed and ECO'd database (run F, with synthesis,
+floorplan and placement copied from the run of 13f5b2e, whose inputs to
+those stages are the same), `make balance` of commit c855e5c (two passes and
+the trunk routed again, runs/routed_balance.rst), the trunk's pin-access
+paths widened (30f2d25), then, as committed in 573c1a2, the leaf stage, the
+trunk routed again and widened, the flow's final report, GDS and filled
+GDS, the sign-off run and the own checks. `make signoff` at this commit runs
+the same stages, but without the first widening and its trunk route before
+the leaf stage.
 
-The balance stage cured the clock slew that failed `clocks` in run F (37
-pins over 150 ps, worst 193.0 ps; now worst 141.0 ps) and took register
-skew at slow from 0.380 to 0.367 ns. Its detailed route rerouted the clock
-trunk on its own and left `core_clk_in` open at one buffer input; routing
-the two trunk nets again afterwards cleared `routing`, `parasitics` and
-`lvs`. Run F's database (SIGNOFF OPEN with `clocks` also open) is the
-fallback.
+The leaf stage took register skew at the slow corner from 0.367 to
+0.284 ns: it puts a buffer behind the 24 earliest leaf drivers and leaves
+the tree above them alone, so only those leaves move. The trunk now meets
+its width everywhere: its pin-access paths are written at the non-default
+width after routing, and at the clock pad, whose Metal2 pin is only 0.29 um
+wide, the router is made to enter on the pin's Metal3 shape. The first
+widened database failed sign-off's `routing` on that pad; the record says
+how.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | one drive sample every 3 core cycles | 3 | bench `workload` through `signoff` |
 | Phase latency | at most 28 cycles, always the same | 27 on every sample, spread 0 | bench `workload` and `track` |
 | Core clock | 118 MHz (8.474 ns) at 1.08 V, 125 C | met in every mode and corner; worst +0.265 ns in `func` and `mbist` at slow; `shift` at 0.000 ns on a lockup latch that borrows | sign-off `slack` |
-| Hold | every mode at the slow and fast corners | met everywhere; worst +0.016 ns at fast | sign-off `slack` |
+| Hold | every mode at the slow and fast corners | met everywhere; worst +0.028 ns at fast | sign-off `slack` |
 | Drive port | 5.7 ns setup, 1 ns hold at the laser driver, 10 pF | met at every corner | sign-off `slack` |
 | Video and ADC inputs | 2 to 8 ns from PCLK, 30 ns after `adc_clk` | met at every corner | sign-off `slack` |
-| Size | about 31,000 placed instances | 35,515 placed cells (with tap, antenna and clock cells), plus 11 macros and 79 pads; 28,721 cells synthesized without buffers and ties (`THERMAL_TAUS` = 1) | sign-off `size` |
-| Outline | square die; core by the pad ring or 52% utilization | die 2364 um, core 1624 um set by the pad ring (1543 um at 52%); utilization 51.0% with macros, standard cells 30.1% of the core left by macros | doc/spec.rst, `make clock-figures` |
+| Size | about 31,000 placed instances | 35,539 placed cells (with antenna and clock cells), plus 11 macros and 79 pads; 28,721 cells synthesized without buffers and ties (`THERMAL_TAUS` = 1) | sign-off `size` |
+| Outline | square die; core by the pad ring or 52% utilization | die 2364 um, core 1624 um set by the pad ring (1543 um at 52%); utilization 51.0% with macros, standard cells 30.2% of the core left by macros | doc/spec.rst, `make clock-figures` |
 | Layers | signals on Metal1 to Metal5 | met, no router marker, no open or short | sign-off `routing` |
 | Antennas | the kit's rules | met | sign-off `antenna` |
 | IR drop | 2% per rail at 1.25 x the workload's power | worst rail 0.32% (limit 1.6%) | sign-off `ir` |
-| Power | reported | 54.40 mW at the typical corner on the `workload` run | sign-off `power` |
-| EM | 60% of the LEF DC limits at 1.25 x the workload's current | worst 42.8% of that derated limit (VSS, Metal1), reading the LEF's cut-layer values as mA per cut | `make em-supply` |
-| Clock tree | skew 0.30 ns, insertion delay 2.5 ns | skew 0.367 ns at slow (miss) and 0.190 ns at fast; insertion delay 2.483 ns | `make clock-figures` |
+| Power | reported | 54.56 mW at the typical corner on the `workload` run | sign-off `power` |
+| EM | 60% of the LEF DC limits at 1.25 x the workload's current | worst 42.7% of that derated limit (VSS, Metal1), reading the LEF's cut-layer values as mA per cut | `make em-supply` |
+| Clock tree | skew 0.30 ns, insertion delay 2.5 ns | skew 0.284 ns at slow and 0.158 ns at fast; insertion delay 2.483 ns | `make clock-figures` |
 | Clock slew | 150 ps at the typical corner | met at every clock pin, worst 141.0 ps | sign-off `clocks` |
 | Port skew | the larger of 3% of the period and 0.5 ns | met at every port register | sign-off `clocks` |
-| Clock trunk | twice minimum width, double vias | every via two cuts, Metal3 and Metal4 at 0.40 um, each net in one piece; Metal2 at 0.20 um on `core_clk_pad` and `core_clk_in` (miss) | `make clock-trunk` |
+| Clock trunk | twice minimum width, double vias | every wire at 0.40 um on Metal2 to Metal4, every via two cuts, each net in one piece | `make clock-trunk` |
 | Scan | full scan, 12 chains from `vid_data` to `drv_data` | 12 chains of 276 to 278 flops, each shifting its pattern back at the traced delay on the final netlist | `make scan-shift-sim` |
 | MBIST | working on the final netlist | a clean run and 11 faulted runs on the final netlist, each fault flagged on its own macro alone | `make mbist-netlist-sim` |
 | DRC, LVS | clean, no waiver | clean: 591 KLayout rules with density, LVS of the whole chip; the kit's extra rule groups left out, as at a release of over 10,000 cells | sign-off `drc`, `lvs` |
 
 ## Closed and open
 
-Closed (passing in the sign-off run of the balanced database or in the
-project's own checks):
+Closed (passing in the sign-off run of `base_leaf` or in the project's own
+checks on it):
 
 - Function: design, bench (12 runs and 17 items on the RTL), gate-level
   simulation of every run on the synthesized and the final netlist, coverage
@@ -82,37 +83,37 @@ project's own checks):
   and port skew (`clocks`).
 - Own checks: floorplan and scan targets on the final database, scan shift
   through all 12 chains, MBIST with a fault in each macro, four-state reset,
-  supply EM.
+  supply EM, the clock figures (skew, insertion delay, utilization) and the
+  clock trunk.
 
-Open (each has a row in signoff/pending with its figure):
+Open (a row in signoff/pending with its figure):
 
-- Clock figures: register skew 0.367 ns at slow against 0.30 ns (2.116 to
-  2.483 ns). The late end is the gated `u_mirror_est.state_clk` tree, whose
-  gate hangs on a second-level tree net that the balance stage loaded; the
-  early end is split falling-edge inverters behind one shared buffer, whose
-  chunk spreads 0.16 ns inside. Three different approaches have missed this
-  target: the balance at the tree step (0.535 ns), registers moved onto
-  leaves (0.380 ns) and the balance on the routed chip (0.367 ns); a third
-  balance pass, tried by hand, read 0.395 ns. Insertion delay is 2.483 ns
-  against 2.5, so the late end cannot simply be waited for.
 - Electrical: the tri-state pads `spi_miso` and `tdo` at 10.25 pF, their own
-  0.25 pF on top of the 10 pF board load, beyond the 10 pF tables of every
-  tri-state and bidirectional pad in the kit. Every slew, capacitance and
-  fanout limit of the core is met.
-- Clock trunk: Metal2 at minimum width on `core_clk_pad` and `core_clk_in`.
-  In the run of 13f5b2e the four such segments were pin-access segments at
-  the clock pad and the trunk's buffers: the detailed router narrows a
-  non-default-rule wire at a pin, and the installed version has no setting
-  to keep it wide. This run's segments were not located one by one.
+  0.25 pF on top of the 10 pF board load, beyond the 10 pF end of their delay
+  tables. Every tri-state and bidirectional pad of the kit has tables that
+  end at 10 pF and 0.17 to 0.37 pF of its own on the pin, so no choice of pad
+  meets it, and a push-pull pad would break the bus release that IEEE 1149.1
+  and a shared SPI bus need. Every slew, capacitance and fanout limit of the
+  core is met.
 
-Weakness found by a run, now mended: the project's clock-trunk check passed
-the balanced database, in which `core_clk_in` is open at one sink, since it
-read the width and cuts of the wires that exist and not whether they join.
-It now also counts each trunk net's connected pieces of metal: it fails that
-database (`core_clk_in` in 2 pieces, as sign-off's `lvs` found) and a new
-`split` case with a 20 um gap, and still passes the correct `wide` case and
-reads one piece on run F's trunk. It does not check that every pin is
-reached, which sign-off's `routing` and `lvs` do.
+Weakness found by a probe: sign-off and the flow read the standard-cell
+Liberty of the flow's platform, revision 0.1.3; the kit's `libs.ref` holds
+revision 0.1.4, which the clock figures read. Timed with the kit's views and
+sign-off's extraction, `base_leaf` misses setup at the slow corner by up to
+62 ps on two endpoints of `u_interp` and hold at the fast corner by 7 ps on
+one endpoint of `u_mirror_est` (runs/clock_leaves.rst). The chip has not
+been closed on those views.
+
+Weakness found by a run: the own clock-trunk check passed the first widened
+database, whose pad stub was shorted to the pad's obstruction, since it
+reads widths, cuts and connection within the net; sign-off's `routing`
+found the short. The check was not extended.
+
+Weakness found by a run, mended earlier: the project's clock-trunk check
+passed a database in which `core_clk_in` was open at one sink. It now also
+counts each trunk net's connected pieces of metal and fails that case and a
+`split` case with a 20 um gap. It does not check that every pin is reached,
+which sign-off's `routing` and `lvs` do.
 
 DRC runs without the kit's extra rule groups, which the sign-off
 configuration leaves out as a release run does for a design of over 10,000
@@ -164,16 +165,17 @@ KLayout and Python 3.
     make bench          # every bench run on the RTL, through signoff
     make finish         # synthesis to the routed database and merged GDS, in build/flow
     make eco            # timing ECO on the routed database, as the variant <variant>_eco
-    make balance        # clock balance on the ECO's database and the trunk routed again, as <variant>_bal
+    make balance        # clock balance passes, leaf stage, trunk routed again and widened, as <variant>_bal
     make layer-rc       # the flow's layer RC, fitted to the sign-off extraction of a routed variant
     make final-gds      # seal ring and fill on the merged GDS; make density checks it
     make signoff        # everything from the sources: flow, ECO, balance, GDS, signoff run, own checks
     make image-routed   # runs/routed_layout.png from the final database
+    make handoff        # hand-off views in build/handoff, after make signoff (doc/integration.rst)
     make ci             # the test command: what CI runs
 
 `make ci` is the test command; `.ci/run` installs what it needs and calls it.
-With an empty HOME it passed on a clean clone of commit a3233fd in 11
-minutes.
+With an empty HOME it passed on a clean clone of commit 573c1a2 in 19
+minutes, beside a sign-off run on the same machine.
 
 `make signoff` runs outside CI. On 8 threads the run of 13f5b2e took 75
 minutes to the routed database, 6 more for the merged GDS, 6 for sign-off's
@@ -183,4 +185,8 @@ checks that read none of the sign-off run's output now run beside it. The
 balance stage took 4.5 minutes for each extraction and about 30 for each
 pass, most of it in detailed routing, and the trunk's reroute about 5
 minutes of detailed routing; the sign-off run of the balanced database and
-the own checks took 51 minutes together.
+the own checks took 51 minutes together. For `base_leaf` the leaf stage
+took 4 minutes for its extraction, 3 for its two plan sessions and 8 for
+the edit and its detailed route; the trunk's reroute took 8 minutes, the
+final report, GDS and fill 10, the sign-off run with the own checks 57, and
+`make handoff` 1.5.
