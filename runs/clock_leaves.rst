@@ -189,6 +189,41 @@ worst hold paths (``u_spi_regs.u_amp_floor`` and ``u_lock`` into
 ``u_mirror_est``) now take the edge later. The new worst hold path runs from
 ``u_lock.q[12]`` to ``u_mirror_est.good_q[0]``.
 
+Worst paths by mode and corner, from the sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ns)
+     - Setup path
+     - Hold (ns)
+   * - ``func``, ``mbist``
+     - slow
+     - +0.265
+     - ``u_interp.row1_q[6]`` to ``u_interp.light[11]``
+     - +0.227
+   * - ``func``, ``mbist``
+     - typical
+     - +2.002
+     - ``u_mbist.u_lb_march.men_q`` to ``u_ram_e0.check_fall_q``
+     - +0.098
+   * - ``func``, ``mbist``
+     - fast
+     - +2.709
+     - as typical
+     - +0.028
+   * - ``shift``
+     - every corner
+     - 0.000
+     - ``u_drive_out.laser_fall_q`` to ``scan_lockup_0``, a lockup latch that
+       borrows
+     - +0.227 / +0.098 / +0.028
+
+The worst hold path in every mode is the scan path from
+``u_spi_regs.u_lock.q[12]`` to the scan input of ``u_mirror_est.good_q[0]``.
+
 Library revisions
 =================
 
