@@ -159,11 +159,9 @@ eco-gds:
 	$(MAKE) --no-print-directory final-gds FLOW_VARIANT=$(ECO_VARIANT)
 
 # Clock balance on the timing ECO's routed database, in two passes and a
-# leaf stage, each on the sign-off extraction of its input. The passes write
-# the variants $(FLOW_VARIANT)_bal1 and $(FLOW_VARIANT)_bal2, the leaf stage
-# $(FLOW_VARIANT)_bal; then the clock trunk is routed again and its
-# pin-access paths widened into the 6_1_fill stage, whose final report, GDS
-# and filled GDS the flow then makes.
+# leaf stage, each on the sign-off extraction of its input. They write the
+# variants $(FLOW_VARIANT)_bal1, $(FLOW_VARIANT)_bal2 and $(FLOW_VARIANT)_bal.
+# The clock trunk is routed again in eco-kit, after the last edit.
 BALANCE_VARIANT ?= $(FLOW_VARIANT)_bal
 BALANCE1_VARIANT = $(FLOW_VARIANT)_bal1
 BALANCE2_VARIANT = $(FLOW_VARIANT)_bal2
@@ -187,19 +185,15 @@ define balance_pass
 	grep "^balance:\|worst slack" $(BALANCE_LOGS)/$(4).log | grep -v "nets routed again"
 endef
 
-.PHONY: balance balance-leaves balance-trunk
+.PHONY: balance balance-leaves
 balance:
 	mkdir -p $(BALANCE1_RESULTS) $(BALANCE2_RESULTS) $(BALANCE_RESULTS) $(BALANCE_LOGS)
 	cp -p $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/6_final.sdc $(BALANCE1_RESULTS)/
 	cp -p $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/6_final.sdc $(BALANCE2_RESULTS)/
 	cp -p $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/6_final.sdc $(BALANCE_RESULTS)/
-	cp $(ECO_RESULTS)/6_final.sdc $(BALANCE_RESULTS)/6_1_fill.sdc
 	$(call balance_pass,$(ECO_VARIANT),$(ECO_RESULTS),$(BALANCE1_RESULTS)/6_final.odb,balance1,median)
 	$(call balance_pass,$(BALANCE1_VARIANT),$(BALANCE1_RESULTS),$(BALANCE2_RESULTS)/6_final.odb,balance2,densest)
 	$(MAKE) --no-print-directory balance-leaves LEAF_INPUT_VARIANT=$(BALANCE2_VARIANT)
-	$(MAKE) --no-print-directory balance-trunk
-	$(ORFS) FLOW_VARIANT=$(BALANCE_VARIANT) do-6_report do-gds
-	$(MAKE) --no-print-directory final-gds FLOW_VARIANT=$(BALANCE_VARIANT)
 
 # Early leaves delayed: the slow corner chooses the buffers, the fast corner
 # reports hold with them, and the slow corner makes the edit and routes it
@@ -222,22 +216,57 @@ balance-leaves:
 	$(LEAF_ENV) LEAF_CORNER=fast LEAF_SPEF=$(LEAF_PARASITICS)/fast_1p32V_m40C.spef LEAF_PLAN_ONLY=1 \
 	  $(OPENROAD) flow/scripts/clock_leaf_delay.tcl > $(BALANCE_LOGS)/leaves_fast.log 2>&1 || \
 	  { tail -30 $(BALANCE_LOGS)/leaves_fast.log; exit 1; }
-	$(LEAF_ENV) LEAF_CORNER=slow LEAF_SPEF=$(LEAF_PARASITICS)/slow_1p08V_125C.spef LEAF_OUTPUT_DB=$(BALANCE_RESULTS)/6_1_leaves.odb \
+	$(LEAF_ENV) LEAF_CORNER=slow LEAF_SPEF=$(LEAF_PARASITICS)/slow_1p08V_125C.spef LEAF_OUTPUT_DB=$(BALANCE_RESULTS)/6_final.odb \
 	  $(OPENROAD) flow/scripts/clock_leaf_delay.tcl > $(BALANCE_LOGS)/leaves.log 2>&1 || \
 	  { tail -30 $(BALANCE_LOGS)/leaves.log; exit 1; }
 	grep -h "^leaf: .*corner\|^leaf: [0-9]\|worst slack" $(BALANCE_LOGS)/leaves_plan.log $(BALANCE_LOGS)/leaves_fast.log
 
-balance-trunk:
+# Timing repair on the kit's own Liberty, on the balanced database and its
+# sign-off extraction: the slow corner sizes cells, then the fast corner adds
+# hold buffers. Then the clock trunk is routed again and its pin-access paths
+# are widened, into the variant $(FLOW_VARIANT)_kit, whose final report, GDS
+# and filled GDS the flow then makes. The trunk comes last: the detailed
+# router takes a widened path for a violation of its own and routes the
+# trunk again, and it enters the clock pad on Metal3 only with the trunk
+# stage's blockage.
+KIT_VARIANT ?= $(FLOW_VARIANT)_kit
+KIT_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lbs_chip/$(KIT_VARIANT)
+KIT_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/lbs_chip/$(KIT_VARIANT)
+KIT_INPUT_VARIANT ?= $(BALANCE_VARIANT)
+KIT_INPUT_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lbs_chip/$(KIT_INPUT_VARIANT)
+KIT_PARASITICS = build/signoff/kit_parasitics/parasitics
+KIT_ENV = ECO_SDC=constraints/lbs_chip.sdc MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+  DONT_USE_CELLS="sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
+  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
+
+.PHONY: eco-kit
+eco-kit:
+	mkdir -p $(KIT_RESULTS) $(KIT_LOGS)
+	cp -p $(KIT_INPUT_RESULTS)/1_2_yosys.v $(KIT_INPUT_RESULTS)/6_final.sdc $(KIT_RESULTS)/
+	cp $(KIT_INPUT_RESULTS)/6_final.sdc $(KIT_RESULTS)/6_1_fill.sdc
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(KIT_INPUT_VARIANT) -j 2 --out build/signoff/kit_parasitics > build/kit_parasitics.log 2>&1; \
+	  ls $(KIT_PARASITICS)/slow_1p08V_125C.spef $(KIT_PARASITICS)/fast_1p32V_m40C.spef
+	$(KIT_ENV) ECO_CORNER=slow ECO_SPEF=$(KIT_PARASITICS)/slow_1p08V_125C.spef \
+	  ECO_INPUT_DB=$(KIT_INPUT_RESULTS)/6_final.odb ECO_OUTPUT_DB=$(KIT_RESULTS)/6_1_kit_slow.odb \
+	  $(OPENROAD) flow/scripts/eco_kit_views.tcl > $(KIT_LOGS)/kit_slow.log 2>&1 || \
+	  { tail -30 $(KIT_LOGS)/kit_slow.log; exit 1; }
+	$(KIT_ENV) ECO_CORNER=fast ECO_SPEF=$(KIT_PARASITICS)/fast_1p32V_m40C.spef \
+	  ECO_INPUT_DB=$(KIT_RESULTS)/6_1_kit_slow.odb ECO_OUTPUT_DB=$(KIT_RESULTS)/6_1_kit.odb \
+	  $(OPENROAD) flow/scripts/eco_kit_views.tcl > $(KIT_LOGS)/kit_fast.log 2>&1 || \
+	  { tail -30 $(KIT_LOGS)/kit_fast.log; exit 1; }
+	grep -h "^eco:\|worst slack" $(KIT_LOGS)/kit_slow.log $(KIT_LOGS)/kit_fast.log
 	# the trunk routed again; 4 threads, as in the run of record
-	TRUNK_INPUT_DB=$(BALANCE_RESULTS)/6_1_leaves.odb TRUNK_OUTPUT_DB=$(BALANCE_RESULTS)/6_1_rerouted.odb \
+	TRUNK_INPUT_DB=$(KIT_RESULTS)/6_1_kit.odb TRUNK_OUTPUT_DB=$(KIT_RESULTS)/6_1_rerouted.odb \
 	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
-	  openroad -no_init -threads 4 -exit flow/scripts/trunk_reroute.tcl > $(BALANCE_LOGS)/trunk_reroute.log 2>&1 || \
-	  { tail -30 $(BALANCE_LOGS)/trunk_reroute.log; exit 1; }
+	  openroad -no_init -threads 4 -exit flow/scripts/trunk_reroute.tcl > $(KIT_LOGS)/trunk_reroute.log 2>&1 || \
+	  { tail -30 $(KIT_LOGS)/trunk_reroute.log; exit 1; }
 	# the trunk's pin-access paths at its non-default width
-	WIDEN_INPUT_DB=$(BALANCE_RESULTS)/6_1_rerouted.odb WIDEN_OUTPUT_DB=$(BALANCE_RESULTS)/6_1_fill.odb \
-	  $(OPENROAD) flow/scripts/trunk_widen.tcl > $(BALANCE_LOGS)/trunk_widen.log 2>&1 || \
-	  { tail -30 $(BALANCE_LOGS)/trunk_widen.log; exit 1; }
-	grep "^trunk:" $(BALANCE_LOGS)/trunk_widen.log
+	WIDEN_INPUT_DB=$(KIT_RESULTS)/6_1_rerouted.odb WIDEN_OUTPUT_DB=$(KIT_RESULTS)/6_1_fill.odb \
+	  $(OPENROAD) flow/scripts/trunk_widen.tcl > $(KIT_LOGS)/trunk_widen.log 2>&1 || \
+	  { tail -30 $(KIT_LOGS)/trunk_widen.log; exit 1; }
+	grep "^trunk:" $(KIT_LOGS)/trunk_widen.log
+	$(ORFS) FLOW_VARIANT=$(KIT_VARIANT) do-6_report do-gds
+	$(MAKE) --no-print-directory final-gds FLOW_VARIANT=$(KIT_VARIANT)
 
 # Layer RC of the flow, fitted to the sign-off extraction of a routed variant
 # (its parasitics check must have run into RC_FIT_SIGNOFF)
@@ -272,8 +301,9 @@ signoff:
 	$(MAKE) --no-print-directory eco-parasitics
 	$(MAKE) --no-print-directory eco-db
 	$(MAKE) --no-print-directory balance
-	$(MAKE) -k -j 2 --no-print-directory signoff-run signoff-checks-beside FLOW_VARIANT=$(BALANCE_VARIANT); \
-	  status=$$?; $(MAKE) --no-print-directory signoff-checks-after FLOW_VARIANT=$(BALANCE_VARIANT) && exit $$status
+	$(MAKE) --no-print-directory eco-kit
+	$(MAKE) -k -j 2 --no-print-directory signoff-run signoff-checks-beside FLOW_VARIANT=$(KIT_VARIANT); \
+	  status=$$?; $(MAKE) --no-print-directory signoff-checks-after FLOW_VARIANT=$(KIT_VARIANT) && exit $$status
 
 signoff-run:
 	mkdir -p build
@@ -303,7 +333,8 @@ signoff-checks-after:
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-# From the final database and the sign-off run's extraction: the filled GDS,
+# From the final database (the variant that make signoff signs, unless
+# HANDOFF_VARIANT names another) and the sign-off run's extraction: the filled GDS,
 # netlists, abstract LEF, SPEF and a Liberty model for every corner, and the
 # SDC of every mode
 HANDOFF_DIR = build/handoff
@@ -325,13 +356,15 @@ handoff_libs = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/$(handoff_io_$(1)).lib \
   $(foreach macro,$(HANDOFF_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_$(handoff_sram_$(1)).lib)
 
-HANDOFF_ENV = HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SDC=constraints/lbs_chip.sdc HANDOFF_DIR=$(HANDOFF_DIR)
+HANDOFF_VARIANT ?= $(KIT_VARIANT)
+HANDOFF_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lbs_chip/$(HANDOFF_VARIANT)
+HANDOFF_ENV = HANDOFF_DB=$(HANDOFF_RESULTS)/6_final.odb HANDOFF_SDC=constraints/lbs_chip.sdc HANDOFF_DIR=$(HANDOFF_DIR)
 
 .PHONY: handoff
 handoff:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
-	cp $(FLOW_RESULTS)/6_final_filled.gds $(HANDOFF_DIR)/lbs_chip.gds
+	cp $(HANDOFF_RESULTS)/6_final_filled.gds $(HANDOFF_DIR)/lbs_chip.gds
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(SIGNOFF_FULL_OUT)/parasitics/$$corner.spef $(HANDOFF_DIR)/lbs_chip_$$corner.spef || exit 1; \
 	done
