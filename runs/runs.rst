@@ -195,3 +195,13 @@ stated.
      - 0 (sign-off ``drc``); ``routing`` and ``lvs`` pass
      - 1,343,423 with macros (557,199 standard cells)
      - :doc:`clock_leaves`
+   * - ``base_kit``: timing repair on the kit's Liberty, trunk routed again and widened (bd15f32)
+     - eco-kit, filled GDS, full sign-off run (OPEN on ``electrical`` only) and own checks, all passed
+     - 35,540 (sign-off's placed cells)
+     - +0.318 (sign-off); -0.004 on the kit's views
+     - 0.00
+     - +0.055 (fast); +0.021 on the kit's views
+     - 0
+     - 0 (sign-off ``drc``); ``routing`` and ``lvs`` pass
+     - 1,343,456 with macros (557,231 standard cells)
+     - :doc:`kit_views`

@@ -20,37 +20,40 @@ doc/spec.rst (Floorplan).
 
 ## Targets and results
 
-Figures come from the database `base_leaf` of run F, sign-off command
-version 1.6d; its record is runs/signoff.csv and runs/clock_leaves.rst. It
-was built in steps in one folder rather than by one `make signoff`: the flow
-of commit cec1b12 to the routed and ECO'd database (run F, with synthesis,
-floorplan and placement copied from the run of 13f5b2e, whose inputs to
-those stages are the same), `make balance` of commit c855e5c (two passes and
-the trunk routed again, runs/routed_balance.rst), the trunk's pin-access
-paths widened (30f2d25), then, as committed in 573c1a2, the leaf stage, the
-trunk routed again and widened, the flow's final report, GDS and filled
-GDS, the sign-off run and the own checks. `make signoff` at this commit runs
-the same stages, but without the first widening and its trunk route before
-the leaf stage.
+Figures come from the database `base_kit` of run F, sign-off command version
+1.6d; its record is runs/signoff.csv, runs/kit_views.rst and
+runs/clock_leaves.rst. It was built in steps in one folder rather than by
+one `make signoff`: the flow of commit cec1b12 to the routed and ECO'd
+database (run F, with synthesis, floorplan and placement copied from the run
+of 13f5b2e, whose inputs to those stages are the same), `make balance` of
+commit c855e5c (two passes and the trunk routed again,
+runs/routed_balance.rst), the trunk's pin-access paths widened (30f2d25),
+the leaf stage (573c1a2), then, as committed in bd15f32, the timing repair
+on the kit's Liberty, the trunk routed again and widened, the flow's final
+report, GDS and filled GDS, the sign-off run and the own checks. `make
+signoff` at this commit runs the same stages in that order, without the
+trunk route and widening between the balance passes and the leaf stage.
 
 The leaf stage took register skew at the slow corner from 0.367 to
 0.284 ns: it puts a buffer behind the 24 earliest leaf drivers and leaves
-the tree above them alone, so only those leaves move. The trunk now meets
-its width everywhere: its pin-access paths are written at the non-default
-width after routing, and at the clock pad, whose Metal2 pin is only 0.29 um
-wide, the router is made to enter on the pin's Metal3 shape. The first
-widened database failed sign-off's `routing` on that pad; the record says
-how.
+the tree above them alone, so only those leaves move. The trunk meets its
+width everywhere: its pin-access paths are written at the non-default width
+after the last detailed route, and at the clock pad, whose Metal2 pin is
+only 0.29 um wide, the router is made to enter on the pin's Metal3 shape. A
+first widened database failed sign-off's `routing` on that pad
+(runs/clock_leaves.rst). The last stage sizes four cells and adds one hold
+buffer so that timing also holds on the kit's newer standard-cell Liberty,
+but for 4 ps on one endpoint (see the weaknesses below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | one drive sample every 3 core cycles | 3 | bench `workload` through `signoff` |
 | Phase latency | at most 28 cycles, always the same | 27 on every sample, spread 0 | bench `workload` and `track` |
-| Core clock | 118 MHz (8.474 ns) at 1.08 V, 125 C | met in every mode and corner; worst +0.265 ns in `func` and `mbist` at slow; `shift` at 0.000 ns on a lockup latch that borrows | sign-off `slack` |
-| Hold | every mode at the slow and fast corners | met everywhere; worst +0.028 ns at fast | sign-off `slack` |
+| Core clock | 118 MHz (8.474 ns) at 1.08 V, 125 C | met in every mode and corner; worst +0.318 ns in `func` and `mbist` at slow; `shift` at 0.000 ns on a lockup latch that borrows | sign-off `slack` |
+| Hold | every mode at the slow and fast corners | met everywhere; worst +0.055 ns at fast | sign-off `slack` |
 | Drive port | 5.7 ns setup, 1 ns hold at the laser driver, 10 pF | met at every corner | sign-off `slack` |
 | Video and ADC inputs | 2 to 8 ns from PCLK, 30 ns after `adc_clk` | met at every corner | sign-off `slack` |
-| Size | about 31,000 placed instances | 35,539 placed cells (with antenna and clock cells), plus 11 macros and 79 pads; 28,721 cells synthesized without buffers and ties (`THERMAL_TAUS` = 1) | sign-off `size` |
+| Size | about 31,000 placed instances | 35,540 placed cells (with antenna and clock cells), plus 11 macros and 79 pads; 28,721 cells synthesized without buffers and ties (`THERMAL_TAUS` = 1) | sign-off `size` |
 | Outline | square die; core by the pad ring or 52% utilization | die 2364 um, core 1624 um set by the pad ring (1543 um at 52%); utilization 51.0% with macros, standard cells 30.2% of the core left by macros | doc/spec.rst, `make clock-figures` |
 | Layers | signals on Metal1 to Metal5 | met, no router marker, no open or short | sign-off `routing` |
 | Antennas | the kit's rules | met | sign-off `antenna` |
@@ -67,7 +70,7 @@ how.
 
 ## Closed and open
 
-Closed (passing in the sign-off run of `base_leaf` or in the project's own
+Closed (passing in the sign-off run of `base_kit` or in the project's own
 checks on it):
 
 - Function: design, bench (12 runs and 17 items on the RTL), gate-level
@@ -96,13 +99,15 @@ Open (a row in signoff/pending with its figure):
   and a shared SPI bus need. Every slew, capacitance and fanout limit of the
   core is met.
 
-Weakness found by a probe: sign-off and the flow read the standard-cell
-Liberty of the flow's platform, revision 0.1.3; the kit's `libs.ref` holds
-revision 0.1.4, which the clock figures read. Timed with the kit's views and
-sign-off's extraction, `base_leaf` misses setup at the slow corner by up to
-62 ps on two endpoints of `u_interp` and hold at the fast corner by 7 ps on
-one endpoint of `u_mirror_est` (runs/clock_leaves.rst). The chip has not
-been closed on those views.
+Weakness found by a probe, partly mended: sign-off and the flow read the
+standard-cell Liberty of the flow's platform, revision 0.1.3; the kit's
+`libs.ref` holds revision 0.1.4, which the clock figures read. Timed with
+the kit's views and sign-off's extraction, `base_leaf` missed setup at the
+slow corner by up to 62 ps and hold at the fast corner by 7 ps. `make
+eco-kit` repairs both on the kit's views; on `base_kit` hold meets (+21 ps)
+and setup misses by 4 ps on `u_interp.row0_q[12]`, since the nets of the
+sized cells were routed again after the repair's prediction. A second
+repair pass was not run (runs/kit_views.rst).
 
 Weakness found by a run: the own clock-trunk check passed the first widened
 database, whose pad stub was shorted to the pad's obstruction, since it
@@ -165,10 +170,11 @@ KLayout and Python 3.
     make bench          # every bench run on the RTL, through signoff
     make finish         # synthesis to the routed database and merged GDS, in build/flow
     make eco            # timing ECO on the routed database, as the variant <variant>_eco
-    make balance        # clock balance passes, leaf stage, trunk routed again and widened, as <variant>_bal
+    make balance        # clock balance passes and leaf stage on the ECO's database, as <variant>_bal
+    make eco-kit        # timing repair on the kit's Liberty, trunk routed again and widened, GDS, as <variant>_kit
     make layer-rc       # the flow's layer RC, fitted to the sign-off extraction of a routed variant
     make final-gds      # seal ring and fill on the merged GDS; make density checks it
-    make signoff        # everything from the sources: flow, ECO, balance, GDS, signoff run, own checks
+    make signoff        # everything from the sources: flow, ECOs, balance, GDS, signoff run, own checks
     make image-routed   # runs/routed_layout.png from the final database
     make handoff        # hand-off views in build/handoff, after make signoff (doc/integration.rst)
     make ci             # the test command: what CI runs
@@ -189,4 +195,6 @@ the own checks took 51 minutes together. For `base_leaf` the leaf stage
 took 4 minutes for its extraction, 3 for its two plan sessions and 8 for
 the edit and its detailed route; the trunk's reroute took 8 minutes, the
 final report, GDS and fill 10, the sign-off run with the own checks 57, and
-`make handoff` 1.5.
+`make handoff` 1.5. For `base_kit` the two repair sessions took 7 and 6
+minutes, each with its detailed route, the trunk's reroute 10, the final
+report, GDS and fill 9, and the sign-off run with the own checks 48.
