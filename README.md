@@ -197,4 +197,5 @@ the edit and its detailed route; the trunk's reroute took 8 minutes, the
 final report, GDS and fill 10, the sign-off run with the own checks 57, and
 `make handoff` 1.5. For `base_kit` the two repair sessions took 7 and 6
 minutes, each with its detailed route, the trunk's reroute 10, the final
-report, GDS and fill 9, and the sign-off run with the own checks 48.
+report, GDS and fill 9, and the sign-off run with the own checks 48;
+`make handoff` then wrote all 13 hand-off views from it.
