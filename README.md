@@ -180,8 +180,8 @@ KLayout and Python 3.
     make ci             # the test command: what CI runs
 
 `make ci` is the test command; `.ci/run` installs what it needs and calls it.
-With an empty HOME it passed on a clean clone of commit 573c1a2 in 19
-minutes, beside a sign-off run on the same machine.
+With an empty HOME it passed on a clean clone of commit 8e09857 in 11
+minutes.
 
 `make signoff` runs outside CI. On 8 threads the run of 13f5b2e took 75
 minutes to the routed database, 6 more for the merged GDS, 6 for sign-off's
