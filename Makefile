@@ -229,7 +229,14 @@ balance-leaves:
 # router takes a widened path for a violation of its own and routes the
 # trunk again, and it enters the clock pad on Metal3 only with the trunk
 # stage's blockage.
+#
+# make signoff runs the stage twice: the second pass starts from the first
+# pass's routed result and its own sign-off extraction, into the variant
+# $(FLOW_VARIANT)_kit2 that is signed. On base_leaf the first pass predicted
+# +0.051 ns at the slow corner and the routed result read -0.004 ns; the
+# second pass sized one more buffer and read +0.067 ns when routed.
 KIT_VARIANT ?= $(FLOW_VARIANT)_kit
+FINAL_VARIANT ?= $(FLOW_VARIANT)_kit2
 KIT_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lbs_chip/$(KIT_VARIANT)
 KIT_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/lbs_chip/$(KIT_VARIANT)
 KIT_INPUT_VARIANT ?= $(BALANCE_VARIANT)
@@ -302,8 +309,9 @@ signoff:
 	$(MAKE) --no-print-directory eco-db
 	$(MAKE) --no-print-directory balance
 	$(MAKE) --no-print-directory eco-kit
-	$(MAKE) -k -j 2 --no-print-directory signoff-run signoff-checks-beside FLOW_VARIANT=$(KIT_VARIANT); \
-	  status=$$?; $(MAKE) --no-print-directory signoff-checks-after FLOW_VARIANT=$(KIT_VARIANT) && exit $$status
+	$(MAKE) --no-print-directory eco-kit KIT_INPUT_VARIANT=$(KIT_VARIANT) KIT_VARIANT=$(FINAL_VARIANT)
+	$(MAKE) -k -j 2 --no-print-directory signoff-run signoff-checks-beside FLOW_VARIANT=$(FINAL_VARIANT); \
+	  status=$$?; $(MAKE) --no-print-directory signoff-checks-after FLOW_VARIANT=$(FINAL_VARIANT) && exit $$status
 
 signoff-run:
 	mkdir -p build
@@ -356,7 +364,7 @@ handoff_libs = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/$(handoff_io_$(1)).lib \
   $(foreach macro,$(HANDOFF_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_$(handoff_sram_$(1)).lib)
 
-HANDOFF_VARIANT ?= $(KIT_VARIANT)
+HANDOFF_VARIANT ?= $(FINAL_VARIANT)
 HANDOFF_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lbs_chip/$(HANDOFF_VARIANT)
 HANDOFF_ENV = HANDOFF_DB=$(HANDOFF_RESULTS)/6_final.odb HANDOFF_SDC=constraints/lbs_chip.sdc HANDOFF_DIR=$(HANDOFF_DIR)
 

@@ -205,3 +205,13 @@ stated.
      - 0 (sign-off ``drc``); ``routing`` and ``lvs`` pass
      - 1,343,456 with macros (557,231 standard cells)
      - :doc:`kit_views`
+   * - ``base_kit2``: the kit-Liberty repair once more on ``base_kit``, trunk routed again and widened (``make eco-kit`` of 3be8319 with ``KIT_INPUT_VARIANT=base_kit``)
+     - eco-kit, filled GDS, full sign-off run (OPEN on ``electrical`` only) and own checks, all passed
+     - 35,540 (sign-off's placed cells)
+     - +0.375 (sign-off); +0.067 on the kit's views
+     - 0.00
+     - +0.055 (fast); +0.021 on the kit's views
+     - 0
+     - 0 (sign-off ``drc``); ``routing`` and ``lvs`` pass
+     - 1,343,465 with macros (557,240 standard cells)
+     - :doc:`kit_views`

@@ -20,8 +20,8 @@ doc/spec.rst (Floorplan).
 
 ## Targets and results
 
-Figures come from the database `base_kit` of run F, sign-off command version
-1.6d; its record is runs/signoff.csv, runs/kit_views.rst and
+Figures come from the database `base_kit2` of run F, sign-off command
+version 1.6d; its record is runs/signoff.csv, runs/kit_views.rst and
 runs/clock_leaves.rst. It was built in steps in one folder rather than by
 one `make signoff`: the flow of commit cec1b12 to the routed and ECO'd
 database (run F, with synthesis, floorplan and placement copied from the run
@@ -30,7 +30,9 @@ commit c855e5c (two passes and the trunk routed again,
 runs/routed_balance.rst), the trunk's pin-access paths widened (30f2d25),
 the leaf stage (573c1a2), then, as committed in bd15f32, the timing repair
 on the kit's Liberty, the trunk routed again and widened, the flow's final
-report, GDS and filled GDS, the sign-off run and the own checks. `make
+report, GDS and filled GDS (`base_kit`), and the same stage once more on
+that result (`base_kit2`, as `make eco-kit` of the commit that made `make
+signoff` run it twice), then the sign-off run and the own checks. `make
 signoff` at this commit runs the same stages in that order, without the
 trunk route and widening between the balance passes and the leaf stage.
 
@@ -41,15 +43,15 @@ width everywhere: its pin-access paths are written at the non-default width
 after the last detailed route, and at the clock pad, whose Metal2 pin is
 only 0.29 um wide, the router is made to enter on the pin's Metal3 shape. A
 first widened database failed sign-off's `routing` on that pad
-(runs/clock_leaves.rst). The last stage sizes four cells and adds one hold
-buffer so that timing also holds on the kit's newer standard-cell Liberty,
-but for 4 ps on one endpoint (see the weaknesses below).
+(runs/clock_leaves.rst). The last stage, run twice, sizes five cells and
+adds one hold buffer so that timing also holds on the kit's newer
+standard-cell Liberty: +0.067 ns setup and +0.021 ns hold there.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | one drive sample every 3 core cycles | 3 | bench `workload` through `signoff` |
 | Phase latency | at most 28 cycles, always the same | 27 on every sample, spread 0 | bench `workload` and `track` |
-| Core clock | 118 MHz (8.474 ns) at 1.08 V, 125 C | met in every mode and corner; worst +0.318 ns in `func` and `mbist` at slow; `shift` at 0.000 ns on a lockup latch that borrows | sign-off `slack` |
+| Core clock | 118 MHz (8.474 ns) at 1.08 V, 125 C | met in every mode and corner; worst +0.375 ns in `func` and `mbist` at slow; `shift` at 0.000 ns on a lockup latch that borrows | sign-off `slack` |
 | Hold | every mode at the slow and fast corners | met everywhere; worst +0.055 ns at fast | sign-off `slack` |
 | Drive port | 5.7 ns setup, 1 ns hold at the laser driver, 10 pF | met at every corner | sign-off `slack` |
 | Video and ADC inputs | 2 to 8 ns from PCLK, 30 ns after `adc_clk` | met at every corner | sign-off `slack` |
@@ -70,7 +72,7 @@ but for 4 ps on one endpoint (see the weaknesses below).
 
 ## Closed and open
 
-Closed (passing in the sign-off run of `base_kit` or in the project's own
+Closed (passing in the sign-off run of `base_kit2` or in the project's own
 checks on it):
 
 - Function: design, bench (12 runs and 17 items on the RTL), gate-level
@@ -99,15 +101,16 @@ Open (a row in signoff/pending with its figure):
   and a shared SPI bus need. Every slew, capacitance and fanout limit of the
   core is met.
 
-Weakness found by a probe, partly mended: sign-off and the flow read the
+Weakness found by a probe, mended: sign-off and the flow read the
 standard-cell Liberty of the flow's platform, revision 0.1.3; the kit's
 `libs.ref` holds revision 0.1.4, which the clock figures read. Timed with
 the kit's views and sign-off's extraction, `base_leaf` missed setup at the
-slow corner by up to 62 ps and hold at the fast corner by 7 ps. `make
-eco-kit` repairs both on the kit's views; on `base_kit` hold meets (+21 ps)
-and setup misses by 4 ps on `u_interp.row0_q[12]`, since the nets of the
-sized cells were routed again after the repair's prediction. A second
-repair pass was not run (runs/kit_views.rst).
+slow corner by up to 62 ps and hold at the fast corner by 7 ps. One pass of
+`make eco-kit` left setup 4 ps short on `u_interp.row0_q[12]` (`base_kit`);
+the second pass that `make signoff` now runs meets both on the kit's views,
++0.067 ns setup and +0.021 ns hold on `base_kit2` (runs/kit_views.rst). The
+hand-off Liberty models are still made from the platform's 0.1.3 views, as
+sign-off reads.
 
 Weakness found by a run: the own clock-trunk check passed the first widened
 database, whose pad stub was shorted to the pad's obstruction, since it
@@ -197,5 +200,8 @@ the edit and its detailed route; the trunk's reroute took 8 minutes, the
 final report, GDS and fill 10, the sign-off run with the own checks 57, and
 `make handoff` 1.5. For `base_kit` the two repair sessions took 7 and 6
 minutes, each with its detailed route, the trunk's reroute 10, the final
-report, GDS and fill 9, and the sign-off run with the own checks 48;
-`make handoff` then wrote all 13 hand-off views from it.
+report, GDS and fill 9, and the sign-off run with the own checks 48. The
+second pass into `base_kit2` took 39 minutes with its extraction, and the
+sign-off run with the own checks 58 while a clean rebuild ran beside it;
+`make handoff` then wrote all 13 hand-off views from `base_kit2` in 68
+seconds.
