@@ -61,7 +61,7 @@ standard-cell Liberty: +0.067 ns setup and +0.021 ns hold there.
 | Antennas | the kit's rules | met | sign-off `antenna` |
 | IR drop | 2% per rail at 1.25 x the workload's power | worst rail 0.32% (limit 1.6%) | sign-off `ir` |
 | Power | reported | 54.56 mW at the typical corner on the `workload` run | sign-off `power` |
-| EM | 60% of the LEF DC limits at 1.25 x the workload's current | worst 42.7% of that derated limit (VSS, Metal1), reading the LEF's cut-layer values as mA per cut | `make em-supply` |
+| EM | 60% of the LEF DC limits at 1.25 x the workload's current | worst 42.7% of that derated limit (VSS, Metal1); cut layers per via, as the process specification gives them | `make em-supply` |
 | Clock tree | skew 0.30 ns, insertion delay 2.5 ns | skew 0.284 ns at slow and 0.158 ns at fast; insertion delay 2.483 ns | `make clock-figures` |
 | Clock slew | 150 ps at the typical corner | met at every clock pin, worst 141.0 ps | sign-off `clocks` |
 | Port skew | the larger of 3% of the period and 0.5 ns | met at every port register | sign-off `clocks` |
@@ -130,11 +130,17 @@ end with no marker (four on the first clean `base_eco`, one on `c1_eco`,
 runs/fitted_parasitics.rst); the front-end group ran over three hours
 single-threaded without a result and was stopped.
 
-Weakness found by reasoning: the EM check reads the technology LEF's DC
-value of a cut layer as milliamperes per cut. Read as milliamperes per square
-micron of cut area, the limit of Via1 to Via4 would be 0.0144 mA a cut, and
-the worst Via1 would exceed it; the kit's documents that would settle the
-unit were not read.
+The EM check reads the technology LEF's DC value of a cut layer as
+milliamperes per cut. The SG13G2 Process Specification (Rev. 1.2, section
+2.15, Maximum Current Densities) gives the same numbers per via: 0.4 mA a
+via for Via1 to Via4, 1.4 mA for TopVia1 and 10 mA for TopVia2, with 1 mA/um
+on Metal1, 2 mA/um on Metal2 to Metal5, 15 and 16 mA/um on the top metals,
+all for 11 years at 105 C (Attachment A, A.v). So the check's reading holds.
+For lines narrower than 0.36 um (Metal1) or 0.3 um (Metal2 to Metal5) the
+document allows a fixed 0.36 or 0.6 mA, more than width times density, so
+the check is the stricter of the two there. The document gives no limit at
+125 C, the slow corner's temperature; the check applies the LEF's values
+unchanged.
 
 ## RTL freeze
 
