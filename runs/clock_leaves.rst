@@ -38,8 +38,10 @@ outside the pad, over the pin's exit, for the time of its detailed route
 Via2 down to the Metal2 trunk about 1.3 um from the pad's edge. The widened stub is now a
 0.40 um Metal3 wire inside the pad's free Metal3.
 
-The own trunk check cannot see such a short, since it reads widths, cuts
-and connection within the net; sign-off's ``routing`` check does.
+The own trunk check could not see such a short at the time, since it read
+widths, cuts and connection within the net; sign-off's ``routing`` check
+did. The check was later extended to shorts against the cells on the trunk
+and fails ``base_balw`` at this place (:doc:`kit_views`).
 
 Early leaves delayed
 ====================
@@ -254,5 +256,4 @@ Not run
 =======
 
 The fast-corner plan session reads hold with the kit's Liberty only. The
-own trunk check was not extended to shorts, which sign-off's ``routing``
-check covers.
+own trunk check was not extended to shorts in this run.

@@ -295,3 +295,35 @@ At the typical and fast corners the run's figures
 items above: they take the output paths too, whose worst is the drive port,
 ``u_drive_out.data_fall_q[8]`` to ``drv_data[8]`` (``output_setup``). At
 the slow corner the register path is the worse, and the figure is +0.375.
+
+Clock-trunk check extended to shorts
+====================================
+
+The own trunk check (``tests/clock_trunk.tcl``) now also compares each
+trunk net's wires and via shapes with the cells on the net: metal that
+overlaps another pin of such a cell, or an obstruction of it outside the
+net's own pin shapes, fails. A pad draws its obstruction over its own pins,
+so only the part of a wire outside the pin counts. Runs of the extended
+check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Result
+   * - ``base_balw`` (the widened trunk that sign-off's ``routing`` failed
+       with 2 Metal2 shorts at 1179.803 and 1180.148, 319.915 um)
+     - FAIL: ``core_clk_pad Metal2 metal at (1179.775 319.830) (1180.175
+       321.920) overlaps the obstruction of u_pad_core_clk outside its pin``
+   * - ``base_leaf``, ``base_kit2``
+     - PASS, 0 shorts on both trunk nets
+
+The case generator drew its ``wide`` routes with a via at each pin's centre
+and the pad's route through the pad on Metal1 and Metal2, so the extended
+check failed it with 7 shorts. It now lands each double-cut Via1 inside one
+of the pin's Metal1 shapes and leaves the pad on the pin's Metal3 shape, 1 um
+out, before going down to Metal2. A new ``short`` case leaves the pad on
+Metal2 as ``base_balw`` did. ``make clock-trunk-cases`` on ``base_kit2`` and
+on the clock tree database of run F gave the expected result for all six
+cases. The ``split`` case fails on its gap and also on a short, since the
+via at the free end of one half lands on the buffer's output pin.

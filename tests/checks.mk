@@ -57,13 +57,13 @@ clock-trunk:
 	$(call run_check,clock_trunk,CLOCK_TRUNK_DB=$(CHECKS_DB) $(CHECKS_OPENROAD) tests/clock_trunk.tcl,PASS clock trunk: .* from u_pad_core_clk)
 
 # The cases redraw the first clock nets of a copy: "wide" must pass, and
-# the narrow, single-cut, unrouted and split ones must fail
+# the narrow, single-cut, unrouted, split and short ones must fail
 TRUNK_SOURCE_DB ?= $(firstword $(wildcard $(CHECKS_DB) $(CHECKS_RESULTS)/4_cts.odb))
 
 clock-trunk-cases:
 	test -f "$(TRUNK_SOURCE_DB)"
 	mkdir -p $(CHECKS_OUT)/cases
-	for style in wide narrow single_cut unrouted split; do \
+	for style in wide narrow single_cut unrouted split short; do \
 	  TRUNK_SOURCE_DB=$(TRUNK_SOURCE_DB) TRUNK_STYLE=$$style CASE_DB=$(CHECKS_OUT)/cases/clock_trunk_$$style.odb \
 	    $(CHECKS_OPENROAD) tests/cases/clock_trunk_wires.tcl > $(CHECKS_OUT)/cases/clock_trunk_$$style.edit.log 2>&1 || exit 1; \
 	  CLOCK_TRUNK_DB=$(CHECKS_OUT)/cases/clock_trunk_$$style.odb $(CHECKS_OPENROAD) tests/clock_trunk.tcl \

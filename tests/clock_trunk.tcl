@@ -1,5 +1,5 @@
 # core_clk trunk on the routed database: twice minimum width, double vias,
-# and each net's metal in one piece
+# each net's metal in one piece, and no short to the cells on it
 
 set database build/flow/results/ihp-sg13g2/lbs_chip/base/6_final.odb
 if { [info exists ::env(CLOCK_TRUNK_DB)] } {
@@ -131,6 +131,106 @@ proc record_via_pieces { via box } {
   lappend links [list [expr { $last - 1 }] $last]
 }
 
+# Each layer's shape of a via placed at a point
+proc record_via_metal { via x y } {
+  global metal
+  foreach box [$via getBoxes] {
+    lappend metal [list [[$box getTechLayer] getName] \
+      [expr { [$box xMin] + $x }] [expr { [$box yMin] + $y }] [expr { [$box xMax] + $x }] [expr { [$box yMax] + $y }]]
+  }
+}
+
+# A box of a cell's master, where the placed cell has it
+proc placed_box { inst x0 y0 x1 y1 } {
+  set master [$inst getMaster]
+  set corners {}
+  foreach { x y } [list $x0 $y0 $x1 $y1 0 0 [$master getWidth] [$master getHeight]] {
+    switch [$inst getOrient] {
+      R0 { lappend corners $x $y }
+      R90 { lappend corners [expr { -$y }] $x }
+      R180 { lappend corners [expr { -$x }] [expr { -$y }] }
+      R270 { lappend corners $y [expr { -$x }] }
+      MX { lappend corners $x [expr { -$y }] }
+      MY { lappend corners [expr { -$x }] $y }
+      MXR90 { lappend corners $y $x }
+      MYR90 { lappend corners [expr { -$y }] [expr { -$x }] }
+    }
+  }
+  lassign $corners ax ay bx by cx cy dx dy
+  lassign [$inst getLocation] location_x location_y
+  set offset_x [expr { $location_x - min($cx, $dx) }]
+  set offset_y [expr { $location_y - min($cy, $dy) }]
+  return [list [expr { min($ax, $bx) + $offset_x }] [expr { min($ay, $by) + $offset_y }] \
+    [expr { max($ax, $bx) + $offset_x }] [expr { max($ay, $by) + $offset_y }]]
+}
+
+# Shorts to the cells on the net: the net's metal may overlap an obstruction
+# only inside one of the net's own pin shapes, and never another pin. A pad
+# draws its obstruction over its own pins, so metal wider than the pin
+# overlaps it.
+proc check_shorts { net } {
+  global metal
+  set shorts 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set own {}
+    set foreign {}
+    foreach other [$inst getITerms] {
+      foreach mpin [[$other getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+          if { [$box getTechLayer] == "NULL" } {
+            continue
+          }
+          set shape [list [[$box getTechLayer] getName] {*}[placed_box $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+          if { [$other getNet] == $net } {
+            lappend own $shape
+          } else {
+            lappend foreign [list {*}$shape "pin [$other getName]"]
+          }
+        }
+      }
+    }
+    set blocked {}
+    foreach box [[$inst getMaster] getObstructions] {
+      if { [$box getTechLayer] != "NULL" } {
+        lappend blocked [list [[$box getTechLayer] getName] {*}[placed_box $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+      }
+    }
+    foreach piece $metal {
+      lassign $piece layer x0 y0 x1 y1
+      foreach shape $foreign {
+        lassign $shape other_layer bx0 by0 bx1 by1 what
+        if { $layer eq $other_layer && $x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1 } {
+          fail "clock trunk: [$net getName] $layer metal at ([um $x0] [um $y0]) ([um $x1] [um $y1]) shorts to $what of [$inst getName]"
+          incr shorts
+        }
+      }
+      foreach shape $blocked {
+        lassign $shape other_layer bx0 by0 bx1 by1
+        if { $layer ne $other_layer || !($x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1) } {
+          continue
+        }
+        set ox0 [expr { max($x0, $bx0) }]
+        set oy0 [expr { max($y0, $by0) }]
+        set ox1 [expr { min($x1, $bx1) }]
+        set oy1 [expr { min($y1, $by1) }]
+        set inside 0
+        foreach pin $own {
+          lassign $pin pin_layer px0 py0 px1 py1
+          if { $pin_layer eq $layer && $px0 <= $ox0 && $py0 <= $oy0 && $ox1 <= $px1 && $oy1 <= $py1 } {
+            set inside 1
+          }
+        }
+        if { !$inside } {
+          fail "clock trunk: [$net getName] $layer metal at ([um $x0] [um $y0]) ([um $x1] [um $y1]) overlaps the obstruction of [$inst getName] outside its pin"
+          incr shorts
+        }
+      }
+    }
+  }
+  return $shorts
+}
+
 # Number of connected groups among the pieces: two pieces join where they
 # touch or overlap on one layer
 proc piece_groups {} {
@@ -177,6 +277,7 @@ proc piece_groups {} {
 foreach net $trunk {
   set pieces {}
   set links {}
+  set metal {}
   array unset narrowest
   array unset segments
   array unset fewest_cuts
@@ -199,12 +300,15 @@ foreach net $trunk {
         if { $type == $odb::dbShape_VIA } {
           record_via [$shape getVia]
           record_via_pieces [$shape getVia] $box
+          record_via_metal [$shape getVia] [[$path_shape cget -point] getX] [[$path_shape cget -point] getY]
         } elseif { $type == $odb::dbShape_TECH_VIA } {
           record_via [$shape getTechVia]
           record_via_pieces [$shape getTechVia] $box
+          record_via_metal [$shape getTechVia] [[$path_shape cget -point] getX] [[$path_shape cget -point] getY]
         } else {
           record_segment [$path_shape cget -layer] [expr { min([$shape getDX], [$shape getDY]) }]
           record_piece [$path_shape cget -layer] $box
+          lappend metal [list [[$path_shape cget -layer] getName] {*}$box]
         }
       }
     }
@@ -222,9 +326,11 @@ foreach net $trunk {
         }
         record_via $via
         record_via_pieces $via $rect
+        record_via_metal $via {*}[$box getViaXY]
       } else {
         record_segment [$box getTechLayer] [expr { min([$box getDX], [$box getDY]) }]
         record_piece [$box getTechLayer] $rect
+        lappend metal [list [[$box getTechLayer] getName] {*}$rect]
       }
     }
   }
@@ -259,6 +365,8 @@ foreach net $trunk {
   if { $groups > 1 } {
     fail "clock trunk: $name is in $groups pieces of metal that do not touch"
   }
+  set shorts [check_shorts $net]
+  puts "  $shorts short(s) to the pins and obstructions of its [llength [$net getITerms]] cell(s)"
   if { $failures == $net_failures } {
     puts "PASS clock trunk: $name"
   }

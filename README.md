@@ -65,7 +65,7 @@ standard-cell Liberty: +0.067 ns setup and +0.021 ns hold there.
 | Clock tree | skew 0.30 ns, insertion delay 2.5 ns | skew 0.284 ns at slow and 0.158 ns at fast; insertion delay 2.483 ns | `make clock-figures` |
 | Clock slew | 150 ps at the typical corner | met at every clock pin, worst 141.0 ps | sign-off `clocks` |
 | Port skew | the larger of 3% of the period and 0.5 ns | met at every port register | sign-off `clocks` |
-| Clock trunk | twice minimum width, double vias | every wire at 0.40 um on Metal2 to Metal4, every via two cuts, each net in one piece | `make clock-trunk` |
+| Clock trunk | twice minimum width, double vias | every wire at 0.40 um on Metal2 to Metal4, every via two cuts, each net in one piece, no short to the cells on it | `make clock-trunk` |
 | Scan | full scan, 12 chains from `vid_data` to `drv_data` | 12 chains of 276 to 278 flops, each shifting its pattern back at the traced delay on the final netlist | `make scan-shift-sim` |
 | MBIST | working on the final netlist | a clean run and 11 faulted runs on the final netlist, each fault flagged on its own macro alone | `make mbist-netlist-sim` |
 | DRC, LVS | clean, no waiver | clean: 591 KLayout rules with density, LVS of the whole chip; the kit's extra rule groups left out, as at a release of over 10,000 cells | sign-off `drc`, `lvs` |
@@ -112,10 +112,16 @@ the second pass that `make signoff` now runs meets both on the kit's views,
 hand-off Liberty models are still made from the platform's 0.1.3 views, as
 sign-off reads.
 
-Weakness found by a run: the own clock-trunk check passed the first widened
-database, whose pad stub was shorted to the pad's obstruction, since it
-reads widths, cuts and connection within the net; sign-off's `routing`
-found the short. The check was not extended.
+Weakness found by a run, mended: the own clock-trunk check passed the first
+widened database (`base_balw`), whose pad stub was shorted to the pad's
+obstruction; sign-off's `routing` found the short. The check now also
+fails trunk metal that overlaps another pin of a cell on the net, or an
+obstruction of that cell outside the net's own pin shapes, and it fails
+`base_balw` at the place that `routing` named (Metal2 at 1179.8 to
+1180.2, 319.8 um). Its cases (`make clock-trunk-cases`) now land every
+drawn via inside its pin and leave the pad on Metal3, and a `short` case
+leaves it on Metal2 and fails. It still reads only the cells on the trunk,
+not the wires of other nets, which sign-off's `routing` covers.
 
 Weakness found by a run, mended earlier: the project's clock-trunk check
 passed a database in which `core_clk_in` was open at one sink. It now also
