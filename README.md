@@ -195,8 +195,8 @@ KLayout and Python 3.
     make ci             # the test command: what CI runs
 
 `make ci` is the test command; `.ci/run` installs what it needs and calls it.
-With an empty HOME it passed on a clean clone of commit 8e09857 in 11
-minutes.
+With an empty HOME it passed on a clean clone of commit 2862e7e in 15
+minutes, beside a `make signoff` on 8 threads.
 
 `make signoff` runs outside CI. On 8 threads the run of 13f5b2e took 75
 minutes to the routed database, 6 more for the merged GDS, 6 for sign-off's
