@@ -215,3 +215,13 @@ stated.
      - 0 (sign-off ``drc``); ``routing`` and ``lvs`` pass
      - 1,343,465 with macros (557,240 standard cells)
      - :doc:`kit_views`
+   * - run I: one ``make signoff`` of 2862e7e from a clean clone, ``base_kit2``
+     - synthesis to filled GDS, ECO, balance, both kit-Liberty passes, full sign-off run (OPEN on ``electrical`` only) and own checks, all passed
+     - 35,541 (sign-off's placed cells)
+     - +0.375 (sign-off)
+     - 0.00
+     - +0.055 (fast)
+     - 0
+     - 0 (sign-off ``drc``); ``routing`` and ``lvs`` pass
+     - 1,343,511 with macros (557,286 standard cells)
+     - :doc:`clean_rebuild`

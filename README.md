@@ -20,24 +20,17 @@ doc/spec.rst (Floorplan).
 
 ## Targets and results
 
-Figures come from the database `base_kit2` of run F, sign-off command
-version 1.6d; its record is runs/signoff.csv, runs/kit_views.rst and
-runs/clock_leaves.rst. It was built in steps in one folder rather than by
-one `make signoff`: the flow of commit cec1b12 to the routed and ECO'd
-database (run F, with synthesis, floorplan and placement copied from the run
-of 13f5b2e, whose inputs to those stages are the same), `make balance` of
-commit c855e5c (two passes and the trunk routed again,
-runs/routed_balance.rst), the trunk's pin-access paths widened (30f2d25),
-the leaf stage (573c1a2), then, as committed in bd15f32, the timing repair
-on the kit's Liberty, the trunk routed again and widened, the flow's final
-report, GDS and filled GDS (`base_kit`), and the same stage once more on
-that result (`base_kit2`, as `make eco-kit` of the commit that made `make
-signoff` run it twice), then the sign-off run and the own checks. `make
-signoff` at this commit runs the same stages in that order, without the
-trunk route and widening between the balance passes and the leaf stage.
+Figures come from the database `base_kit2` of run I, one `make signoff` of
+commit 2862e7e in a clean clone with an empty build folder, sign-off
+command version 1.6d; its record is runs/clean_rebuild.rst and
+runs/signoff.csv. It ran from synthesis to the sign-off run and the own
+checks in 4 hours 48 minutes on 8 threads, with no make error. The earlier
+database of record, `base_kit2` of run F, was built in steps in one folder
+(runs/kit_views.rst, runs/clock_leaves.rst); the two agree to the
+picosecond in slack and differ only by one leaf buffer.
 
-The leaf stage took register skew at the slow corner from 0.367 to
-0.284 ns: it puts a buffer behind the 24 earliest leaf drivers and leaves
+The leaf stage took register skew at the slow corner from 0.366 to
+0.278 ns: it puts a buffer behind the 25 earliest leaf drivers and leaves
 the tree above them alone, so only those leaves move. The trunk meets its
 width everywhere: its pin-access paths are written at the non-default width
 after the last detailed route, and at the clock pad, whose Metal2 pin is
@@ -45,7 +38,8 @@ only 0.29 um wide, the router is made to enter on the pin's Metal3 shape. A
 first widened database failed sign-off's `routing` on that pad
 (runs/clock_leaves.rst). The last stage, run twice, sizes five cells and
 adds one hold buffer so that timing also holds on the kit's newer
-standard-cell Liberty: +0.067 ns setup and +0.021 ns hold there.
+standard-cell Liberty: +0.067 ns setup and +0.021 ns hold there, as read
+on run F's routed database and as run I's repair sessions predicted.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -55,14 +49,14 @@ standard-cell Liberty: +0.067 ns setup and +0.021 ns hold there.
 | Hold | every mode at the slow and fast corners | met everywhere; worst +0.055 ns at fast | sign-off `slack` |
 | Drive port | 5.7 ns setup, 1 ns hold at the laser driver, 10 pF | met at every corner | sign-off `slack` |
 | Video and ADC inputs | 2 to 8 ns from PCLK, 30 ns after `adc_clk` | met at every corner | sign-off `slack` |
-| Size | about 31,000 placed instances | 35,540 placed cells (with antenna and clock cells), plus 11 macros and 79 pads; 28,721 cells synthesized without buffers and ties (`THERMAL_TAUS` = 1) | sign-off `size` |
+| Size | about 31,000 placed instances | 35,541 placed cells (with antenna and clock cells), plus 11 macros and 79 pads; 28,721 cells synthesized without buffers and ties (`THERMAL_TAUS` = 1) | sign-off `size` |
 | Outline | square die; core by the pad ring or 52% utilization | die 2364 um, core 1624 um set by the pad ring (1543 um at 52%); utilization 51.0% with macros, standard cells 30.2% of the core left by macros | doc/spec.rst, `make clock-figures` |
 | Layers | signals on Metal1 to Metal5 | met, no router marker, no open or short | sign-off `routing` |
 | Antennas | the kit's rules | met | sign-off `antenna` |
 | IR drop | 2% per rail at 1.25 x the workload's power | worst rail 0.32% (limit 1.6%) | sign-off `ir` |
 | Power | reported | 54.56 mW at the typical corner on the `workload` run | sign-off `power` |
 | EM | 60% of the LEF DC limits at 1.25 x the workload's current | worst 42.7% of that derated limit (VSS, Metal1); cut layers per via, as the process specification gives them | `make em-supply` |
-| Clock tree | skew 0.30 ns, insertion delay 2.5 ns | skew 0.284 ns at slow and 0.158 ns at fast; insertion delay 2.483 ns | `make clock-figures` |
+| Clock tree | skew 0.30 ns, insertion delay 2.5 ns | skew 0.278 ns at slow and 0.158 ns at fast; insertion delay 2.482 ns | `make clock-figures` |
 | Clock slew | 150 ps at the typical corner | met at every clock pin, worst 141.0 ps | sign-off `clocks` |
 | Port skew | the larger of 3% of the period and 0.5 ns | met at every port register | sign-off `clocks` |
 | Clock trunk | twice minimum width, double vias | every wire at 0.40 um on Metal2 to Metal4, every via two cuts, each net in one piece, no short to the cells on it | `make clock-trunk` |
@@ -108,7 +102,8 @@ the kit's views and sign-off's extraction, `base_leaf` missed setup at the
 slow corner by up to 62 ps and hold at the fast corner by 7 ps. One pass of
 `make eco-kit` left setup 4 ps short on `u_interp.row0_q[12]` (`base_kit`);
 the second pass that `make signoff` now runs meets both on the kit's views,
-+0.067 ns setup and +0.021 ns hold on `base_kit2` (runs/kit_views.rst). The
++0.067 ns setup and +0.021 ns hold on `base_kit2` of run F
+(runs/kit_views.rst). The
 hand-off Liberty models are still made from the platform's 0.1.3 views, as
 sign-off reads.
 
@@ -198,22 +193,10 @@ KLayout and Python 3.
 With an empty HOME it passed on a clean clone of commit 2862e7e in 15
 minutes, beside a `make signoff` on 8 threads.
 
-`make signoff` runs outside CI. On 8 threads the run of 13f5b2e took 75
-minutes to the routed database, 6 more for the merged GDS, 6 for sign-off's
-extraction that the ECO reads, 30 for the ECO and its reroute, 9 for the GDS
-finishing, 55 for the sign-off command and 34 for the own checks; the own
-checks that read none of the sign-off run's output now run beside it. The
-balance stage took 4.5 minutes for each extraction and about 30 for each
-pass, most of it in detailed routing, and the trunk's reroute about 5
-minutes of detailed routing; the sign-off run of the balanced database and
-the own checks took 51 minutes together. For `base_leaf` the leaf stage
-took 4 minutes for its extraction, 3 for its two plan sessions and 8 for
-the edit and its detailed route; the trunk's reroute took 8 minutes, the
-final report, GDS and fill 10, the sign-off run with the own checks 57, and
-`make handoff` 1.5. For `base_kit` the two repair sessions took 7 and 6
-minutes, each with its detailed route, the trunk's reroute 10, the final
-report, GDS and fill 9, and the sign-off run with the own checks 48. The
-second pass into `base_kit2` took 39 minutes with its extraction, and the
-sign-off run with the own checks 58 while a clean rebuild ran beside it;
-`make handoff` then wrote all 13 hand-off views from `base_kit2` in 68
-seconds.
+`make signoff` runs outside CI. On 8 threads, from a clean clone of
+2862e7e (run I), it took 52 minutes to the merged GDS (21 of them in
+detailed routing), 39 for the extraction and the timing ECO, 63 for the two
+balance passes and the leaf stage, 40 and 39 for the two kit-Liberty passes
+with their trunk reroute, GDS and fill, and 55 for the sign-off run with the
+own checks beside and after it. `make handoff` then wrote all 13 hand-off
+views in 80 seconds. runs/clean_rebuild.rst gives each stage.
