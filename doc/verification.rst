@@ -52,8 +52,11 @@ probe, so a pad that drives when it should not fails. Every run ends with
      - short and long lines, wrong frame height, video that stops, frame
        markers shortly after the last line, the lag window driven to both
        edges, and eight frames at a 250 MHz pixel clock that fill the FIFO
-       (pixels dropped and flagged, no marker lost, recovery at 25 MHz)
-     - lag rules, FIFO
+       (pixels dropped and flagged, no marker lost, recovery at 25 MHz);
+       then a frame of gray lines that brighten line by line, whose lit codes
+       must follow the rows given by the ramp, and a picture 64 pixels wide,
+       whose lines are an eighth as long
+     - lag rules, FIFO, ring slots
    * - ``vreset``
      - ``video_reset`` in mid-line at 25 MHz, the next frame exact, the first
        pixel after release accepted; the reset set and cleared with
@@ -82,8 +85,10 @@ probe, so a pad that drives when it should not fails. Every run ends with
      - DR8, DR4
    * - ``testmode``
      - ``test_mode`` high with ``vid_pclk`` stopped: video clocked from
-       ``core_clk`` is received, resets follow ``rst_n``, the TAP answers at
-       once; back in functional mode, frames from ``vid_pclk``
+       ``core_clk`` is received, and no frame marker is lost when it comes
+       one to four periods after the last pixel into a full FIFO; resets
+       follow ``rst_n``, the TAP answers at once; back in functional mode,
+       frames from ``vid_pclk``
      - test clock mux
    * - ``blanking``
      - no laser before ``tables_loaded``, each blanking cause with its
@@ -193,6 +198,91 @@ passed:
   keeps a stale value for one edge, but that value always travels with red,
   whose table word and fraction registers are reset to 0, so the code is 0
   either way, and ``drv_laser_en`` follows green.
+
+A second draw of mutants (``--seed 2``) left six survivors, four over all
+modules and two in control logic (26 of 30 and 18 of 20, at and above the
+bars). Three of them change the pins, and we added a step for each, from a
+rule of :doc:`spec` that no run had reached before:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Run
+     - Step
+     - Mutant caught
+   * - ``video``
+     - A frame whose lines are uniform grays, brighter from line to line,
+       with the thermal coefficients at 0. The code of a lit sample then
+       depends only on its rows, which follow from the ramp and the row
+       offsets. Each lit code must lie between the codes of the rows that
+       the sample's edge allows, with the ramp set from 40 edges before to
+       60 edges after the frame marker at the pins, and every row must have
+       at least 100 lit samples. Every earlier picture was the same on every
+       line, so a row read from the wrong line looked right.
+     - the slot compare of the even macro of ring slot 2 stuck at 1 in the
+       write decode of ``line_buffer`` (mutant 11), which writes every even
+       pixel into that macro too; 4513 failed checks
+   * - ``video``
+     - The picture is made 64 pixels wide, with the sweep scaled to it, so
+       a line is 80 pixel clocks (377.6 core cycles). After a two-line frame,
+       in which the period is measured, a frame of 24 lines must keep the lag
+       with no lag-lost flag, be lit in both halves, and go dark 1.5 lines
+       after its last line. Every other displayed line was 3096 or 3097
+       cycles long, with bit 5 clear.
+     - bit 5 of the divisor stuck at 0 in the subtraction of the ramp
+       divider (mutant 19), whose step is then 9% too large, so the rows
+       enter the picture early and the lag is lost after about six lines
+   * - ``testmode``
+     - Frames of 40-pixel lines in test mode, which fill the FIFO, with
+       VSYNC rising one to four periods after the last pixel, three frames
+       each. A VSYNC pulse of seven periods makes each frame one period
+       longer than a multiple of three, so each gap meets all three drive
+       phases. ``FRAMES`` must count all 13 frames.
+     - the frame holding register kept from loading while a line marker
+       waits (control mutant 104), which loses the frame marker that comes
+       in the cycle in which the waiting line marker is taken
+
+The other three change nothing at the pins under any input that the
+specification allows. We applied each of them by hand to a copy of the RTL
+and ran the runs that come nearest, and all passed:
+
+* The read capture of line-buffer macro o1 stuck at 1 (mutant 1), so that
+  its output register loads at every edge. The macro's output changes only
+  at a read, and every read also loads the register, so at any other edge
+  the register takes the word that it already holds. The one exception is
+  the time from a reset to the macro's first read, in which the register
+  takes the word of the last read before the reset instead of keeping 0.
+  The line select takes a macro's word only two edges after a read of that
+  macro, and the BIST compare only after a BIST read, so that word is never
+  used. ``blanking``, ``resets`` and ``mbist``, which reset the chip after
+  the macro was read, passed with the change.
+* Bit 0 of the video FIFO's read pointer stuck at 0 after its synchronizer
+  into the pixel clock domain (mutant 14). The write side uses it only for
+  the full flag, which then rises one entry early or one entry late,
+  depending on the read pointer. In functional mode at up to 25 MHz the
+  writer empties the FIFO within two to four core cycles of each entry, and
+  a probe in a separate analysis bench saw at most two entries from the
+  write side, so the flag never rises. In test mode the video runs on
+  ``core_clk`` and the FIFO overflows, but the reader never skips two edges
+  in a row, so the late flag never overwrites an unread entry (the true
+  fill was 6 at each of the 274 places). The early flag only moves which
+  pixels of an overflowing line are dropped, which the specification leaves
+  open. ``testmode`` and ``video`` passed with the change. A trial at
+  250 MHz with 2-pixel lines did catch it, but it rests on a pixel clock ten
+  times the limit and on line markers faster than the one-entry holding
+  register is specified for, so it is not part of the bench.
+* The red bit of the predistortion sample slot stuck at 1 (control mutant
+  102). Red's macro is then also read at the green and blue sample edges,
+  and green's table port keeps one free edge of the drive period instead of
+  two. An extra read reaches the capture register one edge after the word
+  before it was used, both for samples and for table reads, which is the
+  same timing that a sample read right after a table read has in the
+  unchanged design. A delayed green table write never passes a green sample
+  read, and the prefetch that follows it is used at least 8 SPI bits later.
+  All twelve runs passed with the change. In a trial that read back the
+  loaded red table words during the lit window of the ``track`` case, every
+  word came back right and the window stayed exact.
 
 Netlist simulations
 -------------------

@@ -17,6 +17,7 @@ module lbs_tb;
   localparam logic [6:0] LOCK        = 7'h07;
   localparam logic [6:0] AMP_FLOOR   = 7'h08;
   localparam logic [6:0] LEAD_OFFSET = 7'h09;
+  localparam logic [6:0] COL_MAP     = 7'h0A;
   localparam logic [6:0] PIC_SIZE    = 7'h0B;
   localparam logic [6:0] ROW_OFFSET  = 7'h0C;
   localparam logic [6:0] TABLE_ADDR  = 7'h0D;

@@ -411,6 +411,13 @@
     real         deficit_outside;
     real         low_inside;
     real         low_outside;
+    int          segment_h;
+    int          segment_i;
+    int          case_width;
+    int          narrow_lines;
+    logic [31:0] column_map;
+    longint      rows_leave;
+    longint      rows_left;
 
     watchdog_us = 6000.0;
     load_case("track");
@@ -663,8 +670,192 @@
                     "lag valid after the pixel clock was too fast");
     expect_irq_status(8'h3C, 8'h00, "lag, line or frame error, or dropped pixels back at 25 MHz");
     video.tight_start = 1'b0;
+
+    step = "frame of graded lines";
+    graded_frame(lines);
+
+    // A picture 64 pixels wide gives lines of 80 pixel clocks, 377.6 core
+    // cycles. The ramp must take its step from the new line period and keep
+    // the lag over a frame of 24 lines, and the rows must leave the picture
+    // 1.5 lines after its last line. As at the start, a two-line frame comes
+    // first, so that the line period is known before that frame.
+    step = "narrow picture";
+    case_width = width;
+    narrow_lines = 24;
+    video.vsync_gate = 1'b1;
+    wait (video.line_in_frame == video.current_frame_lines);
+    width = 64;
+    video.width = width;
+    line_period = real'(video.line_cycles(width, 0)) * video.period_ns / period_ns;
+
+    // Sweep scaled to the picture
+    column_map = 32'h0;
+    for (int i = 0; i < write_total - 1; i++)
+      if (writes[i][39:32] == 8'(COL_MAP))
+        column_map = writes[i][31:0];
+    write_register(COL_MAP, {16'(int'(column_map[31:16]) * width / case_width), 16'((width - 1) * 32)});
+    write_height(video.current_frame_lines);
+
+    // Two-line frame, then the checked frame
+    video.frame_lines = 2;
+    video.vsync_gate = 1'b0;
+    await_frame(marker, first);
+    video.frame_lines = narrow_lines;
+
+    await_frame(marker, first);
+    frame_start_segments(marker);
+    rows_leave = marker + line_edges(real'(narrow_lines) + 1.5 - offset_high);
+    rows_left = marker + line_edges(real'(narrow_lines) + 1.5 - offset_low);
+    rx.add_segment(marker + line_edges(2.8 - offset_low), marker + line_edges(13.0), LIT);
+    segment_h = rx.segment_count - 1;
+    rx.add_segment(marker + line_edges(13.0), rows_leave - 60, LIT);
+    segment_i = rx.segment_count - 1;
+    rx.add_segment(rows_leave - 60, rows_left + 60, IGNORE);
+    rx.add_segment(rows_left + 60, marker + line_edges(real'(narrow_lines) + 2.0), DARK);
+    wait_edge(marker + line_edges(real'(narrow_lines) + 2.0));
+    check_lit(segment_h, 0.5, "laser in the upper half of the narrow picture");
+    check_lit(segment_i, 0.5, "laser in the lower half of the narrow picture");
+    expect_irq_status(8'h1C, 8'h00, "lag, line or frame error in the narrow picture");
+    expect_register(STATUS, 32'h1 << LAG_VALID, 32'h1 << LAG_VALID, "lag valid after the narrow picture");
+    read_register(LINE_PERIOD, data);
+    check(real'(data[15:0]) > line_period - 2.0 && real'(data[15:0]) < line_period + 2.0,
+          $sformatf("LINE_PERIOD %0d, narrow lines are %0.1f core cycles", data[15:0], line_period));
     required_checks = 200;
   endtask
+
+  // Code of emitter e for a sample between uniform lines of the given levels,
+  // with no thermal correction
+  function automatic int uniform_code(input int e, input int upper, input int lower, input int wv);
+    int          level;
+    logic [32:0] word;
+    longint      total;
+    level = (upper * 64 * (64 - wv) + lower * 64 * wv + 128) >> 8;
+    word = (e == 0) ? table_red[level >> 4] : (e == 1) ? table_green[level >> 4] :
+           table_blue[level >> 4];
+    total = (longint'(word[15:0]) + ((longint'(word[31:16]) * longint'(level % 16)) >> 4) + 32) >> 6;
+    return (total > 1023) ? 1023 : int'(total);
+  endfunction
+
+  // Row with 6 fractional bits, from the ramp a given number of cycles after
+  // the frame marker set it to -2.5 rows
+  function automatic longint ramp_row(input longint cycles, input longint ramp_step);
+    return ((-(longint'(5) << 31)) + cycles * ramp_step) >>> 26;
+  endfunction
+
+  // Every line of one frame is a uniform gray, brighter from line to line, so
+  // the code of a sample depends only on its rows. Those follow from the ramp
+  // at the sample's edge and the row offset of either direction. The ramp is
+  // taken as set from 40 edges before to 60 edges after the frame marker at
+  // the pins, and a lit code must lie between the codes of the rows that this
+  // allows. The thermal coefficients are set to 0 first, which takes the
+  // thermal state out of the codes.
+  task automatic graded_frame(input int lines);
+    int          low;
+    int          high;
+    int          component;
+    int          emitter_low;
+    int          emitter_high;
+    int          level [0:1023];
+    int          lit_rows [0:1023];
+    int          frame;
+    int          first;
+    int          code;
+    int          code_low [0:2];
+    int          code_high [0:2];
+    bit          in_picture;
+    longint      marker;
+    longint      last_edge;
+    longint      ramp_edge;
+    longint      ramp_step;
+    longint      row_low;
+    longint      row_high;
+    logic [31:0] data;
+    string       counts;
+
+    // Gray levels inside the table range that every emitter has loaded
+    low = 0;
+    high = 255;
+    for (int e = 0; e < 3; e++) begin
+      emitter_low = 255;
+      emitter_high = 0;
+      for (int c = 0; c < width; c++) begin
+        component = int'((row[c] >> (16 - 8 * e)) & 32'hFF);
+        if (component < emitter_low)
+          emitter_low = component;
+        if (component > emitter_high)
+          emitter_high = component;
+      end
+      if (emitter_low > low)
+        low = emitter_low;
+      if (emitter_high < high)
+        high = emitter_high;
+    end
+    if (high - low < lines + 1)
+      stop_on_bad_case("the loaded table range is too narrow for a graded frame");
+
+    for (int e = 0; e < 3; e++)
+      for (int j = 0; j < thermal_taus; j++)
+        write_register(THERMAL + 7'(4 * e + j), thermal_value[4 * e + j] & 32'h001F0000);
+    read_register(LINE_PERIOD, data);
+    ramp_step = (longint'(1) << 32) / longint'(data[15:0]);
+
+    await_frame(marker, first);
+    frame = video.frame_count;
+    for (int i = 0; i < lines; i++) begin
+      level[i] = low + (high - low) * (i + 1) / (lines + 1);
+      lit_rows[i] = 0;
+      video.line_fill[first + i] = {3{8'(level[i])}};
+    end
+
+    // The ramp of a sample is the one at its phase edge plus 13
+    last_edge = marker + line_edges(real'(lines) + 1.5 - offset_low) + 100;
+    while (core_edge < last_edge && video.frame_count == frame) begin
+      @(rx.sample_done);
+      ramp_edge = rx.rise_edge - 13;
+      if (rx.value[30] && ramp_edge > marker + 60) begin
+        row_low = ramp_row(ramp_edge - marker - 60, ramp_step) + longint'(offset_low * 64.0);
+        row_high = ramp_row(ramp_edge - marker + 40, ramp_step) + longint'(offset_high * 64.0);
+        in_picture = 1'b0;
+        for (int e = 0; e < 3; e++) begin
+          code_low[e] = 1023;
+          code_high[e] = 0;
+        end
+        for (longint q = row_low; q <= row_high; q++)
+          if (q >= 0 && (q >>> 6) <= lines - 2) begin
+            in_picture = 1'b1;
+            for (int e = 0; e < 3; e++) begin
+              code = uniform_code(e, level[q >>> 6], level[(q >>> 6) + 1], int'(q % 64));
+              if (code < code_low[e])
+                code_low[e] = code;
+              if (code > code_high[e])
+                code_high[e] = code;
+            end
+          end
+        check(in_picture, $sformatf("sample lit at phase edge %0d with its rows outside the picture",
+                                    rx.rise_edge - 26));
+        if (in_picture) begin
+          lit_rows[(row_low < 0) ? 0 : int'(row_low >>> 6)]++;
+          for (int e = 0; e < 3; e++) begin
+            code = emitter_code(rx.value, e);
+            check(code >= code_low[e] && code <= code_high[e],
+                  $sformatf("emitter %0d code %0d at phase edge %0d, rows %0.2f to %0.2f give %0d to %0d",
+                            e, code, rx.rise_edge - 26, real'(row_low) / 64.0,
+                            real'(row_high) / 64.0, code_low[e], code_high[e]));
+          end
+        end
+      end
+    end
+
+    counts = "";
+    for (int r = 0; r <= lines - 2; r++) begin
+      counts = {counts, $sformatf(" %0d", lit_rows[r])};
+      check(lit_rows[r] >= 100, $sformatf("%0d lit samples in row %0d of the graded frame",
+                                          lit_rows[r], r));
+    end
+    $display("graded frame: levels %0d to %0d, lit samples by row%s", level[0],
+             level[lines - 1], counts);
+  endtask
+
 
   // ---------------------------------------------------------------------
   // Video reset
@@ -1766,6 +1957,34 @@
     expect_register(VIDEO_LINES, 32'h7FF, lines, "VIDEO_LINES in test mode");
     if (pclk_edges != pclk_before)
       fail("the video source toggled vid_pclk in test mode");
+
+    // Frame markers one to four periods after the last pixel, in frames of
+    // 40-pixel lines, which fill the FIFO at this pixel rate. The line marker
+    // may then still wait for room when the frame marker comes, and neither
+    // may be lost. With a VSYNC pulse of seven periods each frame is one
+    // period longer than a multiple of three, so the three frames of each gap
+    // end at each drive phase.
+    step = "frame marker behind a waiting line marker";
+    @(video.frame_started);
+    @(video.line_started);
+    read_register(FRAMES, frames_before);
+    video.width = 40;
+    video.vsync_cycles = 7;
+    video.vblank_lines = 0;
+    for (int frame = 0; frame < 12; frame++) begin
+      @(video.frame_started);
+      video.front_porch = 1 + frame / 3;
+    end
+    @(video.frame_started);
+    video.vsync_cycles = 6;
+    video.front_porch = 6;
+    video.width = 256;
+    video.vblank_lines = 1;
+    @(video.line_started);
+    read_register(FRAMES, data);
+    check(data[15:0] - frames_before[15:0] == 16'd13,
+          $sformatf("FRAMES received went from %0d to %0d over 13 frames with VSYNC close behind",
+                    frames_before[15:0], data[15:0]));
 
     // Back to functional mode, with rst_n released in the middle of a frame
     step = "rst_n back in functional mode";

@@ -22,6 +22,7 @@ module video_source (
   // Per-line changes, keyed by the absolute line number
   int pixels_override [int];
   int extra_blank [int];
+  logic [23:0] line_fill [int];
 
   // Control from the testbench
   bit  running;
@@ -139,8 +140,12 @@ module video_source (
   task automatic send_line(input bit tight);
     int pixels;
     int extra;
+    bit filled;
+    logic [23:0] fill;
     pixels = pixels_override.exists(line_count) ? pixels_override[line_count] : width;
     extra = extra_blank.exists(line_count) ? extra_blank[line_count] : 0;
+    filled = line_fill.exists(line_count);
+    fill = filled ? line_fill[line_count] : 24'h000000;
     if (!tight) begin
       blank(hsync_cycles, 1'b1, 1'b0);
       blank(back_porch + extra, 1'b0, 1'b0);
@@ -148,7 +153,7 @@ module video_source (
     line_start_time = $realtime;
     -> line_started;
     for (int i = 0; i < pixels && !abort; i++)
-      pixel_cycle(1'b0, 1'b0, 1'b1, row[i % 2048]);
+      pixel_cycle(1'b0, 1'b0, 1'b1, filled ? fill : row[i % 2048]);
     line_end_time = $realtime + 5.0;
     line_count++;
     line_in_frame++;

@@ -22,7 +22,7 @@ define run_check
 endef
 
 .PHONY: em-supply clock-trunk clock-figures clock-figures-slow clock-figures-fast checks-cases
-.PHONY: em-supply-cases clock-trunk-cases clock-figures-cases
+.PHONY: em-supply-cases clock-trunk-cases clock-figures-cases antenna-strict antenna-strict-cases
 
 # ---------------------------------------------------------------------------
 # Supply EM, on the currents of the sign-off IR run
@@ -107,4 +107,28 @@ clock-figures-cases:
 	grep "^FAIL\|^  registers" $(CHECKS_OUT)/cases/clock_figures_delayed_register.log
 	@echo "clock_figures delayed_register: rejected"
 
-checks-cases: em-supply-cases clock-trunk-cases clock-figures-cases
+# ---------------------------------------------------------------------------
+# Antennas layer by layer on the filled GDS, stricter than the kit's deck
+# ---------------------------------------------------------------------------
+
+ANTENNA_GDS ?= $(CHECKS_RESULTS)/6_final_filled.gds
+ANTENNA_THREADS ?= 4
+
+antenna-strict:
+	$(call run_check,antenna_strict,python3 tests/antenna_strict.py --gds $(ANTENNA_GDS) --top lbs_chip --out $(CHECKS_OUT)/antenna_strict --threads $(ANTENNA_THREADS),PASS antenna_strict)
+
+# no_diode and diode_on_m3 must fail (the kit's deck passes the second),
+# diode_on_m1 must pass
+antenna-strict-cases:
+	mkdir -p $(CHECKS_OUT)/cases/antenna
+	klayout -b -r tests/cases/antenna_strict_cases.py -rd out_dir=$(CHECKS_OUT)/cases/antenna
+	for case in no_diode diode_on_m3 diode_on_m1; do \
+	  python3 tests/antenna_strict.py --gds $(CHECKS_OUT)/cases/antenna/$$case.gds --top TOP \
+	    --out $(CHECKS_OUT)/cases/antenna/$$case --threads 1 > $(CHECKS_OUT)/cases/antenna/$$case.log 2>&1; status=$$?; \
+	  grep "^FAIL\|^PASS" $(CHECKS_OUT)/cases/antenna/$$case.log; \
+	  if [ $$case = diode_on_m1 ] && [ $$status -ne 0 ]; then echo "antenna_strict $$case: the check failed a protected gate"; exit 1; fi; \
+	  if [ $$case != diode_on_m1 ] && [ $$status -eq 0 ]; then echo "antenna_strict $$case: the check passed an unprotected gate"; exit 1; fi; \
+	  echo "antenna_strict $$case: as expected"; \
+	done
+
+checks-cases: em-supply-cases clock-trunk-cases clock-figures-cases antenna-strict-cases
