@@ -49,7 +49,8 @@ probe, so a pad that drives when it should not fails. Every run ends with
        write takes effect for each emitter
      - SR3
    * - ``video``
-     - short and long lines, wrong frame height, video that stops, frame
+     - short and long lines, wrong frame height, video that stops for more
+       than 65535 core cycles (``LINE_PERIOD`` saturated), frame
        markers shortly after the last line, the lag window driven to both
        edges, and eight frames at a 250 MHz pixel clock that fill the FIFO
        (pixels dropped and flagged, no marker lost, recovery at 25 MHz);
@@ -81,12 +82,14 @@ probe, so a pad that drives when it should not fails. Every run ends with
        faults from scan windows that flags exactly the macros hit,
        then a clean run with no fail flags, laser blanked and
        ``tables_loaded`` cleared, table words read back as zero after the run
-       (48 words a table)
+       (48 words a table), and line-buffer columns that no line has written
+       since the run shown black
      - DR8, DR4
    * - ``testmode``
      - ``test_mode`` high with ``vid_pclk`` stopped: video clocked from
        ``core_clk`` is received, and no frame marker is lost when it comes
-       one to four periods after the last pixel into a full FIFO; resets
+       one to four periods after the last pixel into a full FIFO, and a
+       pixel that comes behind a waiting line marker is flagged; resets
        follow ``rst_n``, the TAP answers at once; back in functional mode,
        frames from ``vid_pclk``
      - test clock mux
@@ -283,6 +286,94 @@ and ran the runs that come nearest, and all passed:
   All twelve runs passed with the change. In a trial that read back the
   loaded red table words during the lit window of the ``track`` case, every
   word came back right and the window stayed exact.
+
+A third draw (``--seed 3``), made after those steps, left seven survivors,
+four over all modules and three in control logic (26 of 30 and 17 of 20).
+Four of them change the pins, and we added a step for each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Run
+     - Step
+     - Mutant caught
+   * - ``mbist``
+     - A complete run leaves every line-buffer word at zero, and a line
+       writes only the columns below the picture width. After the window
+       that follows the run, the thermal coefficients are set to 0, half the
+       sweep is moved between columns 640 and 1022, and ``PIC_SIZE.width``
+       is raised to 1024 for most of two lines. It is set back before each
+       line marker, so no line error clears the lag. The samples of the two
+       lines read four rows, so every ring slot, and each lit sample must
+       carry the codes of table word 0 (100, 80 and 120), with at least 90%
+       of the samples lit.
+     - the scan-enable cut of line-buffer macro o0's BIST enable inverted
+       (mutant 6), which keeps the engine away from o0 unless ``scan_en`` is
+       high, so o0 keeps the words of the simulator's start; 1054 failed
+       checks
+   * - ``video``
+     - The video clock of frame 8 stays stopped after line 3 for 65536 core
+       cycles, so line 4 ends more than 65535 cycles after line 3, and
+       ``LINE_PERIOD`` must then read 65535. The stop was two lines long
+       before, and no line had come near the limit.
+     - the saturation of the line-period counter in ``lb_writer`` removed
+       (control mutant 96), which wraps the count, so that the register
+       read 3069
+   * - ``testmode``
+     - One-line frames in test mode, each let go at a rising ``drv_clk``
+       edge and one pixel longer than the last, find the shortest line that
+       loses a pixel (14 pixels in the RTL). A line one pixel shorter then
+       ends in the period in which the FIFO is full, so its marker must
+       wait, and a one-pixel line one period later comes while it waits.
+       That pixel is dropped, so ``IRQ_STATUS.pixels_dropped`` must be set.
+       Every earlier step that filled the FIFO also dropped pixels of the
+       line before, which set the flag anyway.
+     - the waiting line marker left out of the pixel-accept decode of
+       ``vid_capture`` (mutant 28), which counts the pixel as written
+       when the marker takes the FIFO's free entry in its place
+
+The other four change nothing that the specification defines at the pins.
+We applied each of them by hand to a copy of the RTL and ran all twelve
+runs (for mutant 14 the four nearest), and all passed:
+
+* The macro slot of the table port without reset (mutant 0). A reset in
+  functional mode holds the core for at least two edges, and the first of
+  them reloads the slot from the empty queue. Only a pulse of ``rst_n`` in
+  test mode, with no edge in it, can leave a slot set. The macro is then
+  read once at word 0, by a request that returns nothing to the register
+  block. Every sample after a reset is blanked until the host sets
+  ``tables_loaded``, and lit samples and table reads each use the word of
+  their own read, so that word is never used.
+* The reset of the TAP's busy synchronizer taken from ``rst_n`` instead of
+  the TAP's synchronized reset (mutant 14). The two differ only while
+  ``rst_n`` is high and the TAP's reset synchronizer has not yet seen two
+  ``tck`` edges. The synchronizer's two flops then take ``mbist_busy`` up to
+  two edges early, and from the second edge after the TAP leaves reset they
+  hold the same values as in the design. Their only reader is Capture-DR of
+  ``BIST_STATUS``, which the TAP reaches no sooner than that, and in
+  functional mode ``mbist_busy`` is 0 in that time anyway, since
+  ``BIST_CTRL.run`` is held in reset with the TAP. ``resets``, ``tap``,
+  ``mbist`` and ``testmode`` passed with the change.
+* The flag that advances ``TABLE_ADDR`` after a ``TABLE_DATA`` write,
+  without reset (control mutant 93). Here too only a reset in test mode
+  with no edge in it leaves the flag set. The advance lasts one edge,
+  because the clock gates are transparent in test mode and the register
+  takes its input again at the next edge. The prefetch that the advance
+  starts puts table word 0 into the holding register, so a ``TABLE_DATA``
+  read before the next prefetch returns that word instead of 0. In a trial
+  that pulsed ``rst_n`` in test mode one to sixteen edges after the last bit
+  of a ``TABLE_DATA`` write, only the read after the pulse at four edges
+  differed (all ones, the unwritten word 0, instead of 0). This is a gap in
+  :doc:`interface` rather than in the bench: it gives ``TABLE_DATA`` no
+  value after a reset, so no check can be written for it, and the mutant
+  stays a survivor.
+* The reload of the sample slots at drive phase 0 stuck off (control
+  mutant 111). The slots and the drive phase share one reset, and from its
+  values (blue's slot, phase 0) they step together, so the ring reaches red
+  exactly when the phase becomes 1 and the reload only repeats what the
+  rotation gives. Only a start without a reset, as in the all-zero start
+  of the sign-off proof, tells them apart.
 
 Netlist simulations
 -------------------

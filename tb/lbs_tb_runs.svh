@@ -393,6 +393,7 @@
   task automatic run_video();
     longint      marker;
     longint      line3_end;
+    int          lines_before;
     int          first;
     int          lines;
     int          segment_a;
@@ -555,7 +556,9 @@
     write_register(IRQ_STATUS, 32'hFF);
     follow_frames = 1'b1;
 
-    // Frame 8, video clock stopped for two lines after line 3
+    // Frame 8, video clock stopped after line 3 for 65536 core cycles, so
+    // that line 4 ends more than 65535 cycles after line 3. LINE_PERIOD must
+    // then hold the largest period it counts.
     step = "video stops";
     await_frame(marker, first);
     frames_seen++;
@@ -566,13 +569,19 @@
     wait (video.stopped);
     line3_end = edge_at(video.line_end_time);
     rx.add_segment(line3_end, line3_end + line_edges(1.7 - offset_low) + 60, IGNORE);
-    rx.add_segment(line3_end + line_edges(1.7 - offset_low) + 60, line3_end + line_edges(9.3), DARK);
+    rx.add_segment(line3_end + line_edges(1.7 - offset_low) + 60,
+                   line3_end + 65536 + line_edges(7.3), DARK);
     #(2.0 * line_period * period_ns);
     check(irq == 1'b1, "irq low while the video clock is stopped");
     expect_irq_status(8'h1C, 8'h04, "lag lost with the video clock stopped");
     expect_register(STATUS, 32'h1 << LAG_VALID, 32'h0, "lag valid with the video clock stopped");
+    wait_edge(line3_end + 65536);
+    lines_before = video.line_count;
     video.hold = 1'b0;
     write_register(IRQ_STATUS, 32'hFF);
+    wait (video.line_count > lines_before);
+    cycles(100);
+    expect_register(LINE_PERIOD, 32'hFFFF, 32'hFFFF, "LINE_PERIOD after a line of more than 65535 cycles");
 
     // Frame 9, back to normal
     step = "recovery";
@@ -1557,6 +1566,81 @@
     end
   endtask
 
+  // A complete run leaves every line-buffer word at zero, and a line writes
+  // only the columns below the picture width. With PIC_SIZE.width raised past
+  // the 640 columns of the lines, the columns from 640 up must therefore read
+  // black, which gives the codes of table word 0. Half the case's sweep is
+  // centred between column 640 and column 1022, the last that can be inside.
+  // The width is raised for most of two lines, whose samples read four rows
+  // and so every ring slot, and set back before each line marker, which
+  // would otherwise raise a line error and clear lag_valid.
+  task automatic cleared_columns();
+    logic [31:0] column_map;
+    logic [32:0] word;
+    int          black [0:2];
+    int          segment [0:1];
+    int          lit;
+    bit          done;
+    longint      narrow_edge;
+
+    step = "columns cleared by MBIST";
+    rx.add_segment(core_edge, NEVER, IGNORE);
+    if (video.line_in_frame + 5 > video.current_frame_lines)
+      stop_on_bad_case("the frame is too short for the cleared columns");
+
+    // Black at the pins
+    for (int e = 0; e < 3; e++) begin
+      for (int j = 0; j < thermal_taus; j++)
+        write_register(THERMAL + 7'(4 * e + j), thermal_value[4 * e + j] & 32'h001F0000);
+      word = (e == 0) ? table_red[0] : (e == 1) ? table_green[0] : table_blue[0];
+      write_register(TABLE_ADDR, {22'h0, 2'(e), 8'h0});
+      write_register(TABLE_DATA, word[31:0]);
+      black[e] = uniform_code(e, 0, 0, 0);
+    end
+
+    // Sweep past the lines
+    column_map = 32'h0;
+    for (int i = 0; i < write_total - 1; i++)
+      if (writes[i][39:32] == 8'(COL_MAP))
+        column_map = writes[i][31:0];
+    write_register(COL_MAP, {16'(column_map[31:17]), 16'((width + 1022) * 32)});
+    write_register(IRQ_STATUS, 32'hFF);
+
+    // Two widened lines
+    done = 1'b0;
+    lit = 0;
+    fork
+      begin
+        for (int k = 0; k < 2; k++) begin
+          @(video.line_ended);
+          narrow_edge = edge_at(video.line_end_time) + line_edges(1.0) - 1000;
+          rx.add_segment(edge_at($realtime + spi.write_length_ns()) + 60, narrow_edge - 60, LIT);
+          segment[k] = rx.segment_count - 1;
+          write_register(PIC_SIZE, {6'h0, 10'(video.current_frame_lines), 5'h0, 11'd1024});
+          wait_edge(narrow_edge);
+          write_height(video.current_frame_lines);
+        end
+        done = 1'b1;
+      end
+      while (!done) begin
+        @(rx.sample_done);
+        if (rx.value[30]) begin
+          lit++;
+          check(emitter_code(rx.value, 0) == black[0] && emitter_code(rx.value, 1) == black[1] &&
+                emitter_code(rx.value, 2) == black[2],
+                $sformatf("codes %08h at phase edge %0d, black is %0d %0d %0d", rx.value,
+                          rx.rise_edge - 26, black[0], black[1], black[2]));
+        end
+      end
+    join
+
+    for (int k = 0; k < 2; k++)
+      check_lit(segment[k], 0.9, $sformatf("laser past column %0d in widened line %0d", width, k));
+    expect_irq_status(8'h1C, 8'h00, "lag, line or frame error around the widened lines");
+    $display("columns cleared by MBIST: %0d lit samples, %0d and %0d in the widened lines", lit,
+             rx.segment_lit[segment[0]], rx.segment_lit[segment[1]]);
+  endtask
+
   task automatic run_mbist();
     logic [12:0] value;
     logic [31:0] data;
@@ -1699,6 +1783,7 @@
     wait_sample(first_lit + 2000);
     end_window(first_lit + 2000, 1'b0);
     check(rx.exact, "the window after MBIST was not exact");
+    cleared_columns();
     required_checks = sample_total;
   endtask
 
@@ -1897,12 +1982,33 @@
     rx.checking = 1'b1;
   endtask
 
+  // A frame of one line of the given length in test mode, and with
+  // second_line set a line of one pixel after a single blank period. The
+  // frame is let go at a rising drv_clk edge, which fixes the drive phase of
+  // every one of its periods. Returns IRQ_STATUS.pixels_dropped after it.
+  task automatic trial_frame(input int pixels, input bit second_line, output bit dropped);
+    logic [31:0] data;
+    video.width = pixels;
+    video.frame_lines = second_line ? 2 : 1;
+    if (second_line)
+      video.pixels_override[video.line_count + 1] = 1;
+    @(posedge drv_clk);
+    video.vsync_open = 1'b1;
+    @(video.frame_started);
+    wait (video.line_in_frame == video.current_frame_lines);
+    cycles(20);
+    read_register(IRQ_STATUS, data);
+    dropped = data[PIXELS_DROPPED];
+  endtask
+
   task automatic run_testmode();
     int          lines;
     int          pclk_before;
     real         functional_period_ns;
     logic [31:0] data;
     logic [31:0] frames_before;
+    int          full_line;
+    bit          dropped;
 
     watchdog_us = 1500.0;
     power_on_reset();
@@ -1985,6 +2091,44 @@
     check(data[15:0] - frames_before[15:0] == 16'd13,
           $sformatf("FRAMES received went from %0d to %0d over 13 frames with VSYNC close behind",
                     frames_before[15:0], data[15:0]));
+
+    // Frames of one line, from one pixel up and a pixel longer each time,
+    // until the line fills the FIFO and loses a pixel. Every trial starts with
+    // the FIFO empty and at the same drive phase, so a line one pixel shorter
+    // ends in the period in which the FIFO is full, and its marker must wait.
+    // A one-pixel line that starts in the next period comes while it waits,
+    // so its pixel is dropped and its marker must say so.
+    step = "pixel behind a waiting line marker";
+    video.vsync_gate = 1'b1;
+    video.vblank_lines = 0;
+    wait (video.line_in_frame == video.current_frame_lines);
+    video.hsync_cycles = 1;
+    video.back_porch = 0;
+    video.front_porch = 0;
+    cycles(20);
+    write_register(IRQ_STATUS, 32'hFF);
+    full_line = 0;
+    for (int pixels = 1; pixels <= 64 && full_line == 0; pixels++) begin
+      trial_frame(pixels, 1'b0, dropped);
+      if (dropped)
+        full_line = pixels;
+    end
+    check(full_line > 1, $sformatf("the first line to lose a pixel had %0d pixels", full_line));
+    $display("the FIFO first drops a pixel of a %0d-pixel line in test mode", full_line);
+    if (full_line > 1) begin
+      write_register(IRQ_STATUS, 32'hFF);
+      trial_frame(full_line - 1, 1'b1, dropped);
+      check(dropped, $sformatf("pixel behind the waiting marker of a %0d-pixel line not flagged as dropped",
+                               full_line - 1));
+    end
+    video.vsync_gate = 1'b0;
+    video.width = 256;
+    video.frame_lines = lines;
+    video.hsync_cycles = 4;
+    video.back_porch = 6;
+    video.front_porch = 6;
+    video.vblank_lines = 1;
+    @(video.line_started);
 
     // Back to functional mode, with rst_n released in the middle of a frame
     step = "rst_n back in functional mode";
