@@ -289,7 +289,7 @@ and ran the runs that come nearest, and all passed:
 
 A third draw (``--seed 3``), made after those steps, left seven survivors,
 four over all modules and three in control logic (26 of 30 and 17 of 20).
-Four of them change the pins, and we added a step for each:
+Three of them change the pins, and we added a step for each:
 
 .. list-table::
    :header-rows: 1
