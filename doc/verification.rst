@@ -127,6 +127,16 @@ of the balanced database (same RTL and bench) passed them all again, with
 coverage at 98.9% of lines and 98.8% of branches and 28 of 30 mutants caught
 (18 of 20 in control logic).
 
+With the steps added for the second and third draws below, the sign-off run
+of run J (the same RTL, with the bench of commit d896cd4) passed the bench
+and all 24 ``gatesim`` items on the synthesized and the final netlist, with
+coverage at 98.9% of lines and 98.8% of branches and the default draw again
+at 28 of 30 and 18 of 20. The second draw then catches 28 of 30 and 19 of
+20, and the third 28 of 30 and 18 of 20. The twelve runs took 43.4 s
+together in that run, on a machine that also ran a CI job, against the
+40 s that the command advises; with the second draw's steps alone, on a
+lighter load, they took 31 s.
+
 Surviving mutants
 -----------------
 

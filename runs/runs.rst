@@ -225,3 +225,13 @@ stated.
      - 0 (sign-off ``drc``); ``routing`` and ``lvs`` pass
      - 1,343,511 with macros (557,286 standard cells)
      - :doc:`clean_rebuild`
+   * - run J: one ``make signoff`` on a new machine (flow of 96b1f07, bench and own checks of d896cd4), ``base_kit2``
+     - synthesis to filled GDS, ECO, balance, both kit-Liberty passes, full sign-off run (OPEN on ``electrical`` only) and own checks; ``antenna-strict`` failed on two nets
+     - 35,541 (sign-off's placed cells)
+     - +0.375 (sign-off)
+     - 0.00
+     - +0.055 (fast)
+     - 0
+     - 0 (sign-off ``drc``); ``routing`` and ``lvs`` pass; 20 strict antenna markers on 2 nets
+     - 1,343,511 with macros (557,286 standard cells)
+     - :doc:`strict_antenna`

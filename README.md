@@ -11,23 +11,27 @@ sends the codes as 15-bit double data rate with a forwarded clock. The chip,
 ![Routed layout](runs/routed_layout.png)
 
 The chip is routed, filled and sealed, and its full sign-off run in every
-mode and corner ended with **SIGNOFF OPEN**: 27 checks passed and only
-`electrical` is open, on the two tri-state pads, as listed in
-signoff/pending. Every one of the project's own checks passes, the clock
-figures and the clock trunk included. It is **not signed off** while that
-item stays open. The RTL is frozen, with the outline derived in
+mode and corner ended with **SIGNOFF OPEN**: 28 checks passed and only
+`electrical` is open, on the two tri-state pads. Of the project's own
+checks, all pass but the newest, `antenna-strict`, which finds two nets
+just over the kit's antenna ratio when their layers are counted as they are
+etched (200.2 and 222.4 against 200). Both items are listed in
+signoff/pending. The chip is **not signed off** while they stay open. The RTL is frozen, with the outline derived in
 doc/spec.rst (Floorplan).
 
 ## Targets and results
 
-Figures come from the database `base_kit2` of run I, one `make signoff` of
-commit 2862e7e in a clean clone with an empty build folder, sign-off
-command version 1.6d; its record is runs/clean_rebuild.rst and
-runs/signoff.csv. It ran from synthesis to the sign-off run and the own
-checks in 4 hours 48 minutes on 8 threads, with no make error. The earlier
+Figures come from the database `base_kit2` of run J, one `make signoff`
+on a new machine with an empty build folder, sign-off command version
+1.6d. Its flow ran from the sources of commit 96b1f07, and its sign-off run
+and own checks from commit d896cd4, which changed only the bench, the own
+checks and the documents (runs/strict_antenna.rst, runs/signoff.csv). It
+took 4 hours 18 minutes on 8 threads and gave run I's layout to the
+micrometre and its figures unchanged. Run I was one `make signoff` of
+commit 2862e7e in a clean clone (runs/clean_rebuild.rst). The earlier
 database of record, `base_kit2` of run F, was built in steps in one folder
-(runs/kit_views.rst, runs/clock_leaves.rst); the two agree to the
-picosecond in slack and differ only by one leaf buffer.
+(runs/kit_views.rst, runs/clock_leaves.rst); it agrees to the picosecond in
+slack and differs only by one leaf buffer.
 
 The leaf stage took register skew at the slow corner from 0.366 to
 0.278 ns: it puts a buffer behind the 25 earliest leaf drivers and leaves
@@ -52,7 +56,7 @@ on run F's routed database and as run I's repair sessions predicted.
 | Size | about 31,000 placed instances | 35,541 placed cells (with antenna and clock cells), plus 11 macros and 79 pads; 28,721 cells synthesized without buffers and ties (`THERMAL_TAUS` = 1) | sign-off `size` |
 | Outline | square die; core by the pad ring or 52% utilization | die 2364 um, core 1624 um set by the pad ring (1543 um at 52%); utilization 51.0% with macros, standard cells 30.2% of the core left by macros | doc/spec.rst, `make clock-figures` |
 | Layers | signals on Metal1 to Metal5 | met, no router marker, no open or short | sign-off `routing` |
-| Antennas | the kit's rules | met | sign-off `antenna` |
+| Antennas | the kit's rules | met by check_antennas, which cannot judge the pad inputs; counted layer by layer on the GDS, two nets at ratios of 200.2 and 222.4 against 200 (open) | sign-off `antenna`, `make antenna-strict` |
 | IR drop | 2% per rail at 1.25 x the workload's power | worst rail 0.32% (limit 1.6%) | sign-off `ir` |
 | Power | reported | 54.56 mW at the typical corner on the `workload` run | sign-off `power` |
 | EM | 60% of the LEF DC limits at 1.25 x the workload's current | worst 42.7% of that derated limit (VSS, Metal1); cut layers per via, as the process specification gives them | `make em-supply` |
@@ -72,10 +76,11 @@ checks on it):
 - Function: design, bench (12 runs and 17 items on the RTL), gate-level
   simulation of every run on the synthesized and the final netlist, coverage
   (98.9% of lines, 98.8% of branches), mutants (28 of 30 in all, 18 of 20
-  in the control logic).
+  in the control logic; 28 and 19 in a second draw, 28 and 18 in a third,
+  after six new bench steps, doc/verification.rst).
 - Logic: size, structure, equivalence of the final netlist with the
   synthesized one and with the RTL (`rtl`), clock-domain crossings.
-- Layout: placement, macros, grid, routing, antennas, power and IR drop,
+- Layout: placement, macros, grid, routing, antennas (check_antennas), power and IR drop,
   DRC, LVS, extraction and corners.
 - Constraints and clocks: sdc, constrained, exceptions; setup and hold in
   every mode and corner; the drive, video and ADC port budgets; clock slew
@@ -87,6 +92,14 @@ checks on it):
 
 Open (a row in signoff/pending with its figure):
 
+- Strict antennas (`antenna-strict`, an own check): on the filled GDS of
+  `base_kit2`, an input of the flop `u_core.u_line_buffer.u_ram_e0.wen_fall_q`
+  reaches a cumulative ratio of 200.2 and an input of the line-buffer macro
+  `u_ram_o1` 222.4, against 200, because each net first reaches a diffusion
+  on Metal4. The kit's deck and check_antennas pass both, and the merged GDS
+  before the ECO stages had no marker. A scripted stage that adds a diode
+  at each gate and routes the two nets again is the next step; it has not
+  been run (runs/strict_antenna.rst).
 - Electrical: the tri-state pads `spi_miso` and `tdo` at 10.25 pF, their own
   0.25 pF on top of the 10 pF board load, beyond the 10 pF end of their delay
   tables. Every tri-state and bidirectional pad of the kit has tables that
@@ -124,6 +137,29 @@ counts each trunk net's connected pieces of metal and fails that case and a
 `split` case with a 20 um gap. It does not check that every pin is reached,
 which sign-off's `routing` and `lvs` do.
 
+Weakness found by a run: sign-off's `antenna` check runs check_antennas,
+which notes that the pads' and bond pads' inputs have no gate area in their
+LEF and are not judged, and the kit's KLayout antenna deck credits a whole
+net with the diode of any diffusion on it, however high the metal that
+joins them. The own check `antenna-strict` counts each layer only while the
+net built up to it reaches no diffusion, on the filled GDS, and `make
+signoff` runs it beside the sign-off run. It is a copy of the kit's deck
+with three edits, made at run time outside the repository; its cases fail a
+gate on a long Metal2 line and a gate whose diode only Metal3 joins, which
+the kit's deck passes. It found the two nets listed above as open.
+
+Weakness found by a review of the bench: two further draws of the mutant
+check (`--seed 2` and `--seed 3`) left 13 survivors. Six of them changed
+the pins in ways that no run reached (a ring slot written by another
+slot's pixels, the ramp at a short line period, a frame marker and a pixel
+behind a waiting line marker, line-buffer words left uncleared by MBIST,
+and `LINE_PERIOD` beyond 65535 cycles), and the bench now has a step for
+each. Of the other seven, six change nothing at the pins; the last changes
+what `TABLE_DATA` reads after a reset in test mode, which doc/interface.rst
+leaves undefined, so it stays a survivor. The bench's runs now take 43 s
+together on a loaded machine (31 s with the second draw's steps alone, on a
+lighter load), above the 40 s that the command advises.
+
 DRC runs without the kit's extra rule groups, which the sign-off
 configuration leaves out as a release run does for a design of over 10,000
 cells. On earlier GDS files of this chip five of the six groups ran to the
@@ -160,7 +196,7 @@ bench and coverage passed on it, and `rtl` passed in the run above.
 | rtl/ | SystemVerilog RTL, one module a file; `lbs_chip` is the top |
 | tb/ | top-level testbench and its drivers |
 | model/ | reference model, its self-check, and generators of the cases and the sine table |
-| tests/ | the project's own checks: floorplan, netlist simulations (tests/sim/), supply EM, clock trunk, clock figures; tests/cases/ holds the model's cases and every check's bad inputs |
+| tests/ | the project's own checks: floorplan, netlist simulations (tests/sim/), supply EM, clock trunk, clock figures, strict antennas; tests/cases/ holds the model's cases and every check's bad inputs |
 | constraints/ | SDC for every mode, and the flow's |
 | flow/ | flow settings and scripts on OpenROAD-flow-scripts, the ECO and the GDS finishing |
 | signoff/ | sign-off configuration, the specification's locked limits, open items |
@@ -185,16 +221,19 @@ KLayout and Python 3.
     make layer-rc       # the flow's layer RC, fitted to the sign-off extraction of a routed variant
     make final-gds      # seal ring and fill on the merged GDS; make density checks it
     make signoff        # everything from the sources: flow, ECOs, balance, GDS, signoff run, own checks
+    make antenna-strict # antennas layer by layer on the filled GDS of the final variant
     make image-routed   # runs/routed_layout.png from the final database
     make handoff        # hand-off views in build/handoff, after make signoff (doc/integration.rst)
     make ci             # the test command: what CI runs
 
 `make ci` is the test command; `.ci/run` installs what it needs and calls it.
-With an empty HOME it passed on a clean clone of commit 2862e7e in 15
-minutes, beside a `make signoff` on 8 threads.
+With an empty HOME it passed on a clean clone of commit d896cd4 in 17
+minutes, beside a `make signoff` on 8 threads. It now also runs the cases
+of `antenna-strict`.
 
-`make signoff` runs outside CI. On 8 threads, from a clean clone of
-2862e7e (run I), it took 52 minutes to the merged GDS (21 of them in
+`make signoff` runs outside CI. Run J took 4 hours 18 minutes on a new
+machine (runs/strict_antenna.rst gives each stage). On 8 threads, from a
+clean clone of 2862e7e (run I), it took 52 minutes to the merged GDS (21 of them in
 detailed routing), 39 for the extraction and the timing ECO, 63 for the two
 balance passes and the leaf stage, 40 and 39 for the two kit-Liberty passes
 with their trunk reroute, GDS and fill, and 55 for the sign-off run with the
