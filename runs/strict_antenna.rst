@@ -103,7 +103,7 @@ On the merged GDS of ``base`` (before the ECO stages) it found no marker in
      - Metal1 to Metal2
      - Metal3
      - Cumulative
-   * - D or SCD of ``u_core.u_line_buffer.u_ram_e0.wen_fall_q``, at 652.0, 1478.7 um
+   * - D of ``u_core.u_line_buffer.u_ram_e0.wen_fall_q`` (``net12702``), at 652.0, 1478.7 um
      - 3.5
      - 196.8
      - 200.2
@@ -115,7 +115,10 @@ On the merged GDS of ``base`` (before the ECO stages) it found no marker in
 Each net first reaches a diffusion on Metal4, so its Metal3 is unprotected
 while it is etched; the later layers add nothing. The nets were rerouted by
 the ECO stages, whose repair counts by the LEF's gate areas and passed them.
-They stand in signoff/pending as ``antenna-strict``. The fix that we expect
+For ``net12702``, check_antennas -verbose on ``base_kit2`` reads a
+cumulative ratio of 199.27 on Metal3 against 200, since it leaves out the
+cell's own Metal1 (0.95 in the deck), so the flow's repair rounds saw no
+violation. They stand in signoff/pending as ``antenna-strict``. The fix that we expect
 to serve is a scripted stage on the routed database that puts an
 ``sg13g2_antennanp`` beside each of the two gates, or lifts the Metal3 part
 to Metal4, routes the two nets again and checks them before the GDS; it was

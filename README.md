@@ -93,7 +93,7 @@ checks on it):
 Open (a row in signoff/pending with its figure):
 
 - Strict antennas (`antenna-strict`, an own check): on the filled GDS of
-  `base_kit2`, an input of the flop `u_core.u_line_buffer.u_ram_e0.wen_fall_q`
+  `base_kit2`, the D input of the flop `u_core.u_line_buffer.u_ram_e0.wen_fall_q`
   reaches a cumulative ratio of 200.2 and an input of the line-buffer macro
   `u_ram_o1` 222.4, against 200, because each net first reaches a diffusion
   on Metal4. The kit's deck and check_antennas pass both, and the merged GDS
