@@ -16,8 +16,8 @@ mode and corner ended with **SIGNOFF OPEN**: 28 checks passed and only
 checks, all pass but the newest, `antenna-strict`, which finds two nets
 just over the kit's antenna ratio when their layers are counted as they are
 etched (200.2 and 222.4 against 200). Both items are listed in
-signoff/pending. The chip is **not signed off** while they stay open. The RTL is frozen, with the outline derived in
-doc/spec.rst (Floorplan).
+signoff/pending. The chip is **not signed off** while they stay open. The
+RTL is frozen, with the outline derived in doc/spec.rst (Floorplan).
 
 ## Targets and results
 
