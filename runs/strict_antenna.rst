@@ -118,8 +118,15 @@ the ECO stages, whose repair counts by the LEF's gate areas and passed them.
 For ``net12702``, check_antennas -verbose on ``base_kit2`` reads a
 cumulative ratio of 199.27 on Metal3 against 200, since it leaves out the
 cell's own Metal1 (0.95 in the deck), so the flow's repair rounds saw no
-violation. They stand in signoff/pending as ``antenna-strict``. The fix that we expect
-to serve is a scripted stage on the routed database that puts an
-``sg13g2_antennanp`` beside each of the two gates, or lifts the Metal3 part
-to Metal4, routes the two nets again and checks them before the GDS; it was
-not run in this session.
+violation. Of the 129 input nets of macro ``u_ram_o1``, check_antennas
+reads the highest cumulative ratio, 178.4, on ``A_BIST_ADDR[1]``
+(``net10278``); which of them holds the marked gate was not settled. The
+two nets stand in signoff/pending as ``antenna-strict``.
+
+The fix cannot be a detailed route on ``base_kit2`` itself, because the
+router takes the widened trunk paths for violations and routes the trunk
+again (see the eco-kit stage in the Makefile). It belongs in the kit-Liberty
+pass, ahead of the trunk reroute: an ``sg13g2_antennanp`` beside each gate
+that the strict check names, or a repair that counts the cell's own Metal1
+and leaves a margin under 200, then the two passes, the GDS and the
+sign-off run again. None of this was run in this session.

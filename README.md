@@ -97,9 +97,10 @@ Open (a row in signoff/pending with its figure):
   reaches a cumulative ratio of 200.2 and an input of the line-buffer macro
   `u_ram_o1` 222.4, against 200, because each net first reaches a diffusion
   on Metal4. The kit's deck and check_antennas pass both, and the merged GDS
-  before the ECO stages had no marker. A scripted stage that adds a diode
-  at each gate and routes the two nets again is the next step; it has not
-  been run (runs/strict_antenna.rst).
+  before the ECO stages had no marker. The repair belongs in the kit-Liberty
+  pass, ahead of the trunk reroute, since a detailed route after the trunk
+  is widened routes the trunk again; it has not been run
+  (runs/strict_antenna.rst).
 - Electrical: the tri-state pads `spi_miso` and `tdo` at 10.25 pF, their own
   0.25 pF on top of the 10 pF board load, beyond the 10 pF end of their delay
   tables. Every tri-state and bidirectional pad of the kit has tables that
