@@ -141,6 +141,19 @@ while { [check_antennas] && $rounds < 3 } {
 }
 puts "eco: $rounds antenna repair rounds"
 
+# and the gates that check_antennas passes with too little margin
+source [file dirname [info script]]/antenna_margin.tcl
+set lefs {}
+foreach macro $macros {
+  lappend lefs $kit/sg13g2_sram/lef/$macro.lef
+}
+set report [file rootname $::env(ECO_OUTPUT_DB)]_antenna.rpt
+set rounds 0
+while { $rounds < 3 && [antenna_margin_repair $block $report 0.9 $lefs] > 0 } {
+  incr rounds
+}
+puts "eco: $rounds antenna margin rounds"
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 

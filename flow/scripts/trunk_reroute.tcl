@@ -25,6 +25,20 @@ detailed_route -verbose 1
 foreach blockage $blockages {
   odb::dbObstruction_destroy $blockage
 }
+
+# The router can reroute other nets near the trunk: the antenna margin again
+source [file dirname [info script]]/antenna_margin.tcl
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set lefs {}
+foreach macro {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
+  lappend lefs $kit/sg13g2_sram/lef/$macro.lef
+}
+set report [file rootname $::env(TRUNK_OUTPUT_DB)]_antenna.rpt
+set rounds 0
+while { $rounds < 3 && [antenna_margin_repair $block $report 0.9 $lefs] > 0 } {
+  incr rounds
+}
+puts "trunk: $rounds antenna margin rounds"
 filler_placement $::env(FILL_CELLS)
 global_connect
 write_db $::env(TRUNK_OUTPUT_DB)
