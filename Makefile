@@ -124,6 +124,7 @@ ci-layout:
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory floorplan-check-cases
 	$(MAKE) --no-print-directory antenna-strict-cases
+	$(MAKE) --no-print-directory antenna-margin-cases
 	$(MAKE) --no-print-directory signoff-early
 
 # ECO on the routed database: timing repair with the sign-off extraction of
@@ -229,7 +230,12 @@ balance-leaves:
 # and filled GDS the flow then makes. The trunk comes last: the detailed
 # router takes a widened path for a violation of its own and routes the
 # trunk again, and it enters the clock pad on Metal3 only with the trunk
-# stage's blockage.
+# stage's blockage. Both the repair sessions and the trunk reroute end with
+# the antenna margin of flow/scripts/antenna_margin.tcl: a diode beside each
+# gate that check_antennas puts at 90% of the kit's ratio or more, with a
+# macro input's own ANTENNAMAXAREACAR added, since check_antennas counts no
+# metal inside a cell or macro and make antenna-strict found two such gates
+# just over the ratio on the GDS of run J.
 #
 # make signoff runs the stage twice: the second pass starts from the first
 # pass's routed result and its own sign-off extraction, into the variant

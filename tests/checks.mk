@@ -22,7 +22,7 @@ define run_check
 endef
 
 .PHONY: em-supply clock-trunk clock-figures clock-figures-slow clock-figures-fast checks-cases
-.PHONY: em-supply-cases clock-trunk-cases clock-figures-cases antenna-strict antenna-strict-cases
+.PHONY: em-supply-cases clock-trunk-cases clock-figures-cases antenna-strict antenna-strict-cases antenna-margin-cases
 
 # ---------------------------------------------------------------------------
 # Supply EM, on the currents of the sign-off IR run
@@ -131,4 +131,9 @@ antenna-strict-cases:
 	  echo "antenna_strict $$case: as expected"; \
 	done
 
-checks-cases: em-supply-cases clock-trunk-cases clock-figures-cases antenna-strict-cases
+# the reader of the flow's antenna margin (flow/scripts/antenna_margin.tcl):
+# the gates that it must and must not name, and reports that must stop it
+antenna-margin-cases:
+	tclsh tests/cases/antenna_margin_cases.tcl $(CHECKS_OUT)/cases/antenna_margin
+
+checks-cases: em-supply-cases clock-trunk-cases clock-figures-cases antenna-strict-cases antenna-margin-cases
