@@ -235,3 +235,13 @@ stated.
      - 0 (sign-off ``drc``); ``routing`` and ``lvs`` pass; 20 strict antenna markers on 2 nets
      - 1,343,511 with macros (557,286 standard cells)
      - :doc:`strict_antenna`
+   * - run K: ``make eco-kit`` twice from run J's ``base_bal`` with the antenna margin (flow of 63b6bb9), ``base_kit2``
+     - both kit-Liberty passes with 13 margin diodes, filled GDS, full sign-off run (OPEN on ``electrical`` only) and own checks, all passed
+     - 35,554 (sign-off's placed cells)
+     - +0.375 (sign-off)
+     - 0.00
+     - +0.055 (fast)
+     - 0
+     - 0 (sign-off ``drc``); ``routing`` and ``lvs`` pass; no strict antenna marker
+     - 1,343,581 with macros (557,356 standard cells)
+     - :doc:`antenna_margin`

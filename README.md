@@ -12,26 +12,27 @@ sends the codes as 15-bit double data rate with a forwarded clock. The chip,
 
 The chip is routed, filled and sealed, and its full sign-off run in every
 mode and corner ended with **SIGNOFF OPEN**: 28 checks passed and only
-`electrical` is open, on the two tri-state pads. Of the project's own
-checks, all pass but the newest, `antenna-strict`, which finds two nets
-just over the kit's antenna ratio when their layers are counted as they are
-etched (200.2 and 222.4 against 200). Both items are listed in
-signoff/pending. The chip is **not signed off** while they stay open. The
-RTL is frozen, with the outline derived in doc/spec.rst (Floorplan).
+`electrical` is open, on the two tri-state pads, as signoff/pending lists.
+All of the project's own checks pass, `antenna-strict` among them since the
+flow's antenna repair gained a margin (run K). The chip is **not signed
+off** while `electrical` stays open. The RTL is frozen, with the outline
+derived in doc/spec.rst (Floorplan).
 
 ## Targets and results
 
-Figures come from the database `base_kit2` of run J, one `make signoff`
-on a new machine with an empty build folder, sign-off command version
-1.6d. Its flow ran from the sources of commit 96b1f07, and its sign-off run
-and own checks from commit d896cd4, which changed only the bench, the own
-checks and the documents (runs/strict_antenna.rst, runs/signoff.csv). It
-took 4 hours 18 minutes on 8 threads and gave run I's layout to the
-micrometre and its figures unchanged. Run I was one `make signoff` of
-commit 2862e7e in a clean clone (runs/clean_rebuild.rst). The earlier
-database of record, `base_kit2` of run F, was built in steps in one folder
-(runs/kit_views.rst, runs/clock_leaves.rst); it agrees to the picosecond in
-slack and differs only by one leaf buffer.
+Figures come from the database `base_kit2` of run K, sign-off command
+version 1.6d (runs/antenna_margin.rst, runs/signoff.csv). Run K ran the two
+kit-Liberty passes of `make signoff` with the antenna margin of commit
+63b6bb9, then its sign-off run and own checks, from the balanced database
+`base_bal` of run J. Run J was one `make signoff` of the flow of commit
+96b1f07 on a new machine with an empty build folder (4 hours 18 minutes on
+8 threads, runs/strict_antenna.rst); between 96b1f07 and 63b6bb9 nothing
+that the stages up to `base_bal` read has changed. Run J gave run I's
+layout to the micrometre, and run I was one `make signoff` of commit
+2862e7e in a clean clone (runs/clean_rebuild.rst). Run K's margin added 13
+antenna diodes and moved no other cell; setup, hold, skew and insertion
+delay are within 1 ps of run J's, power within 1 uW, and the worst supply EM
+0.1 percentage point higher.
 
 The leaf stage took register skew at the slow corner from 0.366 to
 0.278 ns: it puts a buffer behind the 25 earliest leaf drivers and leaves
@@ -53,14 +54,14 @@ on run F's routed database and as run I's repair sessions predicted.
 | Hold | every mode at the slow and fast corners | met everywhere; worst +0.055 ns at fast | sign-off `slack` |
 | Drive port | 5.7 ns setup, 1 ns hold at the laser driver, 10 pF | met at every corner | sign-off `slack` |
 | Video and ADC inputs | 2 to 8 ns from PCLK, 30 ns after `adc_clk` | met at every corner | sign-off `slack` |
-| Size | about 31,000 placed instances | 35,541 placed cells (with antenna and clock cells), plus 11 macros and 79 pads; 28,721 cells synthesized without buffers and ties (`THERMAL_TAUS` = 1) | sign-off `size` |
+| Size | about 31,000 placed instances | 35,554 placed cells (with antenna and clock cells), plus 11 macros and 79 pads; 28,721 cells synthesized without buffers and ties (`THERMAL_TAUS` = 1) | sign-off `size` |
 | Outline | square die; core by the pad ring or 52% utilization | die 2364 um, core 1624 um set by the pad ring (1543 um at 52%); utilization 51.0% with macros, standard cells 30.2% of the core left by macros | doc/spec.rst, `make clock-figures` |
 | Layers | signals on Metal1 to Metal5 | met, no router marker, no open or short | sign-off `routing` |
-| Antennas | the kit's rules | met by check_antennas, which cannot judge the pad inputs; counted layer by layer on the GDS, two nets at ratios of 200.2 and 222.4 against 200 (open) | sign-off `antenna`, `make antenna-strict` |
+| Antennas | the kit's rules | met by check_antennas, which cannot judge the pad inputs, and counted layer by layer on the filled GDS, no marker | sign-off `antenna`, `make antenna-strict` |
 | IR drop | 2% per rail at 1.25 x the workload's power | worst rail 0.32% (limit 1.6%) | sign-off `ir` |
 | Power | reported | 54.56 mW at the typical corner on the `workload` run | sign-off `power` |
-| EM | 60% of the LEF DC limits at 1.25 x the workload's current | worst 42.7% of that derated limit (VSS, Metal1); cut layers per via, as the process specification gives them | `make em-supply` |
-| Clock tree | skew 0.30 ns, insertion delay 2.5 ns | skew 0.278 ns at slow and 0.158 ns at fast; insertion delay 2.482 ns | `make clock-figures` |
+| EM | 60% of the LEF DC limits at 1.25 x the workload's current | worst 42.8% of that derated limit (VSS, Metal1); cut layers per via, as the process specification gives them | `make em-supply` |
+| Clock tree | skew 0.30 ns, insertion delay 2.5 ns | skew 0.277 ns at slow and 0.158 ns at fast; insertion delay 2.482 ns | `make clock-figures` |
 | Clock slew | 150 ps at the typical corner | met at every clock pin, worst 141.0 ps | sign-off `clocks` |
 | Port skew | the larger of 3% of the period and 0.5 ns | met at every port register | sign-off `clocks` |
 | Clock trunk | twice minimum width, double vias | every wire at 0.40 um on Metal2 to Metal4, every via two cuts, each net in one piece, no short to the cells on it | `make clock-trunk` |
@@ -87,20 +88,12 @@ checks on it):
   and port skew (`clocks`).
 - Own checks: floorplan and scan targets on the final database, scan shift
   through all 12 chains, MBIST with a fault in each macro, four-state reset,
-  supply EM, the clock figures (skew, insertion delay, utilization) and the
-  clock trunk.
+  supply EM, the clock figures (skew, insertion delay, utilization), the
+  clock trunk and strict antennas (`antenna-strict`, no marker on the
+  filled GDS).
 
 Open (a row in signoff/pending with its figure):
 
-- Strict antennas (`antenna-strict`, an own check): on the filled GDS of
-  `base_kit2`, the D input of the flop `u_core.u_line_buffer.u_ram_e0.wen_fall_q`
-  reaches a cumulative ratio of 200.2 and an input of the line-buffer macro
-  `u_ram_o1` 222.4, against 200, because each net first reaches a diffusion
-  on Metal4. The kit's deck and check_antennas pass both, and the merged GDS
-  before the ECO stages had no marker. The repair belongs in the kit-Liberty
-  pass, ahead of the trunk reroute, since a detailed route after the trunk
-  is widened routes the trunk again; it has not been run
-  (runs/strict_antenna.rst).
 - Electrical: the tri-state pads `spi_miso` and `tdo` at 10.25 pF, their own
   0.25 pF on top of the 10 pF board load, beyond the 10 pF end of their delay
   tables. Every tri-state and bidirectional pad of the kit has tables that
@@ -138,7 +131,7 @@ counts each trunk net's connected pieces of metal and fails that case and a
 `split` case with a 20 um gap. It does not check that every pin is reached,
 which sign-off's `routing` and `lvs` do.
 
-Weakness found by a run: sign-off's `antenna` check runs check_antennas,
+Weakness found by a run, mended: sign-off's `antenna` check runs check_antennas,
 which notes that the pads' and bond pads' inputs have no gate area in their
 LEF and are not judged, and the kit's KLayout antenna deck credits a whole
 net with the diode of any diffusion on it, however high the metal that
@@ -147,7 +140,18 @@ net built up to it reaches no diffusion, on the filled GDS, and `make
 signoff` runs it beside the sign-off run. It is a copy of the kit's deck
 with three edits, made at run time outside the repository; its cases fail a
 gate on a long Metal2 line and a gate whose diode only Metal3 joins, which
-the kit's deck passes. It found the two nets listed above as open.
+the kit's deck passes. On run J's GDS it found two gates over the ratio,
+at 200.2 and 222.4 against 200, each on a net that the timing ECO had
+buffered. check_antennas passed them at 199.27 and 178.41, since it counts
+neither a cell's own Metal1 nor a macro input's wiring inside the macro,
+which the macro's LEF gives as ANTENNAMAXAREACAR (43.62 on that pin). The
+kit-Liberty passes and the trunk reroute now end with an antenna margin
+(flow/scripts/antenna_margin.tcl): a diode beside every gate at 90% of the
+ratio or more by check_antennas, with a macro pin's own value added. In run
+K it placed 13 diodes, both gates among them, and `antenna-strict` found no
+marker (runs/antenna_margin.rst). The margin is a judgement from these two
+gates, not a bound: a cell whose own Metal1 were worth more than a tenth of
+the ratio would pass it, and only `antenna-strict` on the GDS would tell.
 
 Weakness found by a review of the bench: two further draws of the mutant
 check (`--seed 2` and `--seed 3`) left 13 survivors. Six of them changed
