@@ -135,7 +135,9 @@ at 28 of 30 and 18 of 20. The second draw then catches 28 of 30 and 19 of
 20, and the third 28 of 30 and 18 of 20. The twelve runs took 43.4 s
 together in that run, on a machine that also ran a CI job, against the
 40 s that the command advises; with the second draw's steps alone, on a
-lighter load, they took 31 s.
+lighter load, they took 31 s. The sign-off run of run K (the same RTL and
+bench, on the database with the antenna margin's 13 diodes) passed them all
+again with the same figures; the twelve runs took 42 s there.
 
 Surviving mutants
 -----------------
