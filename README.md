@@ -27,7 +27,9 @@ kit-Liberty passes of `make signoff` with the antenna margin of commit
 `base_bal` of run J. Run J was one `make signoff` of the flow of commit
 96b1f07 on a new machine with an empty build folder (4 hours 18 minutes on
 8 threads, runs/strict_antenna.rst); between 96b1f07 and 63b6bb9 nothing
-that the stages up to `base_bal` read has changed. Run J gave run I's
+that the stages up to `base_bal` read has changed, but no `make signoff`
+of the current sources from an empty build folder has been run since the
+margin came in. Run J gave run I's
 layout to the micrometre, and run I was one `make signoff` of commit
 2862e7e in a clean clone (runs/clean_rebuild.rst). Run K's margin added 13
 antenna diodes and moved no other cell; setup, hold, skew and insertion
@@ -232,9 +234,9 @@ KLayout and Python 3.
     make ci             # the test command: what CI runs
 
 `make ci` is the test command; `.ci/run` installs what it needs and calls it.
-With an empty HOME it passed on a clean clone of commit d896cd4 in 17
-minutes, beside a `make signoff` on 8 threads. It now also runs the cases
-of `antenna-strict`.
+With an empty HOME it passed on a clean clone of commit bac8a3a in 17
+minutes (994 s), with the cases of `antenna-strict` and of the antenna
+margin's reader.
 
 `make signoff` runs outside CI. Run J took 4 hours 18 minutes on a new
 machine (runs/strict_antenna.rst gives each stage). On 8 threads, from a
@@ -243,4 +245,7 @@ detailed routing), 39 for the extraction and the timing ECO, 63 for the two
 balance passes and the leaf stage, 40 and 39 for the two kit-Liberty passes
 with their trunk reroute, GDS and fill, and 55 for the sign-off run with the
 own checks beside and after it. `make handoff` then wrote all 13 hand-off
-views in 80 seconds. runs/clean_rebuild.rst gives each stage.
+views in 80 seconds. runs/clean_rebuild.rst gives each stage. Run K's two
+kit-Liberty passes with the antenna margin took 43 and 36 minutes, and its
+sign-off run with the own checks 57; `make handoff` then wrote all 13 views
+of its `base_kit2` again.
