@@ -14,6 +14,12 @@ Board
   switch 10 pF at 78.7 Mbit/s per pin. Route ``drv_clk`` with the same length
   as the data lines, since the laser driver's 5.7 ns setup and 1 ns hold are
   met at the chip's pins.
+* The delay tables of the tri-state pads of ``spi_miso`` and ``tdo`` end
+  at 10 pF, and sign-off counts the pads' own 0.25 pF on top of the board
+  load, so 9.75 pF of board load stays inside the tables. At the specified
+  10 pF sign-off reads 10.25 pF, beyond the tables' end, and lists its
+  ``electrical`` check as open; no tri-state pad of the kit has a longer
+  table.
 * The kit has no pull-up pads. Fit pull-ups on ``tms`` and ``tdi`` so that an
   undriven JTAG port keeps the TAP in Test-Logic-Reset, and on ``spi_miso`` if
   other SPI slaves are absent, since the pad is released while ``spi_cs_n`` is
