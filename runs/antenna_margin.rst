@@ -136,6 +136,28 @@ Verdict::
      - 20 on 2 nets
      - 0
 
+Worst paths by mode and corner, from sign-off's ``slack`` report (the
+``shift`` setup path ends on a lockup latch that borrows)::
+
+    func   slow_1p08V_125C   setup +0.375 ns  u_core.u_interp.wv_q[4]$_DFF_PN0_/Q to u_core.u_interp.light[11]$_DFF_PN0_/D
+    func   slow_1p08V_125C   hold  +0.244 ns  u_core.u_mirror_est.in_phase_next_q[0]$_DFF_PN0_/Q to u_core.u_mirror_est.in_phase_q[4]$_DFF_PN0_/SCD
+    func   typ_1p20V_25C     setup +2.001 ns  u_core.u_mbist.u_lb_march.men_q$_DFF_PN0_/Q to u_core.u_line_buffer.u_ram_e0.check_fall_q$_DFF_NN0_/D
+    func   typ_1p20V_25C     hold  +0.124 ns  u_core.u_mirror_est.evt_amp_low$_DFF_PN0_/Q to u_core.u_mirror_est.amp_ok$_DFF_PN0_/SCD
+    func   fast_1p32V_m40C   setup +2.708 ns  u_core.u_mbist.u_lb_march.men_q$_DFF_PN0_/Q to u_core.u_line_buffer.u_ram_e0.check_fall_q$_DFF_NN0_/D
+    func   fast_1p32V_m40C   hold  +0.055 ns  u_core.u_spi_regs.u_lock.q[3]$_DFF_PN0_/Q to u_core.u_mirror_est.amp[11]$_DFF_PN0_/SCD
+    mbist  slow_1p08V_125C   setup +0.375 ns  u_core.u_interp.wv_q[4]$_DFF_PN0_/Q to u_core.u_interp.light[11]$_DFF_PN0_/D
+    mbist  slow_1p08V_125C   hold  +0.244 ns  u_core.u_mirror_est.in_phase_next_q[0]$_DFF_PN0_/Q to u_core.u_mirror_est.in_phase_q[4]$_DFF_PN0_/SCD
+    mbist  typ_1p20V_25C     setup +2.001 ns  u_core.u_mbist.u_lb_march.men_q$_DFF_PN0_/Q to u_core.u_line_buffer.u_ram_e0.check_fall_q$_DFF_NN0_/D
+    mbist  typ_1p20V_25C     hold  +0.124 ns  u_core.u_mirror_est.evt_amp_low$_DFF_PN0_/Q to u_core.u_mirror_est.amp_ok$_DFF_PN0_/SCD
+    mbist  fast_1p32V_m40C   setup +2.708 ns  u_core.u_mbist.u_lb_march.men_q$_DFF_PN0_/Q to u_core.u_line_buffer.u_ram_e0.check_fall_q$_DFF_NN0_/D
+    mbist  fast_1p32V_m40C   hold  +0.055 ns  u_core.u_spi_regs.u_lock.q[3]$_DFF_PN0_/Q to u_core.u_mirror_est.amp[11]$_DFF_PN0_/SCD
+    shift  slow_1p08V_125C   setup +0.000 ns  u_core.u_drive_out.laser_fall_q$_DFFE_NN0P_/Q to scan_lockup_0/D
+    shift  slow_1p08V_125C   hold  +0.244 ns  u_core.u_mirror_est.in_phase_next_q[0]$_DFF_PN0_/Q to u_core.u_mirror_est.in_phase_q[4]$_DFF_PN0_/SCD
+    shift  typ_1p20V_25C     setup +0.000 ns  u_core.u_drive_out.laser_fall_q$_DFFE_NN0P_/Q to scan_lockup_0/D
+    shift  typ_1p20V_25C     hold  +0.124 ns  u_core.u_mirror_est.evt_amp_low$_DFF_PN0_/Q to u_core.u_mirror_est.amp_ok$_DFF_PN0_/SCD
+    shift  fast_1p32V_m40C   setup +0.000 ns  u_core.u_drive_out.laser_fall_q$_DFFE_NN0P_/Q to scan_lockup_0/D
+    shift  fast_1p32V_m40C   hold  +0.055 ns  u_core.u_spi_regs.u_lock.q[3]$_DFF_PN0_/Q to u_core.u_mirror_est.amp[11]$_DFF_PN0_/SCD
+
 ``electrical`` stays open on the two tri-state pads, as before. Mutants:
 28 of 30 and 18 of 20 caught; gatesim passed all 24 items; the bench runs
 took 42 s together, again above the 40 s that the command advises.
