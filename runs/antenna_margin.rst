@@ -46,6 +46,18 @@ line that it cannot read stops the stage; ``make antenna-margin-cases``
 runs its reader on cases that it must and must not name and on four
 reports that must stop it, and CI runs them.
 
+The 10% left under the rule covers a cell's own Metal1: ``make
+antenna-pin-metal1`` reads, for the 199 inputs of the platform's cell LEF
+that have a gate area, the Metal1 of the pin against that area::
+
+    199 input pins with a gate area
+      7.47  sg13g2_sighold/SH  gate 0.0975 um2, Metal1 0.729 um2
+      5.26  sg13g2_sdfbbp_1/SET_B  gate 0.4069 um2, Metal1 2.139 um2
+      4.31  sg13g2_a22oi_1/A1  gate 0.2418 um2, Metal1 1.041 um2
+
+The flop input of ``net12702`` (``sg13g2_sdfrbpq_1/D``) reads 0.95, as the
+GDS count found for its Metal1.
+
 Run
 ===
 

@@ -22,7 +22,7 @@ define run_check
 endef
 
 .PHONY: em-supply clock-trunk clock-figures clock-figures-slow clock-figures-fast checks-cases
-.PHONY: em-supply-cases clock-trunk-cases clock-figures-cases antenna-strict antenna-strict-cases antenna-margin-cases
+.PHONY: em-supply-cases clock-trunk-cases clock-figures-cases antenna-strict antenna-strict-cases antenna-margin-cases antenna-pin-metal1
 
 # ---------------------------------------------------------------------------
 # Supply EM, on the currents of the sign-off IR run
@@ -130,6 +130,11 @@ antenna-strict-cases:
 	  if [ $$case != diode_on_m1 ] && [ $$status -eq 0 ]; then echo "antenna_strict $$case: the check passed an unprotected gate"; exit 1; fi; \
 	  echo "antenna_strict $$case: as expected"; \
 	done
+
+# how much of the antenna margin a cell's own Metal1 can take: each input's
+# Metal1 against its gate area, from the platform's cell LEF
+antenna-pin-metal1:
+	python3 flow/scripts/pin_metal1_ratio.py $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef 10
 
 # the reader of the flow's antenna margin (flow/scripts/antenna_margin.tcl):
 # the gates that it must and must not name, and reports that must stop it

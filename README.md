@@ -151,9 +151,14 @@ kit-Liberty passes and the trunk reroute now end with an antenna margin
 (flow/scripts/antenna_margin.tcl): a diode beside every gate at 90% of the
 ratio or more by check_antennas, with a macro pin's own value added. In run
 K it placed 13 diodes, both gates among them, and `antenna-strict` found no
-marker (runs/antenna_margin.rst). The margin is a judgement from these two
-gates, not a bound: a cell whose own Metal1 were worth more than a tenth of
-the ratio would pass it, and only `antenna-strict` on the GDS would tell.
+marker (runs/antenna_margin.rst). The margin leaves 20 of the ratio for
+metal that check_antennas does not see. A cell's own Metal1 takes at most
+7.5 of it: `make antenna-pin-metal1` reads each input's Metal1 against its
+gate area from the platform's cell LEF, 0.95 for the flop's D input above
+(as the GDS count found) and 7.47 at most, on `sg13g2_sighold`, which the
+flow does not use. That holds only while the LEF's gate areas are the drawn
+ones; a macro input is covered by its own LEF value instead, and
+`antenna-strict` on the GDS stays the check.
 
 Weakness found by a review of the bench: two further draws of the mutant
 check (`--seed 2` and `--seed 3`) left 13 survivors. Six of them changed
