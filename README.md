@@ -234,6 +234,8 @@ KLayout and Python 3.
     make final-gds      # seal ring and fill on the merged GDS; make density checks it
     make signoff        # everything from the sources: flow, ECOs, balance, GDS, signoff run, own checks
     make antenna-strict # antennas layer by layer on the filled GDS of the final variant
+    make antenna-margin-cases # the cases of the flow's antenna margin reader
+    make antenna-pin-metal1   # each cell input's Metal1 against its gate area
     make image-routed   # runs/routed_layout.png from the final database
     make handoff        # hand-off views in build/handoff, after make signoff (doc/integration.rst)
     make ci             # the test command: what CI runs
