@@ -129,7 +129,7 @@ again (see the eco-kit stage in the Makefile). It belongs in the kit-Liberty
 pass, ahead of the trunk reroute: an ``sg13g2_antennanp`` beside each gate
 that the strict check names, or a repair that counts the cell's own Metal1
 and leaves a margin under 200, then the two passes, the GDS and the
-sign-off run again. None of this was run in this session.
+sign-off run again. None of this was run in run J.
 
 Run K (:doc:`antenna_margin`) then added the repair to the kit-Liberty pass
 and the trunk reroute, and ``antenna-strict`` passed.
