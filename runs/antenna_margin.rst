@@ -66,7 +66,12 @@ own checks of ``make signoff`` on ``base_kit2``, with the flow of commit
 63b6bb9 on 8 threads. The stages before ``base_bal`` were not run again:
 between run J's flow (96b1f07) and 63b6bb9 only the antenna margin, the
 kit-Liberty and trunk scripts that call it, and Makefile comments and
-check lists changed.
+check lists changed. A ``make signoff`` of a clean clone of commit f4630ba
+(the flow of 63b6bb9), started after this run, wrote ``base``,
+``base_eco`` and ``base_bal`` identical to run J's: the DEF written from
+each database matches line for line apart from its header, and the ECO's
+netlist byte for byte. It had not reached the kit-Liberty passes when this
+record was written.
 
 .. list-table::
    :header-rows: 1

@@ -27,9 +27,11 @@ kit-Liberty passes of `make signoff` with the antenna margin of commit
 `base_bal` of run J. Run J was one `make signoff` of the flow of commit
 96b1f07 on a new machine with an empty build folder (4 hours 18 minutes on
 8 threads, runs/strict_antenna.rst); between 96b1f07 and 63b6bb9 nothing
-that the stages up to `base_bal` read has changed, but no `make signoff`
-of the current sources from an empty build folder has been run since the
-margin came in. Run J gave run I's
+that the stages up to `base_bal` read has changed. A `make signoff` of a
+clean clone of commit f4630ba, started after run K, wrote `base`,
+`base_eco` and `base_bal` identical to run J's (the same DEF, apart from
+its header, and the same netlist); it had not reached the kit-Liberty
+passes when these figures were written. Run J gave run I's
 layout to the micrometre, and run I was one `make signoff` of commit
 2862e7e in a clean clone (runs/clean_rebuild.rst). Run K's margin added 13
 antenna diodes and moved no other cell; setup, hold, skew and insertion
