@@ -69,8 +69,8 @@ kit-Liberty and trunk scripts that call it, and Makefile comments and
 check lists changed. A ``make signoff`` of a clean clone of commit f4630ba
 (the flow of 63b6bb9), started after this run, wrote ``base``,
 ``base_eco`` and ``base_bal`` identical to run J's: the DEF written from
-each database matches line for line apart from its header, and the ECO's
-netlist byte for byte. It had not reached the kit-Liberty passes when this
+each database matches line for line apart from its header and the build
+path, and the ECO's netlist byte for byte. It had not reached the kit-Liberty passes when this
 record was written.
 
 .. list-table::

@@ -30,8 +30,8 @@ kit-Liberty passes of `make signoff` with the antenna margin of commit
 that the stages up to `base_bal` read has changed. A `make signoff` of a
 clean clone of commit f4630ba, started after run K, wrote `base`,
 `base_eco` and `base_bal` identical to run J's (the same DEF, apart from
-its header, and the same netlist); it had not reached the kit-Liberty
-passes when these figures were written. Run J gave run I's
+its header and the build path, and the same netlist); it had not reached
+the kit-Liberty passes when these figures were written. Run J gave run I's
 layout to the micrometre, and run I was one `make signoff` of commit
 2862e7e in a clean clone (runs/clean_rebuild.rst). Run K's margin added 13
 antenna diodes and moved no other cell; setup, hold, skew and insertion
