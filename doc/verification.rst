@@ -137,7 +137,10 @@ together in that run, on a machine that also ran a CI job, against the
 40 s that the command advises; with the second draw's steps alone, on a
 lighter load, they took 31 s. The sign-off run of run K (the same RTL and
 bench, on the database with the antenna margin's 13 diodes) passed them all
-again with the same figures; the twelve runs took 42 s there.
+again with the same figures; the twelve runs took 42 s there. The sign-off
+run of run M, one ``make signoff`` of commit 32312e5 in a clean clone (the
+same RTL and bench), passed them all with the same figures, and the twelve
+runs took 37.5 s there.
 
 Surviving mutants
 -----------------

@@ -245,3 +245,13 @@ stated.
      - 0 (sign-off ``drc``); ``routing`` and ``lvs`` pass; no strict antenna marker
      - 1,343,581 with macros (557,356 standard cells)
      - :doc:`antenna_margin`
+   * - run M: one ``make signoff`` of 32312e5 from a clean clone, ``base_kit2``
+     - synthesis to filled GDS, ECO, balance, both kit-Liberty passes with the antenna margin, full sign-off run (OPEN on ``electrical`` only) and own checks, all passed; the same DEF, netlist and GDS shapes as run K
+     - 35,554 (sign-off's placed cells)
+     - +0.375 (sign-off)
+     - 0.00
+     - +0.055 (fast)
+     - 0
+     - 0 (sign-off ``drc``); ``routing`` and ``lvs`` pass; no strict antenna marker
+     - 1,343,581 with macros (557,356 standard cells)
+     - :doc:`clean_signoff`

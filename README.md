@@ -20,27 +20,25 @@ derived in doc/spec.rst (Floorplan).
 
 ## Targets and results
 
-Figures come from the database `base_kit2` of run K, sign-off command
-version 1.6d (runs/antenna_margin.rst, runs/signoff.csv). Run K ran the two
-kit-Liberty passes of `make signoff` with the antenna margin of commit
-63b6bb9, then its sign-off run and own checks, from the balanced database
-`base_bal` of run J. Run J was one `make signoff` of the flow of commit
-96b1f07 on a new machine with an empty build folder (4 hours 18 minutes on
-8 threads, runs/strict_antenna.rst); between 96b1f07 and 63b6bb9 nothing
-that the stages up to `base_bal` read has changed. A `make signoff` of a
-clean clone of commit f4630ba, started after run K, wrote `base`,
-`base_eco` and `base_bal` identical to run J's (the same DEF, apart from
-its header and the build path, and the same netlist); it had not reached
-the kit-Liberty passes when these figures were written. Run J gave run I's
-layout to the micrometre, and run I was one `make signoff` of commit
-2862e7e in a clean clone (runs/clean_rebuild.rst). Run K's margin added 13
-antenna diodes and moved no other cell; setup, hold, skew and insertion
+Figures come from the database `base_kit2` of run M, sign-off command
+version 1.6d (runs/clean_signoff.rst, runs/signoff.csv). Run M was one
+`make signoff` of commit 32312e5 in a clean clone with an empty build
+folder, from synthesis to the filled GDS, the full sign-off run and the own
+checks, on 8 threads in 4 hours 31 minutes. It ended SIGNOFF OPEN on
+`electrical` alone, with every own check passed, and made the same
+databases as run K, which had built the two kit-Liberty passes with the
+antenna margin of commit 63b6bb9 from the balanced database of run J: the
+DEF of `base_kit` and of `base_kit2` is byte-identical, the final netlist
+too, and the filled GDS differs only in its date stamps. Every figure of
+its sign-off report is run K's, apart from the bench's run time, and
+`lock`, which found nothing to compare with from the clone's folder. Run
+K's margin added 13 antenna diodes and moved no other cell; setup, hold, skew and insertion
 delay are within 1 ps of run J's, power within 1 uW, and the worst supply EM
 0.1 percentage point higher.
 
 The leaf stage took register skew at the slow corner from 0.366 to
-0.278 ns: it puts a buffer behind the 25 earliest leaf drivers and leaves
-the tree above them alone, so only those leaves move. The trunk meets its
+0.277 ns (run M): it puts a buffer behind the 25 earliest leaf drivers
+and leaves the tree above them alone, so only those leaves move. The trunk meets its
 width everywhere: its pin-access paths are written at the non-default width
 after the last detailed route, and at the clock pad, whose Metal2 pin is
 only 0.29 um wide, the router is made to enter on the pin's Metal3 shape. A
@@ -170,9 +168,10 @@ behind a waiting line marker, line-buffer words left uncleared by MBIST,
 and `LINE_PERIOD` beyond 65535 cycles), and the bench now has a step for
 each. Of the other seven, six change nothing at the pins; the last changes
 what `TABLE_DATA` reads after a reset in test mode, which doc/interface.rst
-leaves undefined, so it stays a survivor. The bench's runs now take 43 s
-together on a loaded machine (31 s with the second draw's steps alone, on a
-lighter load), above the 40 s that the command advises.
+leaves undefined, so it stays a survivor. The bench's twelve runs took 37.5 s
+together in run M and 42 s in run K, which shared the machine with other
+work, against the 40 s that the command advises; the time depends on the
+load.
 
 DRC runs without the kit's extra rule groups, which the sign-off
 configuration leaves out as a release run does for a design of over 10,000
@@ -247,8 +246,10 @@ With an empty HOME it passed on a clean clone of commit bac8a3a in 17
 minutes (994 s), with the cases of `antenna-strict` and of the antenna
 margin's reader.
 
-`make signoff` runs outside CI. Run J took 4 hours 18 minutes on a new
-machine (runs/strict_antenna.rst gives each stage). On 8 threads, from a
+`make signoff` runs outside CI. Run M, of commit 32312e5 in a clean clone,
+took 4 hours 31 minutes on 8 threads (runs/clean_signoff.rst gives each
+stage), and run J 4 hours 18 minutes on a new machine
+(runs/strict_antenna.rst). On 8 threads, from a
 clean clone of 2862e7e (run I), it took 52 minutes to the merged GDS (21 of them in
 detailed routing), 39 for the extraction and the timing ECO, 63 for the two
 balance passes and the leaf stage, 40 and 39 for the two kit-Liberty passes
