@@ -136,5 +136,8 @@ The verdict leaves ``electrical`` open, with the figure that
 signoff/pending gives: the tri-state pads ``spi_miso`` and ``tdo`` at
 10.25 pF at the slow corner against the 10 pF end of their delay tables.
 
+``make handoff`` then wrote all 13 hand-off views of this ``base_kit2`` in
+60 seconds, with exit status 0.
+
 Not done in this run: the kit's extra DRC rule groups, which the sign-off
-configuration leaves out, and ``make handoff``.
+configuration leaves out.
