@@ -391,7 +391,11 @@ handoff:
 	done
 	$(foreach corner,$(HANDOFF_CORNERS),\
 	  $(HANDOFF_ENV) HANDOFF_LIBS="$(call handoff_libs,$(corner))" HANDOFF_CORNER=$(corner) \
-	    HANDOFF_SPEF=$(HANDOFF_DIR)/lbs_chip_$(corner).spef \
+	    HANDOFF_SPEF=$(HANDOFF_DIR)/lbs_chip_$(corner).spef HANDOFF_EDGES=$(HANDOFF_LOGS)/edges_$(corner).sdc \
+	    HANDOFF_EDGES_WRITE=1 $(OPENROAD) flow/scripts/handoff_views.tcl > $(HANDOFF_LOGS)/edges_$(corner).log 2>&1 || \
+	    { tail -20 $(HANDOFF_LOGS)/edges_$(corner).log; exit 1; };\
+	  $(HANDOFF_ENV) HANDOFF_LIBS="$(call handoff_libs,$(corner))" HANDOFF_CORNER=$(corner) \
+	    HANDOFF_SPEF=$(HANDOFF_DIR)/lbs_chip_$(corner).spef HANDOFF_EDGES=$(HANDOFF_LOGS)/edges_$(corner).sdc \
 	    $(OPENROAD) flow/scripts/handoff_views.tcl > $(HANDOFF_LOGS)/lib_$(corner).log 2>&1 || \
 	    { tail -20 $(HANDOFF_LOGS)/lib_$(corner).log; exit 1; };)
 	cat $(HANDOFF_LOGS)/*.log | grep "^handoff:"

@@ -98,4 +98,8 @@ the sign-off run's own extraction.
 
 The Liberty models describe the chip from its pad pins. The output arcs
 keep the pads' load tables (2 to 30 pF on the drive pads), so the board's
-own load picks the delay. The netlist and SPEF give the full timing.
+own load picks the delay. The input arcs start at the bond pad with the edge
+that the constraints' board driver (``sg13g2_buf_8``) gives there, 0.21 ns
+rising and 0.16 ns falling at the slow corner, but without that driver's
+delay, so that board timing adds its own driver once. The netlist and SPEF
+give the full timing.

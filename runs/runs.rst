@@ -255,3 +255,13 @@ stated.
      - 0 (sign-off ``drc``); ``routing`` and ``lvs`` pass; no strict antenna marker
      - 1,343,581 with macros (557,356 standard cells)
      - :doc:`clean_signoff`
+   * - hand-off views of run M's ``base_kit2``
+     - ``make handoff``: Liberty models written without the board driver's delay in the input arcs
+     - 35,554 (unchanged)
+     - not timed (views only)
+     -
+     -
+     -
+     -
+     -
+     - :doc:`handoff_liberty`

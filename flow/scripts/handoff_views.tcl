@@ -8,7 +8,8 @@
 # LEF.
 #
 # Inputs: HANDOFF_DB, HANDOFF_LIBS, HANDOFF_SDC, HANDOFF_DIR, and for a
-# corner HANDOFF_CORNER and HANDOFF_SPEF.
+# corner HANDOFF_CORNER, HANDOFF_SPEF and HANDOFF_EDGES (written first with
+# HANDOFF_EDGES_WRITE set).
 
 foreach lib $::env(HANDOFF_LIBS) {
   read_liberty $lib
@@ -25,13 +26,49 @@ proc read_mode { mode } {
 if { [info exists ::env(HANDOFF_CORNER)] } {
   set corner $::env(HANDOFF_CORNER)
   set spef $::env(HANDOFF_SPEF)
+  set edges $::env(HANDOFF_EDGES)
 
   # The extraction names its divider in the header
   sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
   read_spef $spef
   sta::set_path_divider /
 
-  read_mode func
+  # Input edges
+  # write_timing_model counts the delay of the SDC's board driver into every
+  # arc from an input, and a driving cell cannot be unset. So a first session
+  # records the edge that the driver gives at each bond pad, and the model
+  # session reads the SDC without the driver and with those edges.
+  if { [info exists ::env(HANDOFF_EDGES_WRITE)] } {
+    read_mode func
+    set out [open $edges w]
+    foreach port [lsort [lmap p [all_inputs] { get_full_name $p }]] {
+      foreach minmax {min max} {
+        foreach edge {rise fall} {
+          set slew [get_property [get_ports $port] slew_${minmax}_$edge]
+          puts $out "set_input_transition -$minmax -$edge $slew \[get_ports {$port}\]"
+        }
+      }
+    }
+    close $out
+    puts "handoff: input edges of $corner"
+    exit
+  }
+
+  set in [open $::env(HANDOFF_SDC)]
+  set text [read $in]
+  close $in
+  if { [regsub -all -line {^set_driving_cell .*$} $text {} text] != 1 } {
+    puts "handoff: expected one set_driving_cell in $::env(HANDOFF_SDC)"
+    exit 1
+  }
+  set undriven [file tempfile undriven_sdc .sdc]
+  puts $undriven $text
+  close $undriven
+  set ::env(SIGNOFF_MODE) func
+  read_sdc $undriven_sdc
+  file delete $undriven_sdc
+  read_sdc $edges
+
   write_timing_model -library_name lbs_chip_$corner -cell_name lbs_chip $dir/lbs_chip_$corner.lib
   puts "handoff: lbs_chip_$corner.lib"
   exit

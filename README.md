@@ -116,6 +116,13 @@ the second pass that `make signoff` now runs meets both on the kit's views,
 hand-off Liberty models are still made from the platform's 0.1.3 views, as
 sign-off reads.
 
+Weakness found by a probe, mended: the hand-off Liberty models counted the
+constraints' board driver into every arc from a data input, so their input
+hold constraints were 0.11 to 0.12 ns optimistic at the slow corner and
+about 0.05 ns at the fast corner. `make handoff` now writes each model
+without the driver, at the edge that it gives at the bond pad
+(runs/handoff_liberty.rst). Sign-off reads the constraints unchanged.
+
 Weakness found by a run, mended: the own clock-trunk check passed the first
 widened database (`base_balw`), whose pad stub was shorted to the pad's
 obstruction; sign-off's `routing` found the short. The check now also
