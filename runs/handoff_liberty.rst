@@ -23,8 +23,8 @@ it did stop on a copy of the constraints without it.
 Run
 ===
 
-``make handoff`` on run M's ``base_kit2``, in ``/work/main`` on 4 threads,
-took 104 s for the 13 views. The edges are 0.206 ns rising and 0.165 ns
+``make handoff`` on run K's ``base_kit2`` (whose DEF is byte-identical to
+run M's) took 104 s for the 13 views on 4 threads. The edges are 0.206 ns rising and 0.165 ns
 falling at the slow corner, and 0.085 and 0.069 ns at the fast corner.
 Every arc of the three models was compared with the models that the same
 database gave before the change. The three SDC files are byte-identical to

@@ -255,7 +255,7 @@ stated.
      - 0 (sign-off ``drc``); ``routing`` and ``lvs`` pass; no strict antenna marker
      - 1,343,581 with macros (557,356 standard cells)
      - :doc:`clean_signoff`
-   * - hand-off views of run M's ``base_kit2``
+   * - hand-off views of run K's ``base_kit2`` (the same DEF as run M's)
      - ``make handoff``: Liberty models written without the board driver's delay in the input arcs
      - 35,554 (unchanged)
      - not timed (views only)
