@@ -24,7 +24,9 @@ Run
 ===
 
 ``make handoff`` on run K's ``base_kit2`` (whose DEF is byte-identical to
-run M's) took 104 s for the 13 views on 4 threads. The edges are 0.206 ns rising and 0.165 ns
+run M's) took 104 s for the 13 views on 4 threads. In run M's own clean
+clone, brought up to commit bc46f97, ``make handoff`` on 8 threads took
+107 s and wrote the same three models, byte for byte. The edges are 0.206 ns rising and 0.165 ns
 falling at the slow corner, and 0.085 and 0.069 ns at the fast corner.
 Every arc of the three models was compared with the models that the same
 database gave before the change. The three SDC files are byte-identical to
