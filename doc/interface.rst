@@ -207,7 +207,8 @@ writes. RW1C bits are cleared by writing 1.
    * - 0x0E
      - ``TABLE_DATA``
      - RW
-     - [31:0] table word, see Table access
+     - [31:0] table word, see Table access (reads 0 after a reset until the
+       first prefetch)
    * - 0x10
      - ``AMPLITUDE``
      - RO
@@ -266,6 +267,13 @@ Shared resources and ordering
    * - SPI access during ``rst_n``
      - reads return 0, writes are ignored; the first access after the reset
        ends is served normally
+   * - SPI write whose last bit is still on its way to the register or the
+       table port when ``rst_n`` falls
+     - the write is either applied in whole or dropped
+   * - SPI frame that began before ``rst_n`` ended
+     - the slave counts bits from the first rising ``spi_sclk`` after the
+       reset, so the frame is not served as sent; the host raises
+       ``spi_cs_n`` before its first access after a reset
    * - SPI write of ``CTRL.track_en`` while tracking
      - clearing it stops the estimator at the next edge; setting it again
        starts from the reset state at the next ``t0``

@@ -574,10 +574,13 @@ advances the index when its word starts to shift out, so a burst read returns
 consecutive words. Reads are prefetched: each
 write of ``TABLE_ADDR`` and each ``TABLE_DATA`` access starts a read of the
 word at the (new) index into a holding register, which a ``TABLE_DATA`` read
-returns. The table port uses a free phase of the macro and never delays a
-sample. The host should load the tables with ``tables_loaded`` clear; a write
-while the laser runs is allowed, and the sample that reads the same word in
-the same drive period gets the old word.
+returns. A reset leaves the table words unchanged. It clears the holding
+register and starts no prefetch, so a ``TABLE_DATA`` read returns 0 until a
+prefetch started after the reset has completed. The table port uses a free
+phase of the macro and never delays a sample. The host should load the
+tables with ``tables_loaded`` clear; a write while the laser runs is
+allowed, and the sample that reads the same word in the same drive period
+gets the old word.
 
 MBIST
 =====

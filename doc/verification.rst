@@ -65,7 +65,10 @@ probe, so a pad that drives when it should not fails. Every run ends with
      - DR1, SR2
    * - ``resets``
      - ``rst_n`` in mid-traffic, SPI during reset, an access in the first cycle
-       after each reset; Test-Logic-Reset alone with the drive output exact
+       after each reset; Test-Logic-Reset alone with the drive output exact;
+       ``TABLE_DATA`` read as 0 first after ``rst_n``, and after a pulse of
+       ``rst_n`` in test mode 1 to 16 edges after a ``TABLE_DATA`` write,
+       with the table words kept
      - resets
    * - ``spi``
      - reset values, read-write fields, read-only and unlisted addresses,
@@ -348,8 +351,8 @@ Three of them change the pins, and we added a step for each:
        ``vid_capture`` (mutant 28), which counts the pixel as written
        when the marker takes the FIFO's free entry in its place
 
-The other four change nothing that the specification defines at the pins.
-We applied each of them by hand to a copy of the RTL and ran all twelve
+The other four changed nothing that the specification then defined at the
+pins. We applied each of them by hand to a copy of the RTL and ran all twelve
 runs (for mutant 14 the four nearest), and all passed:
 
 * The macro slot of the table port without reset (mutant 0). A reset in
@@ -379,16 +382,36 @@ runs (for mutant 14 the four nearest), and all passed:
   read before the next prefetch returns that word instead of 0. In a trial
   that pulsed ``rst_n`` in test mode one to sixteen edges after the last bit
   of a ``TABLE_DATA`` write, only the read after the pulse at four edges
-  differed (all ones, the unwritten word 0, instead of 0). This is a gap in
-  :doc:`interface` rather than in the bench: it gives ``TABLE_DATA`` no
-  value after a reset, so no check can be written for it, and the mutant
-  stays a survivor.
+  differed (all ones, the unwritten word 0, instead of 0). :doc:`interface`
+  gave ``TABLE_DATA`` no value after a reset, so no check could be written
+  for it then. The specification now says that a reset clears the holding
+  register, starts no prefetch and keeps the table words, and ``resets``
+  has a step for it (below), which catches this mutant.
 * The reload of the sample slots at drive phase 0 stuck off (control
   mutant 111). The slots and the drive phase share one reset, and from its
   values (blue's slot, phase 0) they step together, so the ring reaches red
   exactly when the phase becomes 1 and the reload only repeats what the
   rotation gives. Only a start without a reset, as in the all-zero start
   of the sign-off proof, tells them apart.
+
+The step for mutant 93 loads red table words 0 to 3, and then checks that
+the first ``TABLE_DATA`` read after ``rst_n`` returns 0 while ``TABLE_ADDR``
+points at a loaded word. In test mode at 25 MHz it then pulses ``rst_n``
+for 4 ns between two edges, 1 to 16 edges after the last bit of a
+``TABLE_DATA`` write, and each read after a pulse must return 0. At the end
+the four words must read back unchanged. With an expected value of 1 in
+place of 0 the run failed with 17 errors, one per read. With the step, the
+third draw catches 28 of 30 mutants and 19 of 20 in control logic, and the
+default draw stays at 28 of 30 and 18 of 20 with the same four survivors
+(``signoff run --only design,bench,mutants``, with and without
+``--seed 3``, on commit 904c65b with this change). The twelve runs took
+41 s together in both, on a machine that also ran a KLayout DRC job and
+each other, against the 40 s that the command advises. In two bench runs
+on that machine, before and after the step, ``resets`` took 1.8 and 2.6 s.
+With the step, the bench and coverage passed again at 98.9% of lines and
+98.8% of branches, and all 24 ``gatesim`` items passed on the synthesized
+and the final netlist of ``base_kit2`` (``signoff run --only
+lock,design,bench,coverage,gatesim``).
 
 Netlist simulations
 -------------------

@@ -1076,7 +1076,126 @@
     read_idcode("first TAP access after rst_n");
     cycles(200);
     check(adc_clk_edges == adc_edges, "adc_clk toggles after rst_n with tracking off");
+
+    table_data_after_reset();
+    table_data_after_test_reset();
     required_checks = reset_sample;
+  endtask
+
+  // Red table words 0 to 3 of the TABLE_DATA steps hold this value plus
+  // their index
+  localparam logic [31:0] TABLE_PATTERN = 32'h3C5A0F00;
+
+  // A reset clears the TABLE_DATA holding register and starts no prefetch,
+  // so the first read after rst_n returns 0 even though TABLE_ADDR points at
+  // a loaded word. The write before the reset leaves the prefetched word 1
+  // in the holding register.
+  task automatic table_data_after_reset();
+    logic [31:0] data;
+
+    // The case window is over, and each reset from here restarts the drive
+    // phase, so the drive samples are no longer held to t0
+    step = "TABLE_DATA after rst_n";
+    rx.t0 = -1;
+
+    // Known words in red 0 to 3
+    for (int i = 0; i < 4; i++)
+      burst_words[i] = TABLE_PATTERN + i;
+    write_register(TABLE_ADDR, 32'h0);
+    burst_write(TABLE_DATA, 4, 0);
+    write_register(TABLE_ADDR, 32'h0);
+    burst_read(TABLE_DATA, 4);
+    for (int i = 0; i < 4; i++)
+      check(burst_words[i] == TABLE_PATTERN + i,
+            $sformatf("red table word %0d reads %08h before rst_n, expected %08h", i,
+                      burst_words[i], TABLE_PATTERN + i));
+    write_register(TABLE_ADDR, 32'h0);
+    write_register(TABLE_DATA, TABLE_PATTERN);
+
+    // rst_n off the clock edges, then the read in the first cycle after
+    cycles(20);
+    #(0.37 * period_ns);
+    rst_n = 1'b0;
+    cycles(20);
+    #(0.21 * period_ns);
+    rst_n = 1'b1;
+    cycles(2);
+    #1.0;
+    read_register(TABLE_DATA, data);
+    check(data == 32'h0,
+          $sformatf("TABLE_DATA reads %08h in the first access after rst_n, expected 0", data));
+  endtask
+
+  // In test mode a pulse of rst_n between two core_clk edges resets the
+  // register port with no edge in it. Each pulse comes k edges after the last
+  // SPI bit of a TABLE_DATA write, while the write, its index advance and its
+  // prefetch may still be under way. The write stores red word 1's own value,
+  // so the words stay known whether or not the pulse cuts it short. A stray
+  // prefetch after the pulse would return word 0, 1 or 2 instead of 0.
+  task automatic table_data_after_test_reset();
+    real         functional_period_ns;
+    longint      last_bit_edge;
+    realtime     start;
+    logic [31:0] data;
+
+    step = "TABLE_DATA after rst_n in test mode";
+    write_register(TABLE_ADDR, {22'h0, 2'd0, 8'd1});
+
+    // SPI slows to 2.5 MHz with core_clk at 25 MHz, since core_clk samples it
+    functional_period_ns = period_ns;
+    rx.checking = 1'b0;
+    switch_clock(40.0);
+    spi.half_ns = 200.0;
+    cycles(6);
+    rx.have_rise = 1'b0;
+    rx.checking = 1'b1;
+    @(posedge core_clk);
+    #(0.2 * period_ns);
+    test_mode = 1'b1;
+
+    // The write's last bit is sampled half a cycle after last_bit_edge
+    for (int k = 1; k <= 16; k++) begin
+      spi.port.get(1);
+      last_bit_edge = core_edge + longint'(spi.write_length_ns() / period_ns) + 2;
+      start = edge_time(last_bit_edge) + 0.5 * period_ns - spi.write_length_ns();
+      fork
+        begin
+          #(start - $realtime);
+          spi.tx_words[0] = TABLE_PATTERN + 1;
+          spi.run(1'b0, TABLE_DATA, 1, 0);
+        end
+        begin
+          #(edge_time(last_bit_edge + k) + 0.3 * period_ns - $realtime);
+          rst_n = 1'b0;
+          #(0.1 * period_ns);
+          rst_n = 1'b1;
+        end
+      join
+      spi.port.put(1);
+      read_register(TABLE_DATA, data);
+      check(data == 32'h0,
+            $sformatf("TABLE_DATA reads %08h after rst_n in test mode %0d edges after a write, expected 0",
+                      data, k));
+    end
+
+    // Back to functional mode
+    @(posedge core_clk);
+    #(0.2 * period_ns);
+    test_mode = 1'b0;
+    spi.half_ns = 50.0;
+    rx.checking = 1'b0;
+    switch_clock(functional_period_ns);
+    cycles(6);
+    rx.have_rise = 1'b0;
+    rx.checking = 1'b1;
+
+    // Words after the resets
+    write_register(TABLE_ADDR, 32'h0);
+    burst_read(TABLE_DATA, 4);
+    for (int i = 0; i < 4; i++)
+      check(burst_words[i] == TABLE_PATTERN + i,
+            $sformatf("red table word %0d reads %08h after the resets, expected %08h", i,
+                      burst_words[i], TABLE_PATTERN + i));
   endtask
 
   // ---------------------------------------------------------------------

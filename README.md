@@ -173,12 +173,15 @@ the pins in ways that no run reached (a ring slot written by another
 slot's pixels, the ramp at a short line period, a frame marker and a pixel
 behind a waiting line marker, line-buffer words left uncleared by MBIST,
 and `LINE_PERIOD` beyond 65535 cycles), and the bench now has a step for
-each. Of the other seven, six change nothing at the pins; the last changes
+each. Of the other seven, six change nothing at the pins. The last changes
 what `TABLE_DATA` reads after a reset in test mode, which doc/interface.rst
-leaves undefined, so it stays a survivor. The bench's twelve runs took 37.5 s
+left undefined. The specification now gives that value (0 until the first
+prefetch after the reset, with the table words kept), and a step of
+`resets` checks it and catches that mutant, so the third draw stands at
+28 of 30 and 19 of 20 (doc/verification.rst). The bench's twelve runs took 37.5 s
 together in run M and 42 s in run K, which shared the machine with other
-work, against the 40 s that the command advises; the time depends on the
-load.
+work, and 41 s with the new step on a loaded machine, against the 40 s
+that the command advises; the time depends on the load.
 
 DRC runs without the kit's extra rule groups, which the sign-off
 configuration leaves out as a release run does for a design of over 10,000
