@@ -344,6 +344,19 @@ signoff-checks-beside:
 signoff-checks-after:
 	$(call own_checks,$(SIGNOFF_CHECKS_AFTER))
 
+# The kit's extra DRC rule groups on the final GDS, which the sign-off
+# configuration leaves out as a release run does for a design of this size.
+# It runs sign-off's drc alone on a copy of the configuration with the extra
+# rules switched on, and takes about three hours.
+DRC_EXTRA_DIR = build/drc_extra
+
+.PHONY: drc-extra
+drc-extra:
+	mkdir -p $(DRC_EXTRA_DIR)
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > $(DRC_EXTRA_DIR)/lbs_chip.toml
+	grep -qx 'extra_rules = true' $(DRC_EXTRA_DIR)/lbs_chip.toml
+	signoff run $(DRC_EXTRA_DIR)/lbs_chip.toml --only drc -D variant=$(FINAL_VARIANT) -j 12 --out build/signoff/drc_extra
+
 # ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------

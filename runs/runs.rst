@@ -265,3 +265,13 @@ stated.
      -
      -
      - :doc:`handoff_liberty`
+   * - the kit's extra DRC rule groups on run K's filled GDS of ``base_kit2`` (the shapes of run M's)
+     - ``make drc-extra``: sign-off's ``drc`` alone with ``extra_rules`` on
+     - 35,554 (unchanged)
+     - not timed (DRC only)
+     -
+     -
+     -
+     - 0 with the extra groups (863 rules), 2 hours 35 minutes
+     -
+     - :doc:`drc_extra_rules`

@@ -34,7 +34,10 @@ its sign-off report is run K's, apart from the bench's run time, and
 `lock`, which found nothing to compare with from the clone's folder. Run
 K's margin added 13 antenna diodes and moved no other cell; setup, hold, skew and insertion
 delay are within 1 ps of run J's, power within 1 uW, and the worst supply EM
-0.1 percentage point higher.
+0.1 percentage point higher. Since run M the bench has one step more (a
+`TABLE_DATA` read after a reset) and the RTL is unchanged; with it the
+bench, coverage, mutants and `gatesim` on `base_kit2` passed again in runs
+of those checks alone (doc/verification.rst).
 
 The leaf stage took register skew at the slow corner from 0.366 to
 0.277 ns (run M): it puts a buffer behind the 25 earliest leaf drivers
@@ -69,7 +72,7 @@ on run F's routed database and as run I's repair sessions predicted.
 | Clock trunk | twice minimum width, double vias | every wire at 0.40 um on Metal2 to Metal4, every via two cuts, each net in one piece, no short to the cells on it | `make clock-trunk` |
 | Scan | full scan, 12 chains from `vid_data` to `drv_data` | 12 chains of 276 to 278 flops, each shifting its pattern back at the traced delay on the final netlist | `make scan-shift-sim` |
 | MBIST | working on the final netlist | a clean run and 11 faulted runs on the final netlist, each fault flagged on its own macro alone | `make mbist-netlist-sim` |
-| DRC, LVS | clean, no waiver | clean: 591 KLayout rules with density, LVS of the whole chip; the kit's extra rule groups left out, as at a release of over 10,000 cells | sign-off `drc`, `lvs` |
+| DRC, LVS | clean, no waiver | clean: 591 KLayout rules with density, LVS of the whole chip; with the kit's extra rule groups, which the sign-off run leaves out as at a release of over 10,000 cells, 863 rules and no marker | sign-off `drc`, `lvs`; `make drc-extra` |
 
 ## Closed and open
 
@@ -183,12 +186,12 @@ together in run M and 42 s in run K, which shared the machine with other
 work, and 41 s with the new step on a loaded machine, against the 40 s
 that the command advises; the time depends on the load.
 
-DRC runs without the kit's extra rule groups, which the sign-off
-configuration leaves out as a release run does for a design of over 10,000
-cells. On earlier GDS files of this chip five of the six groups ran to the
-end with no marker (four on the first clean `base_eco`, one on `c1_eco`,
-runs/fitted_parasitics.rst); the front-end group ran over three hours
-single-threaded without a result and was stopped.
+The sign-off run's DRC leaves out the kit's extra rule groups, as a release
+run does for a design of over 10,000 cells. `make drc-extra` runs
+sign-off's `drc` alone with them switched on. On the filled GDS of run K's
+`base_kit2` (the shapes of run M's) it passed with no marker: 863 rules
+against 591, in 2 hours 35 minutes on 12 cores (runs/drc_extra_rules.rst).
+`make signoff` does not run it, so it has to be run again on a new GDS.
 
 The EM check reads the technology LEF's DC value of a cut layer as
 milliamperes per cut. The SG13G2 Process Specification (Rev. 1.2, section
@@ -245,6 +248,7 @@ KLayout and Python 3.
     make final-gds      # seal ring and fill on the merged GDS; make density checks it
     make signoff        # everything from the sources: flow, ECOs, balance, GDS, signoff run, own checks
     make antenna-strict # antennas layer by layer on the filled GDS of the final variant
+    make drc-extra      # sign-off's drc with the kit's extra rule groups on the final GDS
     make antenna-margin-cases # the cases of the flow's antenna margin reader
     make antenna-pin-metal1   # each cell input's Metal1 against its gate area
     make image-routed   # runs/routed_layout.png from the final database
@@ -252,8 +256,8 @@ KLayout and Python 3.
     make ci             # the test command: what CI runs
 
 `make ci` is the test command; `.ci/run` installs what it needs and calls it.
-With an empty HOME it passed on a clean clone of commit d29cb52 in 13
-minutes (756 s), with the cases of `antenna-strict` and of the antenna
+With an empty HOME it passed on a clean clone of commit 8b53d94 in 11
+minutes (673 s), with the cases of `antenna-strict` and of the antenna
 margin's reader.
 
 `make signoff` runs outside CI. Run M, of commit 32312e5 in a clean clone,
