@@ -82,8 +82,8 @@ checks on it):
 - Function: design, bench (12 runs and 17 items on the RTL), gate-level
   simulation of every run on the synthesized and the final netlist, coverage
   (98.9% of lines, 98.8% of branches), mutants (28 of 30 in all, 18 of 20
-  in the control logic; 28 and 19 in a second draw, 28 and 18 in a third,
-  after six new bench steps, doc/verification.rst).
+  in the control logic; 28 and 19 in a second draw, 28 and 19 in a third,
+  after seven new bench steps, doc/verification.rst).
 - Logic: size, structure, equivalence of the final netlist with the
   synthesized one and with the RTL (`rtl`), clock-domain crossings.
 - Layout: placement, macros, grid, routing, antennas (check_antennas), power and IR drop,
