@@ -538,7 +538,13 @@ Not covered
 * What Capture-DR loads into ``BIST_CTRL``, which the specification does not
   state.
 * SPI and the registers in test mode, beyond the counters the ``testmode``
-  run reads.
+  run reads and the ``TABLE_DATA`` reads after a reset in ``resets``.
+* An SPI write whose last bit is still on its way when ``rst_n`` falls,
+  which :doc:`interface` says is applied in whole or dropped. The
+  ``resets`` step writes the word's own value there, so either outcome
+  passes, and a configuration register is reset anyway.
+* An SPI frame that began before ``rst_n`` ended, which :doc:`interface`
+  says is not served as sent.
 * The MBIST fault step relies on the engine running on through capture
   edges in test mode and on the clock changing to 25 MHz in the middle of a
   run, neither of which the specification states.
