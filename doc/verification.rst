@@ -402,9 +402,10 @@ for 4 ns between two edges, 1 to 16 edges after the last bit of a
 the four words must read back unchanged. With an expected value of 1 in
 place of 0 the run failed with 17 errors, one per read. With the step, the
 third draw catches 28 of 30 mutants and 19 of 20 in control logic, and the
-default draw stays at 28 of 30 and 18 of 20 with the same four survivors
-(``signoff run --only design,bench,mutants``, with and without
-``--seed 3``, on commit 904c65b with this change). The twelve runs took
+default draw stays at 28 of 30 and 18 of 20 and the second at 28 of 30
+and 19 of 20, each with the same survivors as before (``signoff run --only
+design,bench,mutants``, without a seed and with ``--seed 2`` and
+``--seed 3``, on commit 904c65b with this change and on f96189d). The twelve runs took
 41 s together in both, on a machine that also ran a KLayout DRC job and
 each other, against the 40 s that the command advises. In two bench runs
 on that machine, before and after the step, ``resets`` took 1.8 and 2.6 s.
