@@ -275,3 +275,13 @@ stated.
      - 0 with the extra groups (863 rules), 2 hours 35 minutes
      -
      - :doc:`drc_extra_rules`
+   * - run N: full sign-off run of f96189d on run K's ``base_kit2`` (the same DEF as run M's), bench with the ``TABLE_DATA`` reset step
+     - sign-off run only (OPEN on ``electrical`` only, 29 passed with ``lock``)
+     - 35,554 (sign-off's placed cells)
+     - +0.375 (sign-off)
+     - 0.00
+     - +0.055 (fast)
+     - 0
+     - 0 (sign-off ``drc``); ``routing`` and ``lvs`` pass
+     - 1,343,581 with macros (557,356 standard cells)
+     - :doc:`bench_step_signoff`

@@ -11,8 +11,9 @@ sends the codes as 15-bit double data rate with a forwarded clock. The chip,
 ![Routed layout](runs/routed_layout.png)
 
 The chip is routed, filled and sealed, and its full sign-off run in every
-mode and corner ended with **SIGNOFF OPEN**: 28 checks passed and only
-`electrical` is open, on the two tri-state pads, as signoff/pending lists.
+mode and corner ended with **SIGNOFF OPEN**: 28 checks passed in the
+clean clone of run M (29 with `lock` in run N) and only `electrical` is
+open, on the two tri-state pads, as signoff/pending lists.
 All of the project's own checks pass, `antenna-strict` among them since the
 flow's antenna repair gained a margin (run K). The chip is **not signed
 off** while `electrical` stays open. The RTL is frozen, with the outline
@@ -35,9 +36,11 @@ its sign-off report is run K's, apart from the bench's run time, and
 K's margin added 13 antenna diodes and moved no other cell; setup, hold, skew and insertion
 delay are within 1 ps of run J's, power within 1 uW, and the worst supply EM
 0.1 percentage point higher. Since run M the bench has one step more (a
-`TABLE_DATA` read after a reset) and the RTL is unchanged; with it the
-bench, coverage, mutants and `gatesim` on `base_kit2` passed again in runs
-of those checks alone (doc/verification.rst).
+`TABLE_DATA` read after a reset) and the RTL is unchanged. Run N, a full
+sign-off run of commit f96189d on the same database, ended SIGNOFF OPEN on
+`electrical` alone, 29 checks passed with `lock`, and gave run M's figures
+(runs/bench_step_signoff.rst). The own checks read no bench file and were
+not run again.
 
 The leaf stage took register skew at the slow corner from 0.366 to
 0.277 ns (run M): it puts a buffer behind the 25 earliest leaf drivers
