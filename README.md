@@ -259,8 +259,8 @@ KLayout and Python 3.
     make ci             # the test command: what CI runs
 
 `make ci` is the test command; `.ci/run` installs what it needs and calls it.
-With an empty HOME it passed on a clean clone of commit 8b53d94 in 11
-minutes (673 s), with the cases of `antenna-strict` and of the antenna
+With an empty HOME it passed on a clean clone of commit 76a7e38 in 10
+minutes (621 s), with the cases of `antenna-strict` and of the antenna
 margin's reader.
 
 `make signoff` runs outside CI. Run M, of commit 32312e5 in a clean clone,
