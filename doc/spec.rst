@@ -734,6 +734,17 @@ Metal5, 0.84 mA a TopVia1 cut):
 The grid sizes are checked against the workload's power, IR drop and EM once
 the chip is routed.
 
+The EM check (``make em-supply``) takes the DC value of a cut layer in the
+technology LEF as milliamperes per cut. The SG13G2 Process Specification
+(Rev. 1.2, section 2.15, Maximum Current Densities) gives the same figures per via:
+0.4 mA for Via1 to Via4, 1.4 mA for TopVia1 and 10 mA for TopVia2, with
+1 mA/um on Metal1, 2 mA/um on Metal2 to Metal5 and 15 and 16 mA/um on the
+top metals, all for 11 years at 105 C (Attachment A). For lines narrower
+than 0.36 um on Metal1 or 0.3 um on Metal2 to Metal5 it allows a fixed 0.36
+or 0.6 mA, which is more than width times density, so the check is the
+stricter of the two there. It gives no limit at 125 C, and the check applies
+the LEF's values unchanged.
+
 IR budget
 ---------
 

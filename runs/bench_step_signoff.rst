@@ -18,9 +18,10 @@ DEF is byte-identical to run M's (:doc:`clean_signoff`), with sign-off
     OPEN  electrical   19 of 28 items passed, 325 s
     SIGNOFF OPEN lbs_chip (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults
 
-Every figure is run M's, as the table gives. Run M counted 28 passed
-checks because its clean clone had no locked limits to compare, so
-``lock`` was not applicable there; here it passed.
+Every figure is run M's, as the table gives. Run M counted 27 passed
+checks. Its clean clone had no locked limits to compare, and ``make
+signoff`` writes the figures with ``--record`` rather than comparing them,
+so ``lock`` and ``record`` were not applicable there; here both passed.
 
 .. list-table::
    :header-rows: 1

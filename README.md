@@ -10,49 +10,26 @@ sends the codes as 15-bit double data rate with a forwarded clock. The chip,
 
 ![Routed layout](runs/routed_layout.png)
 
-The chip is routed, filled and sealed, and its full sign-off run in every
-mode and corner ended with **SIGNOFF OPEN**: 28 checks passed in the
-clean clone of run M (29 with `lock` in run N) and only `electrical` is
-open, on the two tri-state pads, as signoff/pending lists.
-All of the project's own checks pass, `antenna-strict` among them since the
-flow's antenna repair gained a margin (run K). The chip is **not signed
-off** while `electrical` stays open. The RTL is frozen, with the outline
-derived in doc/spec.rst (Floorplan).
+## Status
+
+The chip is routed, filled and sealed, but it is **not signed off**. Its
+full sign-off run in every mode and corner ends with **SIGNOFF OPEN**, and
+the only open check is `electrical`, on the two tri-state pads (see Open
+below). Every one of the project's own checks passes. The RTL is frozen,
+with the outline derived in doc/spec.rst (Floorplan).
+
+The figures below come from the database `base_kit2` of run M, with
+sign-off command version 1.6d (runs/clean_signoff.rst, runs/signoff.csv).
+Run M was one `make signoff` of commit 32312e5 in a clean clone with an
+empty build folder, on 8 threads in 4 hours 31 minutes. It ended with 27
+checks passed and `electrical` open, and every own check passed. Since then
+the bench has one more step (a `TABLE_DATA` read after a reset), and the
+RTL, constraints and flow are unchanged. Run N, a full sign-off run of
+commit f96189d on the same database, ended with 29 checks passed (`lock`
+and `record` among them) and `electrical` open, with run M's figures
+(runs/bench_step_signoff.rst). runs/runs.rst lists every run.
 
 ## Targets and results
-
-Figures come from the database `base_kit2` of run M, sign-off command
-version 1.6d (runs/clean_signoff.rst, runs/signoff.csv). Run M was one
-`make signoff` of commit 32312e5 in a clean clone with an empty build
-folder, from synthesis to the filled GDS, the full sign-off run and the own
-checks, on 8 threads in 4 hours 31 minutes. It ended SIGNOFF OPEN on
-`electrical` alone, with every own check passed, and made the same
-databases as run K, which had built the two kit-Liberty passes with the
-antenna margin of commit 63b6bb9 from the balanced database of run J: the
-DEF of `base_kit` and of `base_kit2` is byte-identical, the final netlist
-too, and the filled GDS differs only in its date stamps. Every figure of
-its sign-off report is run K's, apart from the bench's run time, and
-`lock`, which found nothing to compare with from the clone's folder. Run
-K's margin added 13 antenna diodes and moved no other cell; setup, hold, skew and insertion
-delay are within 1 ps of run J's, power within 1 uW, and the worst supply EM
-0.1 percentage point higher. Since run M the bench has one step more (a
-`TABLE_DATA` read after a reset) and the RTL is unchanged. Run N, a full
-sign-off run of commit f96189d on the same database, ended SIGNOFF OPEN on
-`electrical` alone, 29 checks passed with `lock`, and gave run M's figures
-(runs/bench_step_signoff.rst). The own checks read no bench file and were
-not run again.
-
-The leaf stage took register skew at the slow corner from 0.366 to
-0.277 ns (run M): it puts a buffer behind the 25 earliest leaf drivers
-and leaves the tree above them alone, so only those leaves move. The trunk meets its
-width everywhere: its pin-access paths are written at the non-default width
-after the last detailed route, and at the clock pad, whose Metal2 pin is
-only 0.29 um wide, the router is made to enter on the pin's Metal3 shape. A
-first widened database failed sign-off's `routing` on that pad
-(runs/clock_leaves.rst). The last stage, run twice, sizes five cells and
-adds one hold buffer so that timing also holds on the kit's newer
-standard-cell Liberty: +0.067 ns setup and +0.021 ns hold there, as read
-on run F's routed database and as run I's repair sessions predicted.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -79,144 +56,62 @@ on run F's routed database and as run I's repair sessions predicted.
 
 ## Closed and open
 
-Closed (passing in the sign-off run of `base_kit2` or in the project's own
-checks on it):
+Closed, passing in the sign-off run of `base_kit2` or in the project's own
+checks on it:
 
 - Function: design, bench (12 runs and 17 items on the RTL), gate-level
-  simulation of every run on the synthesized and the final netlist, coverage
-  (98.9% of lines, 98.8% of branches), mutants (28 of 30 in all, 18 of 20
-  in the control logic; 28 and 19 in a second draw, 28 and 19 in a third,
-  after seven new bench steps, doc/verification.rst).
+  simulation of every run on the synthesized and the final netlist,
+  coverage (98.9% of lines, 98.8% of branches), mutants (28 of 30 in all
+  and 18 of 20 in control logic in the default draw; doc/verification.rst
+  gives the other draws and argues each survivor).
 - Logic: size, structure, equivalence of the final netlist with the
-  synthesized one and with the RTL (`rtl`), clock-domain crossings.
-- Layout: placement, macros, grid, routing, antennas (check_antennas), power and IR drop,
+  synthesized one and with the RTL, clock-domain crossings.
+- Layout: placement, macros, grid, routing, antennas, power and IR drop,
   DRC, LVS, extraction and corners.
-- Constraints and clocks: sdc, constrained, exceptions; setup and hold in
-  every mode and corner; the drive, video and ADC port budgets; clock slew
-  and port skew (`clocks`).
-- Own checks: floorplan and scan targets on the final database, scan shift
-  through all 12 chains, MBIST with a fault in each macro, four-state reset,
-  supply EM, the clock figures (skew, insertion delay, utilization), the
-  clock trunk and strict antennas (`antenna-strict`, no marker on the
-  filled GDS).
+- Constraints and clocks: sdc, constrained and exceptions, setup and hold
+  in every mode and corner, the port budgets, clock slew and port skew.
+- Own checks: floorplan and scan targets, scan shift through all 12 chains,
+  MBIST with a fault in each macro, four-state reset, supply EM, clock
+  figures, clock trunk and strict antennas.
 
-Open (a row in signoff/pending with its figure):
+Open, with a row in signoff/pending:
 
-- Electrical: the tri-state pads `spi_miso` and `tdo` at 10.25 pF, their own
-  0.25 pF on top of the 10 pF board load, beyond the 10 pF end of their delay
-  tables. Every tri-state and bidirectional pad of the kit has tables that
-  end at 10 pF and 0.17 to 0.37 pF of its own on the pin, so no choice of pad
-  meets it, and a push-pull pad would break the bus release that IEEE 1149.1
-  and a shared SPI bus need. Every slew, capacitance and fanout limit of the
-  core is met.
+- `electrical`: the tri-state pads `spi_miso` and `tdo` drive 10.25 pF,
+  their own 0.25 pF on top of the 10 pF board load that the limits give
+  every port, beyond the 10 pF end of their delay tables. Every tri-state
+  and bidirectional pad of the kit has tables that end at 10 pF and 0.17 to
+  0.37 pF of its own on the pin, so no choice of pad meets it, and a
+  push-pull pad would break the bus release that IEEE 1149.1 and a shared
+  SPI bus need. The specification gives the 10 pF load only for the drive
+  port. Every slew, capacitance and fanout limit of the core is met.
 
-Weakness found by a probe, mended: sign-off and the flow read the
-standard-cell Liberty of the flow's platform, revision 0.1.3; the kit's
-`libs.ref` holds revision 0.1.4, which the clock figures read. Timed with
-the kit's views and sign-off's extraction, `base_leaf` missed setup at the
-slow corner by up to 62 ps and hold at the fast corner by 7 ps. One pass of
-`make eco-kit` left setup 4 ps short on `u_interp.row0_q[12]` (`base_kit`);
-the second pass that `make signoff` now runs meets both on the kit's views,
-+0.067 ns setup and +0.021 ns hold on `base_kit2` of run F
-(runs/kit_views.rst). The
-hand-off Liberty models are still made from the platform's 0.1.3 views, as
-sign-off reads.
+Not run by `make signoff`: `make drc-extra` (sign-off's DRC with the kit's
+extra rule groups, which a release run leaves out above 10,000 cells). It
+passed with no marker on run M's shapes (runs/drc_extra_rules.rst) and has
+to be run again on a new GDS.
 
-Weakness found by a probe, mended: the hand-off Liberty models counted the
-constraints' board driver into every arc from a data input, so their input
-hold constraints were 0.11 to 0.12 ns optimistic at the slow corner and
-about 0.05 ns at the fast corner. `make handoff` now writes each model
-without the driver, at the edge that it gives at the bond pad
-(runs/handoff_liberty.rst). Sign-off reads the constraints unchanged.
+## Weaknesses found and mended
 
-Weakness found by a run, mended: the own clock-trunk check passed the first
-widened database (`base_balw`), whose pad stub was shorted to the pad's
-obstruction; sign-off's `routing` found the short. The check now also
-fails trunk metal that overlaps another pin of a cell on the net, or an
-obstruction of that cell outside the net's own pin shapes, and it fails
-`base_balw` at the place that `routing` named (Metal2 at 1179.8 to
-1180.2, 319.8 um). Its cases (`make clock-trunk-cases`) now land every
-drawn via inside its pin and leave the pad on Metal3, and a `short` case
-leaves it on Metal2 and fails. It still reads only the cells on the trunk,
-not the wires of other nets, which sign-off's `routing` covers.
+Each was found by a probe or a later run while the check that covered it
+passed. Each record gives the cause, the fix and the figures.
 
-Weakness found by a run, mended earlier: the project's clock-trunk check
-passed a database in which `core_clk_in` was open at one sink. It now also
-counts each trunk net's connected pieces of metal and fails that case and a
-`split` case with a 20 um gap. It does not check that every pin is reached,
-which sign-off's `routing` and `lvs` do.
-
-Weakness found by a run, mended: sign-off's `antenna` check runs check_antennas,
-which notes that the pads' and bond pads' inputs have no gate area in their
-LEF and are not judged, and the kit's KLayout antenna deck credits a whole
-net with the diode of any diffusion on it, however high the metal that
-joins them. The own check `antenna-strict` counts each layer only while the
-net built up to it reaches no diffusion, on the filled GDS, and `make
-signoff` runs it beside the sign-off run. It is a copy of the kit's deck
-with three edits, made at run time outside the repository; its cases fail a
-gate on a long Metal2 line and a gate whose diode only Metal3 joins, which
-the kit's deck passes. On run J's GDS it found two gates over the ratio,
-at 200.2 and 222.4 against 200, each on a net that the timing ECO had
-buffered. check_antennas passed them at 199.27 and 178.41, since it counts
-neither a cell's own Metal1 nor a macro input's wiring inside the macro,
-which the macro's LEF gives as ANTENNAMAXAREACAR (43.62 on that pin). The
-kit-Liberty passes and the trunk reroute now end with an antenna margin
-(flow/scripts/antenna_margin.tcl): a diode beside every gate at 90% of the
-ratio or more by check_antennas, with a macro pin's own value added. In run
-K it placed 13 diodes, both gates among them, and `antenna-strict` found no
-marker (runs/antenna_margin.rst). The margin leaves 20 of the ratio for
-metal that check_antennas does not see. A cell's own Metal1 takes at most
-7.5 of it: `make antenna-pin-metal1` reads each input's Metal1 against its
-gate area from the platform's cell LEF, 0.95 for the flop's D input above
-(as the GDS count found) and 7.47 at most, on `sg13g2_sighold`, which the
-flow does not use. That holds only while the LEF's gate areas are the drawn
-ones; a macro input is covered by its own LEF value instead, and
-`antenna-strict` on the GDS stays the check.
-
-Weakness found by a review of the bench: two further draws of the mutant
-check (`--seed 2` and `--seed 3`) left 13 survivors. Six of them changed
-the pins in ways that no run reached (a ring slot written by another
-slot's pixels, the ramp at a short line period, a frame marker and a pixel
-behind a waiting line marker, line-buffer words left uncleared by MBIST,
-and `LINE_PERIOD` beyond 65535 cycles), and the bench now has a step for
-each. Of the other seven, six change nothing at the pins. The last changes
-what `TABLE_DATA` reads after a reset in test mode, which doc/interface.rst
-left undefined. The specification now gives that value (0 until the first
-prefetch after the reset, with the table words kept), and a step of
-`resets` checks it and catches that mutant, so the third draw stands at
-28 of 30 and 19 of 20 (doc/verification.rst). The bench's twelve runs took 37.5 s
-together in run M and 42 s in run K, which shared the machine with other
-work, and 41 s with the new step on a loaded machine, against the 40 s
-that the command advises; the time depends on the load.
-
-The sign-off run's DRC leaves out the kit's extra rule groups, as a release
-run does for a design of over 10,000 cells. `make drc-extra` runs
-sign-off's `drc` alone with them switched on. On the filled GDS of run K's
-`base_kit2` (the shapes of run M's) it passed with no marker: 863 rules
-against 591, in 2 hours 35 minutes on 12 cores (runs/drc_extra_rules.rst).
-`make signoff` does not run it, so it has to be run again on a new GDS.
-
-The EM check reads the technology LEF's DC value of a cut layer as
-milliamperes per cut. The SG13G2 Process Specification (Rev. 1.2, section
-2.15, Maximum Current Densities) gives the same numbers per via: 0.4 mA a
-via for Via1 to Via4, 1.4 mA for TopVia1 and 10 mA for TopVia2, with 1 mA/um
-on Metal1, 2 mA/um on Metal2 to Metal5, 15 and 16 mA/um on the top metals,
-all for 11 years at 105 C (Attachment A, A.v). So the check's reading holds.
-For lines narrower than 0.36 um (Metal1) or 0.3 um (Metal2 to Metal5) the
-document allows a fixed 0.36 or 0.6 mA, more than width times density, so
-the check is the stricter of the two there. The document gives no limit at
-125 C, the slow corner's temperature; the check applies the LEF's values
-unchanged.
+| Weakness | Fix | Record |
+|---|---|---|
+| The flow and sign-off read the platform's standard-cell Liberty (0.1.3); on the kit's 0.1.4 views setup missed by 62 ps and hold by 7 ps | two timing repair passes on the kit's views in `make signoff` (+0.067 ns setup, +0.021 ns hold there) | runs/kit_views.rst |
+| The hand-off Liberty models counted the board driver into every input arc | `make handoff` writes each model without it | runs/handoff_liberty.rst |
+| The own clock-trunk check passed a pad stub shorted to the pad's obstruction, and earlier a trunk net open at one sink | the check also reads the cells' pins and obstructions and counts each net's pieces | runs/clock_leaves.rst, runs/routed_balance.rst |
+| check_antennas and the kit's antenna deck passed two gates at 200.2 and 222.4 against a ratio of 200 | the own check `antenna-strict` and a diode margin in the flow | runs/strict_antenna.rst, runs/antenna_margin.rst |
+| Mutant draws with other seeds left survivors that a bench step could catch | seven bench steps, one of them for a new specification rule (`TABLE_DATA` after a reset) | doc/verification.rst |
 
 ## RTL freeze
 
-The RTL is frozen with a square die of 2364 um and a square core of 1624 um
-(doc/spec.rst, Floorplan). One change was made after the freeze, for a
-failing sign-off check: `rtl` found 17 bits of `u_predist.code_linear_q`
-that differed in next state, because synthesis had merged the third bit of
-`word_select_q` into `emitter_captured_q[1]`. Commit 350fd32 makes
-`word_select_q` two bits and takes blue from `emitter_captured_q[1]`; the
-bench and coverage passed on it, and `rtl` passed in the run above.
+The RTL is frozen with a square die of 2364 um and a square core of 1624 um,
+set by the pad ring (doc/spec.rst, Floorplan). One change was made after the
+freeze, for a failing sign-off check: `rtl` found 17 bits of
+`u_predist.code_linear_q` that differed in next state, because synthesis had
+merged the third bit of `word_select_q` into `emitter_captured_q[1]`. Commit
+350fd32 makes `word_select_q` two bits and takes blue from
+`emitter_captured_q[1]`.
 
 ## Layout of the repository
 
@@ -258,21 +153,8 @@ KLayout and Python 3.
     make handoff        # hand-off views in build/handoff, after make signoff (doc/integration.rst)
     make ci             # the test command: what CI runs
 
-`make ci` is the test command; `.ci/run` installs what it needs and calls it.
-With an empty HOME it passed on a clean clone of commit 76a7e38 in 10
-minutes (621 s), with the cases of `antenna-strict` and of the antenna
-margin's reader.
-
-`make signoff` runs outside CI. Run M, of commit 32312e5 in a clean clone,
-took 4 hours 31 minutes on 8 threads (runs/clean_signoff.rst gives each
-stage), and run J 4 hours 18 minutes on a new machine
-(runs/strict_antenna.rst). On 8 threads, from a
-clean clone of 2862e7e (run I), it took 52 minutes to the merged GDS (21 of them in
-detailed routing), 39 for the extraction and the timing ECO, 63 for the two
-balance passes and the leaf stage, 40 and 39 for the two kit-Liberty passes
-with their trunk reroute, GDS and fill, and 55 for the sign-off run with the
-own checks beside and after it. `make handoff` then wrote all 13 hand-off
-views in 80 seconds. runs/clean_rebuild.rst gives each stage. Run K's two
-kit-Liberty passes with the antenna margin took 43 and 36 minutes, and its
-sign-off run with the own checks 57; `make handoff` then wrote all 13 views
-of its `base_kit2` again.
+`make ci` is the test command, and `.ci/run` installs what it needs and
+calls it. With an empty HOME it passed on a clean clone of commit 76a7e38
+in 621 s. `make signoff` runs outside CI and takes about 4.5 hours on 8
+threads (runs/clean_signoff.rst gives each stage). `make handoff` then
+writes the 13 hand-off views in under two minutes.
