@@ -363,8 +363,9 @@ drc-extra:
 
 # From the final database (the variant that make signoff signs, unless
 # HANDOFF_VARIANT names another) and the sign-off run's extraction: the filled GDS,
-# netlists, abstract LEF, SPEF and a Liberty model for every corner, and the
-# SDC of every mode
+# netlists, abstract LEF, pinout, SPEF and a Liberty model for every corner, the
+# SDC of every mode, and the IR drop and supply EM reports at 1.25 times the
+# workload
 HANDOFF_DIR = build/handoff
 HANDOFF_LOGS = build/handoff_logs
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -411,6 +412,10 @@ handoff:
 	    HANDOFF_SPEF=$(HANDOFF_DIR)/lbs_chip_$(corner).spef HANDOFF_EDGES=$(HANDOFF_LOGS)/edges_$(corner).sdc \
 	    $(OPENROAD) flow/scripts/handoff_views.tcl > $(HANDOFF_LOGS)/lib_$(corner).log 2>&1 || \
 	    { tail -20 $(HANDOFF_LOGS)/lib_$(corner).log; exit 1; };)
+	python3 flow/scripts/ir_report.py --ir $(SIGNOFF_FULL_OUT)/ir --supply 1.2 --scale 1.25 --limit-pct 2.0 \
+	  --out $(HANDOFF_DIR)/lbs_chip_ir.txt
+	grep -q "^PASS em_supply" $(CHECKS_OUT)/em_supply.log
+	sed -n '/^em_supply:/,$$p' $(CHECKS_OUT)/em_supply.log > $(HANDOFF_DIR)/lbs_chip_em.txt
 	cat $(HANDOFF_LOGS)/*.log | grep "^handoff:"
 	ls -l $(HANDOFF_DIR)
 

@@ -95,6 +95,15 @@ the sign-off run's own extraction.
    * - ``lbs_chip_<mode>.sdc``
      - constraints of the ``func``, ``mbist`` and ``shift`` modes as the
        timer holds them
+   * - ``lbs_chip_pinout.csv``
+     - every bond pad with its number, side, signal, direction, pad cell
+       and centre in um from the die's lower left corner
+   * - ``lbs_chip_ir.txt``
+     - worst static drop of each rail from the sign-off run's analysis, at
+       the workload's power and at 1.25 times it
+   * - ``lbs_chip_em.txt``
+     - supply EM of every layer of each rail at 1.25 times the workload's
+       current, against 60% of the technology LEF's DC limits
 
 The Liberty models describe the chip from its pad pins. The output arcs
 keep the pads' load tables (2 to 30 pF on the drive pads), so the board's
@@ -103,3 +112,11 @@ that the constraints' board driver (``sg13g2_buf_8``) gives there, 0.21 ns
 rising and 0.16 ns falling at the slow corner, but without that driver's
 delay, so that board timing adds its own driver once. The netlist and SPEF
 give the full timing.
+
+The pinout numbers the 79 bond pads counterclockwise from the west end of
+the south side (1 to 19 south, 20 to 40 east, 41 to 59 north, 60 to 79
+west), as a package drawing counts them. ``spi_miso`` and ``tdo`` are
+marked ``tristate``. The IR report scales the drop that sign-off measured
+at the workload's power by 1.25, which is exact for a static analysis of a
+resistive grid fed from ideal pad sources. The EM report is the output of
+``make em-supply`` in the same ``make signoff`` run.

@@ -98,3 +98,70 @@ puts "handoff: lbs_chip.v without [join $physical {, }]; lbs_chip_pg.v"
 write_abstract_lef -bloat_occupied_layers $dir/lbs_chip.lef
 puts "handoff: lbs_chip.lef"
 
+# Pinout
+# Bond pads are numbered counterclockwise from the west end of the south
+# side, as a package drawing counts them. The signal is the bond pad's net.
+set die [$block getDieArea]
+set die_width [$die xMax]
+set die_height [$die yMax]
+set bond_pads {}
+foreach inst [$block getInsts] {
+  if { ![string match "bondpad_*" [[$inst getMaster] getName]] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2.0 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2.0 }]
+  set distances [list [expr { $y }] [expr { $die_width - $x }] [expr { $die_height - $y }] [expr { $x }]]
+  set side [lindex {south east north west} [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]]
+  switch $side {
+    south { set along $x }
+    east { set along $y }
+    north { set along [expr { -$x }] }
+    west { set along [expr { -$y }] }
+  }
+  set order [lsearch -exact {south east north west} $side]
+  lappend bond_pads [list $order $along $side $inst $x $y]
+}
+if { [llength $bond_pads] != 79 } {
+  puts "handoff: [llength $bond_pads] bond pads, expected 79"
+  exit 1
+}
+
+set micron [$block getDbUnitsPerMicron]
+set out [open $dir/lbs_chip_pinout.csv w]
+puts $out "number,side,signal,direction,pad,pad_cell,bond_x_um,bond_y_um"
+set number 0
+foreach entry [lsort -index 0 -integer [lsort -index 1 -real $bond_pads]] {
+  lassign $entry order along side inst x y
+  set net [[$inst findITerm pad] getNet]
+  if { $net eq "NULL" } {
+    puts "handoff: bond pad [$inst getName] is not connected"
+    exit 1
+  }
+  set bterms [$net getBTerms]
+  if { [$net getSigType] in {POWER GROUND} } {
+    set direction supply
+  } elseif { [llength $bterms] == 1 } {
+    set direction [string tolower [[lindex $bterms 0] getIoType]]
+  } else {
+    puts "handoff: net [$net getName] of [$inst getName] has [llength $bterms] ports"
+    exit 1
+  }
+  set pad [string range [$inst getName] [string length IO_BOND_] end]
+  set pad_inst [$block findInst $pad]
+  if { $pad_inst eq "NULL" } {
+    puts "handoff: no pad cell $pad for bond pad [$inst getName]"
+    exit 1
+  }
+  set pad_cell [[$pad_inst getMaster] getName]
+  if { [string match "*TriOut*" $pad_cell] } {
+    set direction tristate
+  }
+  incr number
+  puts $out [format "%d,%s,%s,%s,%s,%s,%.3f,%.3f" $number $side [$net getName] $direction \
+    $pad $pad_cell [expr { $x / $micron }] [expr { $y / $micron }]]
+}
+close $out
+puts "handoff: lbs_chip_pinout.csv, $number bond pads"
+

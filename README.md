@@ -150,11 +150,11 @@ KLayout and Python 3.
     make antenna-margin-cases # the cases of the flow's antenna margin reader
     make antenna-pin-metal1   # each cell input's Metal1 against its gate area
     make image-routed   # runs/routed_layout.png from the final database
-    make handoff        # hand-off views in build/handoff, after make signoff (doc/integration.rst)
+    make handoff        # hand-off views, pinout, IR and EM reports in build/handoff, after make signoff
     make ci             # the test command: what CI runs
 
 `make ci` is the test command, and `.ci/run` installs what it needs and
 calls it. With an empty HOME it passed on a clean clone of commit 76a7e38
 in 621 s. `make signoff` runs outside CI and takes about 4.5 hours on 8
 threads (runs/clean_signoff.rst gives each stage). `make handoff` then
-writes the 13 hand-off views in under two minutes.
+writes the hand-off views and reports (doc/integration.rst) in under two minutes.
