@@ -264,6 +264,10 @@ Shared resources and ordering
    * - MBIST against functional access
      - MBIST owns every macro while it runs: samples are blanked, pixel writes
        and SPI table accesses are dropped (a table read returns 0)
+   * - Prefetch of a table word against the start or end of MBIST
+     - the holding register takes either the word or 0. MBIST starts and
+       stops from ``tck`` through a synchronizer, so the core cycle at which
+       it takes the macros is not fixed at the pins
    * - SPI access during ``rst_n``
      - reads return 0, writes are ignored; the first access after the reset
        ends is served normally

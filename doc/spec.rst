@@ -161,6 +161,13 @@ Resets
 synchronizer in each domain. In test mode every synchronized reset follows
 ``rst_n`` directly.
 
+A pulse of ``rst_n`` shorter than a ``core_clk`` period resets every domain
+as a long one does. In functional mode the video domain leaves reset at the
+second rising ``vid_pclk`` edge after ``rst_n`` rises, also when ``rst_n``
+comes during a video reset, and the period that starts at that edge is
+captured. For example, a ``vid_vsync`` pulse of one period launched at that
+edge starts a frame.
+
 .. list-table::
    :header-rows: 1
 
@@ -600,7 +607,9 @@ since the last element reads zeros, so the tables must be loaded again after
 it. While it runs the functional side sees no macro, clears
 ``CTRL.tables_loaded`` and ``STATUS.lag_valid``, and blanks the laser. Clearing
 ``BIST_CTRL.run`` (or a Test-Logic-Reset) stops it; its flags keep their
-values until the next start. Each macro has a sticky fail flag.
+values until the next start. Each macro has a sticky fail flag. ``done`` is
+set when a run completes, and a start clears ``done`` and every fail flag, so
+a run in progress shows ``busy`` and only the faults that it has found.
 
 JTAG
 ====
@@ -640,7 +649,10 @@ Test
 Every register except the TAP domain's is scanned, in 12 chains from
 ``vid_data[i]`` to ``drv_data[i]``, shifted at 25 MHz on ``core_clk``.
 Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, transparent in test
-mode. The macros are disabled while ``scan_en`` is high. The tester changes
+mode. Every gated register then loads at each edge, so the configuration
+registers and the estimator state hold no specified value after test mode,
+and the host must write them again and restart tracking before the laser is
+used. The macros are disabled while ``scan_en`` is high. The tester changes
 its inputs from 5 ns to 10 ns after each rising edge of ``core_clk`` and
 samples the outputs 10 ns before the next one.
 

@@ -37,7 +37,8 @@ probe, so a pad that drives when it should not fails. Every run ends with
      - throughput, DR5
    * - ``track``
      - lock and tracking of a mirror 0.3% off ``FREQ_NOM``, with a gradient
-       picture; every sample exact, latency measured
+       picture; every sample exact, latency measured; the first estimator
+       update from the start state at the amplitude floor
      - estimator, mapper, DR5
    * - ``stall``
      - the mirror stops after lock; the laser goes dark where the model says,
@@ -56,19 +57,21 @@ probe, so a pad that drives when it should not fails. Every run ends with
        (pixels dropped and flagged, no marker lost, recovery at 25 MHz);
        then a frame of gray lines that brighten line by line, whose lit codes
        must follow the rows given by the ramp, and a picture 64 pixels wide,
-       whose lines are an eighth as long
+       whose lines are an eighth as long, also at an 18.4 MHz pixel clock
      - lag rules, FIFO, ring slots
    * - ``vreset``
      - ``video_reset`` in mid-line at 25 MHz, the next frame exact, the first
        pixel after release accepted; the reset set and cleared with
-       ``vid_pclk`` stopped
+       ``vid_pclk`` stopped; a short ``rst_n`` pulse during a video reset,
+       with a frame marker in the first period after it
      - DR1, SR2
    * - ``resets``
      - ``rst_n`` in mid-traffic, SPI during reset, an access in the first cycle
        after each reset; Test-Logic-Reset alone with the drive output exact;
        ``TABLE_DATA`` read as 0 first after ``rst_n``, and after a pulse of
        ``rst_n`` in test mode 1 to 16 edges after a ``TABLE_DATA`` write,
-       with the table words kept
+       with the table words kept; a pulse of ``rst_n`` in test mode against
+       a lock-acquired event
      - resets
    * - ``spi``
      - reset values, read-write fields, read-only and unlisted addresses,
@@ -413,6 +416,203 @@ With the step, the bench and coverage passed again at 98.9% of lines and
 98.8% of branches, and all 24 ``gatesim`` items passed on the synthesized
 and the final netlist of ``base_kit2`` (``signoff run --only
 lock,design,bench,coverage,gatesim``).
+
+Two further draws, ``--seed 4`` (27 of 30, and 18 of 20 in control logic)
+and ``--seed 5`` (24 of 30 and 16 of 20), left fifteen survivors. The fifth
+draw is below the bar of 85% over all modules. Six of the survivors change
+the pins, and we added a step for each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Run
+     - Step
+     - Mutant caught
+   * - ``track``
+     - In the estimator limits step the flags are cleared once the lock at
+       ``LOCK.thresh`` 4095 is acquired. The lock holds, so after 200 more
+       cycles neither the lock-acquired nor the lock-lost flag may be set.
+     - the lock-acquired event decoded with ``locked_q`` in place of its
+       inverse (seed 5, mutant 27), which sets the flag at every sample while
+       the lock holds
+   * - ``track``
+     - The first update from the start state, worked out by hand. A
+       ``FREQ_NOM`` of 0x60000000 puts every sample at a quarter turn, where
+       the cosine is 0, so ``Q`` and the frequency stay put, and
+       ``dc_shift`` 15 holds ``dc``. Sample 0 is one or two steps above
+       mid-scale and every later one at mid-scale. With ``lpf_shift`` 1,
+       ``I`` is 1023 or 2047 after sample 0, so with ``AMP_FLOOR`` at 1 only
+       the second may set the amplitude-low flag.
+     - the value that holds ``I`` while ``track_en`` is clear with bit 1 set
+       (seed 5, mutant 24), so that ``I`` starts at 2 and reaches 1024 after
+       a sample one step above mid-scale
+   * - ``resets``
+     - With ``AMP_FLOOR`` 0, ``LOCK.count`` 0 and ``LOCK.thresh`` 4095 the
+       estimator locks at sample 0, and the event takes effect at edge
+       t0 + 11. ``rst_n`` is pulsed in test mode at 25 MHz just after that
+       edge and one and two edges later. Every reset follows ``rst_n`` at
+       once in test mode, so the estimator bits of ``IRQ_STATUS`` must read 0
+       after each pulse. A trial without the pulse shows the flag set.
+     - the lock-acquired event register without reset (seed 5, mutant 0),
+       which sets the flag at the first edge after the pulse
+   * - ``video``
+     - The 64-pixel picture again from a pixel clock of 18.4 MHz, whose lines
+       are 513 core cycles (2^9 + 1). The division of 2^32 by such a period
+       has a partial remainder of ``P`` - 1. A frame of six lines must keep
+       the lag, be lit and go dark after its rows leave, and ``LINE_PERIOD``
+       must read 513. The flags are cleared after the two-line frame before
+       it, whose rows still follow the step of the shorter lines.
+     - bit 0 of the shifted remainder stuck at 1 in the compare of the ramp
+       divider (seed 5, mutant 9), which gives a step of 16744575 in place of
+       8372255, so no sample of the frame was lit
+   * - ``mbist``
+     - A start clears ``done`` and every fail flag. The clean run follows
+       the run with faults, which left ``done`` and six fail flags set, so
+       ``BIST_STATUS`` read 2000 cycles into it must show ``busy`` alone.
+       Every earlier read during a run came after a stopped run, in which
+       ``done`` was never set.
+     - the idle-state match inverted in the logic of ``done`` in ``mbist``
+       (control mutant 93), which keeps ``done`` set through the next run;
+       ``BIST_STATUS`` read 0003
+   * - ``vreset``
+     - ``CTRL.video_reset`` holds the write side with ``vid_pclk`` stopped,
+       and ``rst_n`` is pulsed for 2 ns between two ``core_clk`` edges. The
+       clock returns 2 ns after the pulse, and the frame that follows has
+       ``vid_vsync`` high in exactly the period that starts at the second
+       ``vid_pclk`` edge, where the video domain leaves reset. ``FRAMES``
+       must then count one frame received.
+     - the video request flop of ``clk_rst`` without reset (control mutant
+       102), which holds the write side in reset until the next
+       ``core_clk`` edge, so that the domain leaves reset one ``vid_pclk``
+       edge late and loses the marker
+
+The divider mutant changes the step for 104 of the 65535 periods, all odd.
+The periods of the other runs (377, 378, 3096, 3097 and 65535) are not
+among them.
+
+Two of the steps check rules that :doc:`spec` did not state before and
+now does: a pulse of ``rst_n`` shorter than a core period resets every
+domain, and the video domain leaves reset at the second rising ``vid_pclk``
+edge after ``rst_n`` rises, also during a video reset (Resets), and a start
+of MBIST clears ``done`` and every fail flag (MBIST). The specification
+also now says that the open clock gates of test mode leave the
+configuration registers and the estimator without a specified value
+(Test), and :doc:`interface` gives the outcome of a table prefetch that
+meets the start or end of MBIST.
+
+The other nine change nothing at the pins under any input that the
+specification allows. We applied each of them by hand to a copy of the RTL
+and ran all twelve runs (for the CORDIC compares the four nearest), and
+all passed:
+
+* The sign test of the residual angle in the second CORDIC stage with bit 13
+  stuck at 0 (seed 5, mutant 5) or bit 21 stuck at 1 (seed 4, mutant 25).
+  The angle is a signed 26-bit value, and ``z_in < 0`` depends on its top
+  bit alone, so no other bit can change the direction. ``workload``,
+  ``track``, ``stall`` and ``thermal`` stayed exact with either change.
+* The y register of the first CORDIC stage without reset (seed 4,
+  mutant 28). It loads at every edge, so it differs only after a reset,
+  where it carries an old value instead of 0 for the first edges. That
+  value leaves the CORDIC within about ten edges. Every sample in that time
+  is blanked, because ``CTRL.tables_loaded`` is clear after any reset, and
+  a blanked sample reads no macro and feeds a code of 0 into the thermal
+  state. The lag check does not depend on it either. The amplitude is 0
+  until tracking starts again, so the column is ``COL_MAP.center``
+  whatever the sine is. The cosine only picks one of the two row offsets,
+  which are both 0 after a reset, so the row is the same either way. Setting ``tables_loaded`` or ``track_en``
+  takes a whole SPI write of 40 bits, long after the value has gone. All
+  twelve runs passed with the change.
+* The write address of ``lb_writer`` loading at the edges without a pixel
+  and holding at a pixel (control mutant 101). The address is then stale
+  only when two entries are popped at consecutive edges. At up to 25 MHz
+  an entry reaches the reader at least four core cycles after the one
+  before, and waits at most one, so this never happens in functional mode.
+  Only in test mode, where the video domain runs from ``core_clk``, or at a
+  pixel clock above the limit does it write even columns to the wrong word.
+  A probe in a separate analysis copy counted 21 wrong writes of 2577 in
+  ``testmode``, 617 in ``video`` (all in its 250 MHz frames) and none in
+  ``vreset``. Those words are shown only by a display in test mode, where
+  the open clock gates leave the configuration and the estimator without a
+  specified value, or within the same frame after it, which needs that
+  configuration too.
+* The pattern bit of the line-buffer March engine cleared in every step
+  but the march itself (control mutant 104). It differs from the design
+  only after a run was stopped in the middle of an element, and only until
+  the settle step of the next start clears it in both. In that time it sets
+  the BIST data and expected value alone, which no macro takes without an
+  access and no compare uses without a check. A probe in a separate copy
+  found it different in 1114 cycles of ``mbist``, none of them in the march
+  step or with an access.
+* The table prefetch sent one cycle sooner (seed 4, mutant 7). The holding
+  register is then loaded at most 13 cycles after the access that started
+  the prefetch. A ``TABLE_DATA`` read takes that register at least eight
+  SPI bits after such an access, which is 94 core cycles at 10 MHz and was
+  98 or more in the runs. The cycle shows only when a prefetch meets the
+  start or end of MBIST, which comes from ``tck`` through a synchronizer, and
+  :doc:`interface` now gives either the word or 0 as the outcome there.
+* The second flop of the ``spi_sclk`` synchronizer without reset (seed 4,
+  control mutant 99). It still takes the first flop, which is 0 in reset, at
+  every edge, so only a pulse of ``rst_n`` in test mode with no edge in it
+  leaves a stale 1. The edge detector then sees a rise and a fall in the two
+  cycles after the pulse, but the ``spi_cs_n`` synchronizer holds its reset
+  value of 1 for those two edges, so the slave is not selected and ignores
+  both. From the second edge both flops hold the design's values. In
+  ``resets`` the flop held a 1 at 5 of the 19 releases.
+* The read capture of line-buffer macro o0 stuck at 1 (seed 4, control
+  mutant 110), the case of o1 in the second draw. Its output register
+  differed from the design's only between a reset and the macro's next read,
+  and no load of the line select took it in that time.
+* ``row0_q`` of the interpolator without reset (seed 5, mutant 4). In
+  functional mode it takes 0 from the reset pipeline at the first edge in
+  reset. After the pulse of ``rst_n`` in test mode in ``blanking``, with lit
+  samples in flight, it kept a lit row for one edge, but that level travels
+  with the blank flag's reset value, so no table is read and every code is 0.
+
+
+With the six steps, every draw passes, each with the survivors named above
+or in the earlier draws:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules
+     - Control logic
+     - Before the steps
+   * - default
+     - 28 of 30
+     - 18 of 20
+     - 28, 18
+   * - ``--seed 2``
+     - 28 of 30
+     - 19 of 20
+     - 28, 19
+   * - ``--seed 3``
+     - 28 of 30
+     - 19 of 20
+     - 28, 19
+   * - ``--seed 4``
+     - 27 of 30
+     - 18 of 20
+     - 27, 18
+   * - ``--seed 5``
+     - 28 of 30
+     - 18 of 20
+     - 24, 16
+
+These come from ``signoff run --only design,bench,mutants`` on the five
+draws side by side, on 15 cores. The twelve runs took 45 to 55 s together
+in them, against the 40 s that the command advises. The steps lengthen
+``track`` from 118,374 to 128,334 core cycles, ``resets`` from 127,830 to
+137,746 and ``video`` from 581,645 to 589,321, and ``vreset`` by 13 us of
+simulated time. On a lightly loaded machine, the twelve runs with the
+estimator steps alone took 33.8 s, against 33.0 s before them.
+With all six steps, the bench and coverage passed again at 98.9% of lines
+and 98.8% of branches, and all 24 ``gatesim`` items passed on the
+synthesized and the final netlist of ``base_kit2`` (``signoff run --only
+lock,design,bench,coverage,gatesim``, in which the twelve RTL runs took
+37.9 s).
 
 Netlist simulations
 -------------------

@@ -121,6 +121,7 @@
     wait_sample(sample_total - 1);
     end_window(sample_total - 1, 1'b1);
     estimator_limits();
+    estimator_first_sample();
     required_checks = sample_total + 20;
   endtask
 
@@ -155,9 +156,48 @@
       expect_register(AMPLITUDE, 32'hFFF, 32'd4095, "AMPLITUDE past its range");
       expect_irq_status(8'h81, (thresh == 4095) ? 8'h80 : 8'h00,
                         $sformatf("lock acquired or lost with LOCK.thresh %0d", thresh));
+
+      // A lock that holds raises no further flag
+      write_register(IRQ_STATUS, 32'hFF);
+      cycles(200);
+      expect_irq_status(8'h81, 8'h00,
+                        $sformatf("lock acquired or lost again with LOCK.thresh %0d", thresh));
       read_register(FREQ, data);
       check(data < 32'h10000000 && data > 32'h10000000 - 32'd8192,
             $sformatf("FREQ %08h with Q held negative, FREQ_NOM 10000000", data));
+      write_register(CTRL, 32'h0);
+    end
+  endtask
+
+  // The first update from the start state, worked out from the update
+  // formulas. A FREQ_NOM of three eighths of a turn a cycle puts every
+  // sample at a quarter turn (SIN index 256), where the sine is 2047 and the
+  // cosine 0, so Q, integ and the frequency stay put. Sample 0 is a steps
+  // above mid-scale and every later one at mid-scale, so x is a and then 0,
+  // and dc_shift 15 keeps dc at 2048 x 2^12. With lpf_shift 1, I is
+  // (2047 a) >>> 1 after sample 0 and halves with each sample after it:
+  //   a = 2: I = 2047, amp 1, then I = 1023, amp 0, so amp_ok rises and falls
+  //   a = 1: I = 1023, amp 0 from the start, so amp_ok never rises
+  // With AMP_FLOOR at 1, only the first may set the amplitude-low flag.
+  task automatic estimator_first_sample();
+    step = "estimator first sample";
+    write_register(CTRL, 32'h0);
+    write_register(FREQ_NOM, 32'h60000000);
+    write_register(LOOP, 32'h0010021F);
+    write_register(AMP_FLOOR, 32'd1);
+    for (int k = 0; k < 64; k++)
+      adc.samples[k] = 16'd2048;
+    adc.sample_count = 64;
+
+    for (int a = 2; a >= 1; a--) begin
+      adc.samples[0] = 16'(2048 + a);
+      write_register(IRQ_STATUS, 32'hFF);
+      adc.arm();
+      write_register(CTRL, 32'h1 << TRACK_EN);
+      cycles(200);
+      expect_irq_status(8'h83, (a == 2) ? 8'h02 : 8'h00,
+                        $sformatf("amplitude low or lock flags after a first sample %0d above mid-scale", a));
+      expect_register(STATUS, 32'h3, 32'h0, "locked and amp_ok with the sensor at mid-scale");
       write_register(CTRL, 32'h0);
     end
   endtask
@@ -712,6 +752,7 @@
     video.frame_lines = narrow_lines;
 
     await_frame(marker, first);
+    video.vsync_gate = 1'b1;
     frame_start_segments(marker);
     rows_leave = marker + line_edges(real'(narrow_lines) + 1.5 - offset_high);
     rows_left = marker + line_edges(real'(narrow_lines) + 1.5 - offset_low);
@@ -729,6 +770,37 @@
     read_register(LINE_PERIOD, data);
     check(real'(data[15:0]) > line_period - 2.0 && real'(data[15:0]) < line_period + 2.0,
           $sformatf("LINE_PERIOD %0d, narrow lines are %0.1f core cycles", data[15:0], line_period));
+
+    // The same picture from a pixel clock of 18.4 MHz, whose lines are
+    // 2^9 + 1 = 513 core cycles. Such a period is a corner of the step
+    // floor(2^32 / P), because the division then has a partial remainder of
+    // P - 1. A frame of six lines must keep the lag, as above. The two-line frame
+    // before it still runs at the step of the shorter lines until its own
+    // period is measured, so its rows may lose the lag, and the flags are
+    // cleared once the checked frame has begun.
+    step = "narrow picture, slow pixel clock";
+    video.period_ns = 513.0 * period_ns / real'(video.line_cycles(width, 0));
+    line_period = 513.0;
+    video.frame_lines = 2;
+    video.vsync_gate = 1'b0;
+    await_frame(marker, first);
+    video.frame_lines = lines;
+
+    await_frame(marker, first);
+    frame_start_segments(marker);
+    write_register(IRQ_STATUS, 32'hFF);
+    rows_leave = marker + line_edges(real'(lines) + 1.5 - offset_high);
+    rows_left = marker + line_edges(real'(lines) + 1.5 - offset_low);
+    rx.add_segment(marker + line_edges(2.8 - offset_low), rows_leave - 60, LIT);
+    segment_h = rx.segment_count - 1;
+    rx.add_segment(rows_leave - 60, rows_left + 60, IGNORE);
+    rx.add_segment(rows_left + 60, marker + line_edges(real'(lines) + 2.0), DARK);
+    wait_edge(marker + line_edges(real'(lines) + 2.0));
+    check_lit(segment_h, 0.5, "laser in the narrow picture at 18.4 MHz");
+    expect_irq_status(8'h1C, 8'h00, "lag, line or frame error in the narrow picture at 18.4 MHz");
+    expect_register(STATUS, 32'h1 << LAG_VALID, 32'h1 << LAG_VALID,
+                    "lag valid after the narrow picture at 18.4 MHz");
+    expect_register(LINE_PERIOD, 32'hFFFF, 32'd513, "LINE_PERIOD of the lines at 18.4 MHz");
     required_checks = 200;
   endtask
 
@@ -990,7 +1062,52 @@
     check(data[31:16] - frames_before[31:16] == 16'd1,
           $sformatf("frames lost went from %0d to %0d over the reset with the clock stopped",
                     frames_before[31:16], data[31:16]));
+
+    rst_n_in_video_reset();
     required_checks = sample_total / 2;
+  endtask
+
+  // rst_n also ends a video reset in progress. A pulse between two core_clk
+  // edges comes while CTRL.video_reset holds the write side, with vid_pclk
+  // stopped. The clock returns 2 ns after the pulse, so the video domain
+  // leaves reset at the second vid_pclk edge after it, and a tight frame has
+  // VSYNC high in exactly the period that starts there. Its marker must be
+  // the first frame received.
+  task automatic rst_n_in_video_reset();
+    logic [31:0] data;
+
+    step = "rst_n during a video reset";
+    follow_frames = 1'b0;
+    video.running = 1'b0;
+    video.abort = 1'b1;
+    wait (!video.abort);
+    video.hold = 1'b1;
+    wait (video.stopped);
+    write_register(CTRL, case_ctrl | (32'h1 << VIDEO_RESET));
+    cycles(20);
+    expect_register(STATUS, 32'h1 << VIDEO_IN_RESET, 32'h1 << VIDEO_IN_RESET,
+                    "STATUS.video_in_reset before rst_n");
+
+    video.frame_lines = 2;
+    video.tight_start = 1'b1;
+    video.running = 1'b1;
+    @(posedge core_clk);
+    #1.0;
+    rst_n = 1'b0;
+    rx.all_dark = 1'b1;
+    #2.0;
+    rst_n = 1'b1;
+    #2.0;
+    video.hold = 1'b0;
+
+    @(video.line_started);
+    cycles(20);
+    read_register(FRAMES, data);
+    check(data[15:0] == 16'd1,
+          $sformatf("FRAMES received %0d after a frame whose VSYNC came in the first period out of rst_n",
+                    data[15:0]));
+    video.running = 1'b0;
+    video.tight_start = 1'b0;
   endtask
 
   // ---------------------------------------------------------------------
@@ -1079,6 +1196,7 @@
 
     table_data_after_reset();
     table_data_after_test_reset();
+    lock_event_against_test_reset();
     required_checks = reset_sample;
   endtask
 
@@ -1196,6 +1314,70 @@
       check(burst_words[i] == TABLE_PATTERN + i,
             $sformatf("red table word %0d reads %08h after the resets, expected %08h", i,
                       burst_words[i], TABLE_PATTERN + i));
+  endtask
+
+  // Settings that lock at the first sample whatever the sensor shows: no
+  // amplitude is below an AMP_FLOOR of 0 and no qerr above a LOCK.thresh of
+  // 4095, and LOCK.count 0 locks at the first good sample. Its results, the
+  // lock-acquired event among them, take effect at edge t0 + 11. The CTRL
+  // write runs on in its own process, because its frame ends about 20 edges
+  // after the edge at which it takes effect.
+  task automatic start_first_sample_lock();
+    burst_words[0] = {8'h0, 8'd0, 4'h0, 12'd4095};
+    burst_words[1] = 32'd0;
+    burst_write(LOCK, 2, 0);
+    adc.arm();
+    t0_armed = 1'b1;
+    t0_edge = -1;
+    fork
+      write_register(CTRL, 32'h1 << TRACK_EN);
+    join_none
+    for (int i = 0; i < 600 && t0_edge < 0; i++)
+      @(posedge core_clk);
+    if (t0_edge < 0) begin
+      fail("adc_clk did not start after CTRL.track_en was set");
+      finish_run();
+    end
+  endtask
+
+  // A pulse of rst_n in test mode while the lock-acquired event of the first
+  // sample is on its way to IRQ_STATUS, just after edge t0 + 11 or one or two
+  // edges later. Every reset follows rst_n at once in test mode, so the event
+  // must go with the rest of the chip, and with tracking off after the reset
+  // no flag of the estimator may be set.
+  task automatic lock_event_against_test_reset();
+    real functional_period_ns;
+
+    step = "lock acquired against rst_n in test mode";
+    start_first_sample_lock();
+    cycles(40);
+    expect_irq_status(8'h83, 8'h80, "lock acquired at the first sample");
+    write_register(CTRL, 32'h0);
+    write_register(IRQ_STATUS, 32'hFF);
+
+    functional_period_ns = period_ns;
+    for (int delay = 0; delay < 3; delay++) begin
+      start_first_sample_lock();
+      rx.checking = 1'b0;
+      switch_clock(40.0);
+      wait_edge(t0_edge + 11 + delay);
+      #(0.2 * period_ns);
+      test_mode = 1'b1;
+      #(0.1 * period_ns);
+      rst_n = 1'b0;
+      #(0.1 * period_ns);
+      rst_n = 1'b1;
+      cycles(3);
+      #(0.2 * period_ns);
+      test_mode = 1'b0;
+      switch_clock(functional_period_ns);
+      cycles(6);
+      rx.have_rise = 1'b0;
+      rx.checking = 1'b1;
+      expect_irq_status(8'h83, 8'h00,
+                        $sformatf("estimator flags after rst_n in test mode %0d edges after t0 + 11", delay));
+      expect_register(STATUS, 32'h1 << LOCKED, 32'h0, "STATUS.locked after rst_n in test mode");
+    end
   endtask
 
   // ---------------------------------------------------------------------
@@ -1864,6 +2046,10 @@
       end
     join
     cycles(2000);
+
+    // The start cleared done and the fail flags of the faulted run
+    bist_status(value);
+    check(value == 13'b01, $sformatf("BIST_STATUS %04h while the run after a complete one runs", value));
     expect_register(STATUS, (32'h1 << MBIST_BUSY) | (32'h1 << STATUS_TABLES) | (32'h1 << LAG_VALID),
                     32'h1 << MBIST_BUSY, "STATUS while MBIST runs");
     expect_register(CTRL, 32'h1 << TABLES_LOADED, 32'h0, "CTRL.tables_loaded while MBIST runs");

@@ -23,8 +23,10 @@ sign-off command version 1.6d (runs/clean_signoff.rst, runs/signoff.csv).
 Run M was one `make signoff` of commit 32312e5 in a clean clone with an
 empty build folder, on 8 threads in 4 hours 31 minutes. It ended with 27
 checks passed and `electrical` open, and every own check passed. Since then
-the bench has one more step (a `TABLE_DATA` read after a reset), and the
-RTL, constraints and flow are unchanged. Run N, a full sign-off run of
+the bench has seven more steps and the specification three more rules, from
+further mutant draws, and the RTL, constraints and flow are unchanged. With
+them, bench, coverage and `gatesim` on `base_kit2` passed again with the
+same figures, and all five mutant draws pass (doc/verification.rst). Run N, a full sign-off run of
 commit f96189d on the same database, ended with 29 checks passed (`lock`
 and `record` among them) and `electrical` open, with run M's figures
 (runs/bench_step_signoff.rst). runs/runs.rst lists every run.
@@ -62,8 +64,8 @@ checks on it:
 - Function: design, bench (12 runs and 17 items on the RTL), gate-level
   simulation of every run on the synthesized and the final netlist,
   coverage (98.9% of lines, 98.8% of branches), mutants (28 of 30 in all
-  and 18 of 20 in control logic in the default draw; doc/verification.rst
-  gives the other draws and argues each survivor).
+  and 18 of 20 in control logic in the default draw, and every one of five
+  draws above the bars; doc/verification.rst argues each survivor).
 - Logic: size, structure, equivalence of the final netlist with the
   synthesized one and with the RTL, clock-domain crossings.
 - Layout: placement, macros, grid, routing, antennas, power and IR drop,
@@ -101,7 +103,7 @@ passed. Each record gives the cause, the fix and the figures.
 | The hand-off Liberty models counted the board driver into every input arc | `make handoff` writes each model without it | runs/handoff_liberty.rst |
 | The own clock-trunk check passed a pad stub shorted to the pad's obstruction, and earlier a trunk net open at one sink | the check also reads the cells' pins and obstructions and counts each net's pieces | runs/clock_leaves.rst, runs/routed_balance.rst |
 | check_antennas and the kit's antenna deck passed two gates at 200.2 and 222.4 against a ratio of 200 | the own check `antenna-strict` and a diode margin in the flow | runs/strict_antenna.rst, runs/antenna_margin.rst |
-| Mutant draws with other seeds left survivors that a bench step could catch | seven bench steps, one of them for a new specification rule (`TABLE_DATA` after a reset) | doc/verification.rst |
+| Mutant draws with other seeds left survivors that a bench step could catch, and the fifth draw caught 24 of 30, below the bar of 85% | thirteen bench steps, three of them for new specification rules (`TABLE_DATA` after a reset, `rst_n` during a video reset, a start of MBIST clearing `done`); the fifth draw now catches 28 of 30 | doc/verification.rst |
 
 ## RTL freeze
 
