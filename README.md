@@ -23,7 +23,7 @@ sign-off command version 1.6d (runs/clean_signoff.rst, runs/signoff.csv).
 Run M was one `make signoff` of commit 32312e5 in a clean clone with an
 empty build folder, on 8 threads in 4 hours 31 minutes. It ended with 27
 checks passed and `electrical` open, and every own check passed. Since then
-the bench has seven more steps and the specification three more rules, from
+the bench has seven more steps and the specification new rules, from
 further mutant draws, and the RTL, constraints and flow are unchanged. With
 them, bench, coverage and `gatesim` on `base_kit2` passed again with the
 same figures, and all five mutant draws pass (doc/verification.rst). Run N, a full sign-off run of
