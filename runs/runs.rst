@@ -285,3 +285,13 @@ stated.
      - 0 (sign-off ``drc``); ``routing`` and ``lvs`` pass
      - 1,343,581 with macros (557,356 standard cells)
      - :doc:`bench_step_signoff`
+   * - run O: full sign-off run of 19f0490 on ``base_kit2``, bench with the steps of the fourth and fifth mutant draws
+     - sign-off run only (OPEN on ``electrical`` only, 29 passed)
+     - 35,554 (sign-off's placed cells)
+     - +0.375 (sign-off)
+     - 0.00
+     - +0.055 (fast)
+     - 0
+     - 0 (sign-off ``drc``); ``routing`` and ``lvs`` pass
+     - 1,343,581 with macros (557,356 standard cells)
+     - :doc:`mutant_draws_signoff`

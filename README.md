@@ -24,12 +24,11 @@ Run M was one `make signoff` of commit 32312e5 in a clean clone with an
 empty build folder, on 8 threads in 4 hours 31 minutes. It ended with 27
 checks passed and `electrical` open, and every own check passed. Since then
 the bench has seven more steps and the specification new rules, from
-further mutant draws, and the RTL, constraints and flow are unchanged. With
-them, bench, coverage and `gatesim` on `base_kit2` passed again with the
-same figures, and all five mutant draws pass (doc/verification.rst). Run N, a full sign-off run of
-commit f96189d on the same database, ended with 29 checks passed (`lock`
+further mutant draws, and all five draws pass (doc/verification.rst). The
+RTL, constraints and flow are unchanged. Run O, a full sign-off run of
+commit 19f0490 on the same database, ended with 29 checks passed (`lock`
 and `record` among them) and `electrical` open, with run M's figures
-(runs/bench_step_signoff.rst). runs/runs.rst lists every run.
+(runs/mutant_draws_signoff.rst). runs/runs.rst lists every run.
 
 ## Targets and results
 
