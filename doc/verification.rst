@@ -85,7 +85,8 @@ probe, so a pad that drives when it should not fails. Every run ends with
      - DR3
    * - ``mbist``
      - MBIST started through the TAP, run length, a stopped run, a run with
-       faults from scan windows that flags exactly the macros hit,
+       faults from scan windows that flags exactly the macros hit, a second
+       one that hits the other five, so that every flag is set once,
        then a clean run with no fail flags, laser blanked and
        ``tables_loaded`` cleared, table words read back as zero after the run
        (48 words a table), and line-buffer columns that no line has written
@@ -468,7 +469,7 @@ the pins, and we added a step for each:
        8372255, so no sample of the frame was lit
    * - ``mbist``
      - A start clears ``done`` and every fail flag. The clean run follows
-       the run with faults, which left ``done`` and six fail flags set, so
+       the runs with faults, which left ``done`` and fail flags set, so
        ``BIST_STATUS`` read 2000 cycles into it must show ``busy`` alone.
        Every earlier read during a run came after a stopped run, in which
        ``done`` was never set.
@@ -614,6 +615,82 @@ synthesized and the final netlist of ``base_kit2`` (``signoff run --only
 lock,design,bench,coverage,gatesim``, in which the twelve RTL runs took
 37.9 s).
 
+A sixth draw (``--seed 6``) caught 28 of 30 mutants and 18 of 20 in control
+logic, with four survivors. One of them changes the pins, and we added a
+step for it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Run
+     - Step
+     - Mutant caught
+   * - ``mbist``
+     - A second full run with faults, from scan windows in the four
+       line-buffer macros that the first run leaves alone (e1, e3, o0 and
+       o2), and so also in table g, which is tested alongside e1. Its start
+       clears the six flags of the first run, and exactly the other five
+       must be set at its end (``BIST_STATUS`` 096A). Before this no run
+       set the flag of e1, e3, o0, o2 or g, so a compare that never fails
+       on one of those macros passed.
+     - the BIST check of line-buffer macro o0 stuck at 0 (seed 6,
+       mutant 26), so that o0 never flags a fault; ``BIST_STATUS`` read
+       092A
+
+The other three change nothing at the pins under any input that the
+specification allows. We applied each of them by hand to a copy of the RTL
+and ran all twelve runs, and all passed:
+
+* The y register of the first CORDIC stage without reset (seed 6,
+  mutant 27), the same change as mutant 28 of the fourth draw above.
+* The read capture of line-buffer macro o3 stuck at 1 (seed 6, control
+  mutant 90), the case of o0 and o1 above. We applied it to o3 alone.
+* The match of slot r + 1 stuck at 1 in the line buffer's read requests
+  (seed 6, control mutant 93), which we applied to all eight macros. Every
+  read then enables all eight macros in place of the four of rows r and
+  r + 1. The line select takes only the words of those two slots, each from
+  the read at the same edge, and writes use the edges between reads, so no
+  write meets a read. The change shows only in the capture registers of the
+  macros that are not selected, and in the power of the extra reads.
+
+With the step, every draw passes again with the survivors named above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules
+     - Control logic
+   * - default
+     - 28 of 30
+     - 18 of 20
+   * - ``--seed 2``
+     - 28 of 30
+     - 19 of 20
+   * - ``--seed 3``
+     - 28 of 30
+     - 19 of 20
+   * - ``--seed 4``
+     - 27 of 30
+     - 18 of 20
+   * - ``--seed 5``
+     - 28 of 30
+     - 18 of 20
+   * - ``--seed 6``
+     - 29 of 30
+     - 18 of 20
+
+These come from ``signoff run --only design,bench,mutants`` (with
+``coverage`` in the default draw) on commit fbbf907 with the step, the
+draws two or three at a time beside a ``make signoff`` run on 15 cores.
+Coverage stayed at 98.9% of lines (1304 of 1319) and 98.8% of branches
+(590 of 597). The step lengthens ``mbist`` from 354,175 to 396,382 core
+cycles, and the twelve runs took 46 to 57 s together in these runs. Run
+one after the other beside the ``make signoff`` run alone, they took 43.2 s
+with the step (``mbist`` 7.5 s), against 42 s before it (``mbist`` 6.9 s)
+beside that run and one mutant draw.
+
 Netlist simulations
 -------------------
 
@@ -697,9 +774,11 @@ test paths need steps of their own, each checked against the specification:
        the start of the first, so the engine repeats accesses and reads back
        what it wrote. Either way exactly those six fail flags must be set,
        and must hold after ``BIST_CTRL.run`` is cleared and after a
-       Test-Logic-Reset. The full run in the locked window that follows must
-       clear them and find no fault, so a flag that is set or lost wrongly
-       shows in one of the two runs. Before this, the bench finds the chains
+       Test-Logic-Reset. A second full run with windows in the other four
+       line-buffer macros, and so in table g alongside e1, must clear them
+       and set exactly the other five flags. The full run in the locked
+       window that follows must clear those and find no fault, so a flag
+       that is set or lost wrongly shows in one of the three runs. Before this, the bench finds the chains
        by shifting a marker from ``vid_data[i]`` to ``drv_data[i]``, and
        fails when it comes through some chains and not all 12.
    * - ``track``

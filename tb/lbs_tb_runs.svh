@@ -1833,10 +1833,12 @@
     end
   endtask
 
-  // Faults for a full run, from a pair of scan windows 900 cycles into
-  // line-buffer macros e0, e2, o1 and o3, the middle of their up(r0, w1), and
-  // so also into the up(r1, w0) of tables r and b, which are tested alongside
-  // e0 and e2. The macros are disabled while the chains shift. Without chains
+  // Faults for a full run, from a pair of scan windows 900 cycles into four
+  // line-buffer macros, the middle of their up(r0, w1), and so also into the
+  // up(r1, w0) of the table tested alongside each of e0, e1 and e2. The first
+  // run faults e0, e2, o1 and o3 (and tables r and b), the second the other
+  // four (and table g), so that every fail flag is set once and cleared once
+  // by a start. The macros are disabled while the chains shift. Without chains
   // the engine runs on and loses the accesses of both windows, so a later read
   // element finds the old values. With chains the second window puts back the
   // state at the start of the first, so the engine repeats the accesses in
@@ -1844,18 +1846,17 @@
   // by the edges from the first window's start to the second one's end, which
   // fault_delay adds up.
   localparam logic [10:0] FAULT_FAILS = 11'b101_1010_0101;
+  localparam logic [10:0] OTHER_FAULT_FAILS = 11'b010_0101_1010;
 
   // 5120 cycles of March C- a macro, and ten for its port changes and the next start
   localparam int          MACRO_CYCLES = 5130;
 
   longint fault_delay;
 
-  task automatic inject_faults(input longint start_edge);
-    int     faulty [0:3];
+  task automatic inject_faults(input longint start_edge, input int faulty [0:3]);
     longint first_edge;
     longint last_edge;
     longint ignored_edge;
-    faulty = '{0, 2, 5, 7};
     fault_delay = 0;
     for (int i = 0; i < 4; i++) begin
       wait_edge(start_edge + MACRO_CYCLES * faulty[i] + 900 + fault_delay);
@@ -1992,7 +1993,7 @@
         start_edge = core_edge;
       end
     join
-    inject_faults(start_edge);
+    inject_faults(start_edge, '{0, 2, 5, 7});
     $display("MBIST with faults: the scan windows delayed the run by %0d cycles", fault_delay);
     wait_edge(start_edge + 40960 + fault_delay);
     data = 32'h1 << MBIST_BUSY;
@@ -2011,6 +2012,36 @@
     jtag.reset_tap();
     bist_status(value);
     check(value == {FAULT_FAILS, 2'b10}, $sformatf("BIST_STATUS %04h after Test-Logic-Reset", value));
+
+    // Full run with faults on the other five macros. The start clears the
+    // flags of the run before, so only the new faults may show.
+    step = "MBIST with the other faults";
+    select_instruction(IR_BIST_CTRL);
+    fork
+      begin
+        logic [63:0] captured;
+        jtag.shift_dr(1, 64'h1, captured);
+      end
+      begin
+        wait (jtag.state == TAP_UPDATE_DR);
+        start_edge = core_edge;
+      end
+    join
+    inject_faults(start_edge, '{1, 3, 4, 6});
+    $display("MBIST with the other faults: the scan windows delayed the run by %0d cycles", fault_delay);
+    wait_edge(start_edge + 40960 + fault_delay);
+    data = 32'h1 << MBIST_BUSY;
+    for (int i = 0; i < 10 && data[MBIST_BUSY]; i++)
+      read_register(STATUS, data);
+    check(!data[MBIST_BUSY] && core_edge < start_edge + 42350 + fault_delay,
+          $sformatf("MBIST with the other faults still busy %0d cycles after the start",
+                    core_edge - start_edge));
+    bist_status(value);
+    check(value == {OTHER_FAULT_FAILS, 2'b10},
+          $sformatf("BIST_STATUS %04h after the run with the other faults, expected %04h", value,
+                    {OTHER_FAULT_FAILS, 2'b10}));
+    bist_run(1'b0);
+    jtag.reset_tap();
 
     // Test mode opens every clock gate, so the configuration registers took
     // the SPI shift register at each edge. The case writes all of them again
