@@ -198,6 +198,12 @@ acknowledge shows that the write side has left it. With ``vid_pclk`` stopped
 the write side cannot leave reset, so the read side stays in reset until the
 clock returns. ``STATUS.video_in_reset`` shows the read side's reset.
 
+In test mode a set ``video_reset`` raises the request but resets nothing,
+since every reset follows ``rst_n`` there. The write side then cannot
+acknowledge, so the request is held, also after the bit is cleared. When
+``test_mode`` falls, a held request resets the video domain as in functional
+mode and counts one lost frame.
+
 After any video reset, and after ``rst_n``, the line-buffer writer drops FIFO
 entries until it pops a frame marker, so the first line that it writes is the
 first line of a whole frame.
@@ -217,7 +223,10 @@ period. Sync and enable inputs are active high.
 
 * A frame starts at the rising edge of ``vid_vsync``. The capture unit then
   writes a frame marker whose payload is the number of ``vid_hsync`` pulses
-  (rising edges) in the frame before, saturating at 2047.
+  (rising edges) in the frame before, saturating at 2047. The FIFO takes one
+  entry a ``vid_pclk`` period, so when ``vid_vsync`` rises in a period with
+  ``vid_de`` high, the frame marker takes that period's entry and the pixel
+  is dropped.
 * A line is the run of pixels with ``vid_de`` high. Each such pixel is written
   to the FIFO. When ``vid_de`` falls, a line marker is written whose payload
   is the pixel count of the line, saturating at 2047, and whose bit 23 is set
@@ -602,7 +611,9 @@ idle for a cycle before and after its ``A_BIST_EN`` changes. A full run takes
 about 41,500 cycles (0.35 ms).
 
 It is started and observed through the TAP (``BIST_CTRL`` and
-``BIST_STATUS``). A complete run leaves every macro holding all-zero words,
+``BIST_STATUS``). A run starts when ``BIST_CTRL.run`` changes from 0 to 1,
+and like the update stage of any test data register, ``run`` changes only in
+Update-DR with ``BIST_CTRL`` selected and in Test-Logic-Reset. A complete run leaves every macro holding all-zero words,
 since the last element reads zeros, so the tables must be loaded again after
 it. While it runs the functional side sees no macro, clears
 ``CTRL.tables_loaded`` and ``STATUS.lag_valid``, and blanks the laser. Clearing
@@ -652,7 +663,9 @@ Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, transparent in test
 mode. Every gated register then loads at each edge, so the configuration
 registers and the estimator state hold no specified value after test mode,
 and the host must write them again and restart tracking before the laser is
-used. The macros are disabled while ``scan_en`` is high. The tester changes
+used. The macros are disabled while ``scan_en`` is high, so a shift keeps
+every table and line-buffer word, whatever comes on the SPI pins meanwhile.
+The tester changes
 its inputs from 5 ns to 10 ns after each rising edge of ``core_clk`` and
 samples the outputs 10 ns before the next one.
 

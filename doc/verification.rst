@@ -58,12 +58,15 @@ probe, so a pad that drives when it should not fails. Every run ends with
        then a frame of gray lines that brighten line by line, whose lit codes
        must follow the rows given by the ramp, and a picture 64 pixels wide,
        whose lines are an eighth as long, also at an 18.4 MHz pixel clock
+       and with lines of about 37,300 core cycles
      - lag rules, FIFO, ring slots
    * - ``vreset``
      - ``video_reset`` in mid-line at 25 MHz, the next frame exact, the first
        pixel after release accepted; the reset set and cleared with
        ``vid_pclk`` stopped; a short ``rst_n`` pulse during a video reset,
-       with a frame marker in the first period after it
+       with a frame marker in the first period after it; a pixel in the
+       period of a ``vid_vsync`` rise, and a waiting frame marker against a
+       pulse of ``rst_n`` in test mode
      - DR1, SR2
    * - ``resets``
      - ``rst_n`` in mid-traffic, SPI during reset, an access in the first cycle
@@ -84,10 +87,12 @@ probe, so a pad that drives when it should not fails. Every run ends with
        Shift-DR in all 16 states, reset by TMS
      - DR3
    * - ``mbist``
-     - MBIST started through the TAP, run length, a stopped run, a run with
+     - a table word kept across a table write during a scan shift, MBIST
+       started through the TAP, run length, a stopped run, a run with
        faults from scan windows that flags exactly the macros hit, a second
        one that hits the other five, so that every flag is set once,
-       then a clean run with no fail flags, laser blanked and
+       then a clean run with no fail flags, not restarted by a second write
+       of ``run``, laser blanked and
        ``tables_loaded`` cleared, table words read back as zero after the run
        (48 words a table), and line-buffer columns that no line has written
        since the run shown black
@@ -97,8 +102,9 @@ probe, so a pad that drives when it should not fails. Every run ends with
        ``core_clk`` is received, and no frame marker is lost when it comes
        one to four periods after the last pixel into a full FIFO, and a
        pixel that comes behind a waiting line marker is flagged; resets
-       follow ``rst_n``, the TAP answers at once; back in functional mode,
-       frames from ``vid_pclk``
+       follow ``rst_n``, the TAP answers at once; a ``video_reset`` request
+       held across the end of test mode; back in functional mode, frames
+       from ``vid_pclk``
      - test clock mux
    * - ``blanking``
      - no laser before ``tables_loaded``, each blanking cause with its
@@ -691,6 +697,190 @@ one after the other beside the ``make signoff`` run alone, they took 43.2 s
 with the step (``mbist`` 7.5 s), against 42 s before it (``mbist`` 6.9 s)
 beside that run and one mutant draw.
 
+Seventh and eighth draws
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two more draws, made after the MBIST step above, left fifteen survivors:
+``--seed 7`` caught 28 of 30 and 14 of 20 in control logic, at the bar, and
+``--seed 8`` caught 23 of 30, below the bar of 26. Six of the survivors
+change the pins, and we added five steps that catch them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Run
+     - Step
+     - Mutant caught
+   * - ``video``
+     - The narrow picture at 25 MHz with lines of 7902 pixel clocks (about
+       37,300 core cycles), where bit 7 of the step ``floor(2^32 / P)`` is
+       set for every ``P`` near it. A two-line frame of such lines must be
+       lit between the rows' entry and exit, go dark 60 edges after its rows
+       leave, keep the lag and read ``LINE_PERIOD`` within 2 of the line
+       period. A step short by ``e`` leaves the rows ``e * t / step`` edges
+       late after ``t`` edges, which grows with ``P`` squared, so the earlier
+       frames, whose lines are 3097 core cycles or shorter, stayed within a
+       few edges.
+     - bit 7 of the ramp divider's quotient stuck at 0 on its hold path
+       (seed 7, mutant 16), which makes the step 128 short and leaves the
+       rows about 145 edges late; the laser stayed on for 46 edges into the
+       dark interval
+   * - ``mbist``
+     - Blue table word 64 is loaded, and during the shift in test mode that
+       finds the chains a ``TABLE_DATA`` write of another value is sent at
+       2.5 MHz, with ``spi_miso`` not checked. After the reset that follows
+       the word must read back unchanged. On the RTL, which has no chains,
+       the open clock gate of ``TABLE_ADDR`` takes the SPI shift register at
+       each edge, so the word sent carries word 64's address in its low
+       bits.
+     - the scan-enable cut of table b's functional enable stuck open (seed
+       8, mutant 26), so that the write lands; the word read A5C33A40
+   * - ``mbist``
+     - During the clean full run, after the ``BIST_STATUS`` read, ``run`` is
+       written with 1 again. ``run`` changes only in Update-DR, so neither
+       the instruction change nor the write may stop or restart the run, and
+       the run length check then holds.
+     - ``run`` loading the shift stage in every state but Update-DR (seed 7,
+       control mutant 110); the run restarted and took 43,547 cycles
+   * - ``testmode``
+     - With ``vid_pclk`` stopped at the end of a line, ``CTRL.video_reset``
+       is set and cleared in test mode, where ``STATUS.video_in_reset`` must
+       read 0. The request is then still held, so when ``test_mode`` falls
+       the video domain must go into reset (``STATUS.video_in_reset`` 1)
+       and the lost-frame count of ``FRAMES`` must rise by exactly one.
+     - ``~test_mode`` stuck at 1 in the request's reset (seed 8, mutant 15)
+       and the acknowledge ignored in the request's next state (seed 7,
+       control mutant 105), which both end the handshake in test mode; the
+       run read ``video_in_reset`` 0 and no lost frame
+   * - ``vreset``
+     - The testbench drives five ``vid_pclk`` periods itself and stops the
+       clock. In the first, ``vid_vsync`` rises with a pixel, which gives
+       its entry to the frame marker and must be reported dropped
+       (``IRQ_STATUS.pixels_dropped``). In the third, ``vid_vsync`` rises as
+       ``vid_de`` falls, so at the stop a frame marker waits behind the line
+       marker. ``rst_n`` is then pulsed in test mode between two
+       ``core_clk`` edges, so that the video domain sees no edge in reset,
+       and no frame may be counted after it.
+     - ``send_pixel`` set in the frame-start case of the capture (seed 8,
+       mutant 29), which reported the line whole; ``frame_hold_valid_q``
+       without reset (seed 8, mutant 30), which wrote the waiting marker
+       after the pulse and counted a frame
+
+Three of the steps check rules that :doc:`spec` did not state before and
+now does: a rise of ``vid_vsync`` with ``vid_de`` high drops that period's
+pixel (Capture), a ``video_reset`` request made in test mode is held and
+resets the video domain when test mode ends (Resets), and ``BIST_CTRL.run``
+changes only in Update-DR (MBIST). The Test section now also says that a
+shift keeps every table and line-buffer word.
+
+Seven of the other survivors change nothing at the pins under any input
+that the specification allows. We applied each of them by hand to a copy of
+the RTL and ran all twelve runs, and all passed:
+
+* Bit 9 of line-buffer macro e1's output register stuck at 1 on its hold
+  path (seed 8, mutant 1). A read loads the whole word, and the bit is
+  forced only at the edges after it. Every user takes the register at the
+  edge after the load: the line select one edge after the read data
+  arrives, and the BIST compare through ``check_late_q``. A probe with a
+  shadow register found them different in 361,040 edges of ``video`` but at
+  none of the 46,257 line-select loads or 7,368 compares that took e1.
+* The load enable of the line select's row slot inverted (seed 7, control
+  mutant 90). The mapper holds ``rd_slot`` for three edges and raises
+  ``rd_en`` in at most the first, so the slot is loaded one edge later and
+  still holds the same value at the pixel load, two edges after the read.
+* The read capture of line-buffer macro o1 without reset (seed 7, control
+  mutant 92). It takes the read decode at every edge, which the launch
+  flops hold at 0 in reset, so it differs only after a pulse of ``rst_n`` in
+  test mode just after a read, and then loads a word that no user takes.
+* The settle-step match inverted in the logic of ``second_q`` of the table
+  March engine (seed 8, mutant 5). Every path into the settle step passes a
+  step that clears it, so it differs only after a stopped run, the case of
+  control mutant 104 of the fifth draw.
+* ``step_q[1]`` stuck at 0 in the settle match of the table engine's
+  ``drain_q`` (seed 7, mutant 30). Every drain after the first takes four
+  cycles in place of two, with no access. The table engine ends each macro
+  about 2,560 cycles before the line-buffer engine, which the controller
+  waits for, so a complete run is unchanged. A stopped run ends two cycles
+  later, behind the ``tck`` synchronizer, whose cycle is not fixed at the
+  pins.
+* The march-step match stuck at 1 in the line-buffer engine's BIST enable
+  (seed 7, control mutant 95). The selected macro is then also read in the
+  idle and drain cycles. A read changes no word, the compare is made from
+  the march read, and with ``A_BIST_EN`` low the macro takes its functional
+  port. The idle cycle that :doc:`spec` gives at the macro pins is broken,
+  but no chip pin shows it.
+* ``de_q`` of the capture without reset (seed 7, control mutant 107). In
+  functional mode the video domain is held for two ``vid_pclk`` edges. After
+  a pulse of ``rst_n`` in test mode it can write a pixel and a one-pixel line
+  marker, which the writer drops while it waits for a frame marker.
+
+One survivor remains without a step, and it changes the pins:
+
+* ``difference_low_q`` of the thermal update without reset (seed 8,
+  mutant 28). After a pulse of ``rst_n`` in test mode it adds the low part of
+  the last update before the pulse to the thermal states. In ``blanking``
+  that value was 0x19F4E5, and the states were 0 again eight edges later,
+  because every sample is blanked and every shift is 0 after a reset. An SPI
+  write in test mode after the pulse changes the shift through the open
+  clock gates, and the stale state then stays. In a trial, with the
+  ``THERMAL`` registers written with shift 20 after test mode, the states
+  were 1C317F5A, 13C7D933 and 13C7D9B7 in place of 0, a correction of about
+  56 codes once lit. A step that catches it needs a new lock and lit video
+  after the pulse, several thousand core cycles, and has not been written.
+
+With the five steps every draw passes, the eighth with mutants 1, 5 and 28
+left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules
+     - Control logic
+     - Before the steps
+   * - default
+     - 28 of 30
+     - 18 of 20
+     - 28, 18
+   * - ``--seed 2``
+     - 28 of 30
+     - 19 of 20
+     - 28, 19
+   * - ``--seed 3``
+     - 28 of 30
+     - 19 of 20
+     - 28, 19
+   * - ``--seed 4``
+     - 27 of 30
+     - 18 of 20
+     - 27, 18
+   * - ``--seed 5``
+     - 28 of 30
+     - 18 of 20
+     - 28, 18
+   * - ``--seed 6``
+     - 29 of 30
+     - 18 of 20
+     - 29, 18
+   * - ``--seed 7``
+     - 29 of 30
+     - 16 of 20
+     - 28, 14
+   * - ``--seed 8``
+     - 27 of 30
+     - 20 of 20
+     - 23, 20
+
+These come from ``signoff run --only design,bench,mutants`` (with
+``coverage`` in the default draw) on the bench with all five steps, four
+draws at a time beside a ``make signoff`` run on 15 cores. Coverage stayed
+at 98.9% of lines and 98.8% of branches. The steps lengthen ``video`` from
+589,321 to 762,308 core cycles, ``mbist`` from 396,382 to 398,342,
+``testmode`` from 78,071 to 80,602 and ``vreset`` from 151,789 to 153,368.
+The twelve runs took 45 to 54 s together in these draws, against the 40 s
+that the command advises.
+
 Netlist simulations
 -------------------
 
@@ -818,7 +1008,9 @@ Not covered
 * What Capture-DR loads into ``BIST_CTRL``, which the specification does not
   state.
 * SPI and the registers in test mode, beyond the counters the ``testmode``
-  run reads and the ``TABLE_DATA`` reads after a reset in ``resets``.
+  run reads, the ``CTRL`` writes and ``STATUS`` reads of its video reset
+  step, the ``TABLE_DATA`` write during the shift in ``mbist`` and the
+  ``TABLE_DATA`` reads after a reset in ``resets``.
 * An SPI write whose last bit is still on its way when ``rst_n`` falls,
   which :doc:`interface` says is applied in whole or dropped. The
   ``resets`` step writes the word's own value there, so either outcome

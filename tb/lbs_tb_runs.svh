@@ -459,8 +459,9 @@
     logic [31:0] column_map;
     longint      rows_leave;
     longint      rows_left;
+    int          long_line;
 
-    watchdog_us = 6000.0;
+    watchdog_us = 7000.0;
     load_case("track");
     lines = 6;
 
@@ -801,6 +802,39 @@
     expect_register(STATUS, 32'h1 << LAG_VALID, 32'h1 << LAG_VALID,
                     "lag valid after the narrow picture at 18.4 MHz");
     expect_register(LINE_PERIOD, 32'hFFFF, 32'd513, "LINE_PERIOD of the lines at 18.4 MHz");
+
+    // Long lines at 25 MHz. The rows of a frame leave the picture t edges
+    // after its marker, and a step short by e puts them e * t / step edges
+    // late, which grows with P squared. Lines of 7902 pixel clocks are about
+    // 37300 core cycles, where bit 7 of the step is set for every P near it,
+    // and a step without that bit would leave the rows of a two-line frame
+    // 145 edges late. The first line of the two-line frame before it stays
+    // short, since only the second one sets P.
+    step = "narrow picture, long lines";
+    video.period_ns = 40.0;
+    long_line = 7902;
+    line_period = real'(long_line) * video.period_ns / period_ns;
+    video.frame_lines = 2;
+    await_frame(marker, first);
+    for (int i = first + 1; i < first + 4; i++)
+      video.extra_blank[i] = long_line - video.line_cycles(width, 0);
+
+    await_frame(marker, first);
+    video.vsync_gate = 1'b1;
+    frame_start_segments(marker);
+    write_register(IRQ_STATUS, 32'hFF);
+    rows_leave = marker + line_edges(3.5 - offset_high);
+    rows_left = marker + line_edges(3.5 - offset_low);
+    rx.add_segment(marker + line_edges(2.5 - offset_low) + 60, rows_leave - 60, LIT);
+    segment_h = rx.segment_count - 1;
+    rx.add_segment(rows_leave - 60, rows_left + 60, IGNORE);
+    rx.add_segment(rows_left + 60, rows_left + 1000, DARK);
+    wait_edge(rows_left + 1000);
+    check_lit(segment_h, 0.5, "laser in the frame of long lines");
+    expect_irq_status(8'h1C, 8'h00, "lag, line or frame error in the frame of long lines");
+    read_register(LINE_PERIOD, data);
+    check(real'(data[15:0]) > line_period - 2.0 && real'(data[15:0]) < line_period + 2.0,
+          $sformatf("LINE_PERIOD %0d, long lines are %0.1f core cycles", data[15:0], line_period));
     required_checks = 200;
   endtask
 
@@ -1064,6 +1098,7 @@
                     frames_before[31:16], data[31:16]));
 
     rst_n_in_video_reset();
+    held_marker_against_test_reset();
     required_checks = sample_total / 2;
   endtask
 
@@ -1108,6 +1143,60 @@
                     data[15:0]));
     video.running = 1'b0;
     video.tight_start = 1'b0;
+  endtask
+
+  // In functional mode the video domain sees two vid_pclk edges in reset,
+  // but in test mode a pulse of rst_n between two core_clk edges has none.
+  // The testbench drives five periods itself and stops vid_pclk with a frame
+  // marker waiting behind a line marker and a pixel in the capture. Test mode
+  // is then entered in a low phase of core_clk, so that the clock mux makes
+  // no edge, and rst_n is pulsed in the same phase. No VSYNC rises after the
+  // pulse, so FRAMES must count no frame received. The drive pins are not
+  // compared, since test mode leaves the configuration without a specified
+  // value.
+  //
+  // VSYNC rises twice in the five periods. The first rise comes with a
+  // pixel, which gives up its FIFO entry to the frame marker and must be
+  // reported as dropped. The second comes as vid_de falls, so the frame
+  // marker waits for the line marker.
+  task automatic held_marker_against_test_reset();
+    logic [31:0] data;
+    real         functional_period_ns;
+
+    step = "waiting frame marker against rst_n in test mode";
+    rx.checking = 1'b0;
+    video.abort = 1'b1;
+    wait (!video.abort);
+    video.hold = 1'b1;
+    wait (video.stopped);
+    write_register(IRQ_STATUS, 32'hFF);
+    video.pixel_cycle(1'b0, 1'b1, 1'b1, 24'hFFFFFF);
+    video.pixel_cycle(1'b0, 1'b0, 1'b1, 24'hFFFFFF);
+    video.pixel_cycle(1'b0, 1'b1, 1'b0, 24'h000000);
+    video.pixel_cycle(1'b0, 1'b0, 1'b1, 24'hFFFFFF);
+    video.pixel_cycle(1'b0, 1'b0, 1'b0, 24'h000000);
+    expect_irq_status(8'h1 << PIXELS_DROPPED, 8'h1 << PIXELS_DROPPED,
+                      "a pixel in the period of a VSYNC rise");
+
+    functional_period_ns = period_ns;
+    switch_clock(40.0);
+    @(negedge core_clk);
+    #(0.1 * period_ns);
+    test_mode = 1'b1;
+    #(0.1 * period_ns);
+    rst_n = 1'b0;
+    #(0.1 * period_ns);
+    rst_n = 1'b1;
+    cycles(20);
+    @(negedge core_clk);
+    #(0.1 * period_ns);
+    test_mode = 1'b0;
+    switch_clock(functional_period_ns);
+    cycles(20);
+    read_register(FRAMES, data);
+    check(data[15:0] == 16'd0,
+          $sformatf("FRAMES received %0d after rst_n in test mode with no VSYNC rise after it",
+                    data[15:0]));
   endtask
 
   // ---------------------------------------------------------------------
@@ -1943,6 +2032,9 @@
              rx.segment_lit[segment[0]], rx.segment_lit[segment[1]]);
   endtask
 
+  localparam logic [31:0] SHIFT_TABLE_ADDR = 32'h0000_0240;
+  localparam logic [31:0] SHIFT_TABLE_WORD = 32'hA5C3_3C5A;
+
   task automatic run_mbist();
     logic [12:0] value;
     logic [31:0] data;
@@ -1952,9 +2044,33 @@
     watchdog_us = 4000.0;
     load_case("track");
     power_on_reset();
+
+    // The macros are disabled while scan_en is high, so a table write sent
+    // during the shift must not reach blue's table. Test mode opens the clock
+    // gate of TABLE_ADDR, which then takes the SPI shift register at every
+    // edge where there are no chains. So the word sent carries the same
+    // address in bits 9:0, and bit 10 clear keeps the address one bit before
+    // it off emitter 3. MISO is not checked, because its register shifts with
+    // the chains.
     step = "scan chains";
-    find_chains();
+    write_register(TABLE_ADDR, SHIFT_TABLE_ADDR);
+    write_register(TABLE_DATA, SHIFT_TABLE_WORD);
+    fork
+      find_chains();
+      begin
+        wait (scan_en);
+        spi.half_ns = 200.0;
+        spi.check_miso = 1'b0;
+        write_register(TABLE_DATA, {SHIFT_TABLE_WORD[31:11], 1'b0, SHIFT_TABLE_ADDR[9:0]});
+        spi.check_miso = 1'b1;
+        spi.half_ns = 50.0;
+        check(scan_en, "the table write during the shift ended after scan_en fell");
+      end
+    join
     power_on_reset();
+    write_register(TABLE_ADDR, SHIFT_TABLE_ADDR);
+    expect_register(TABLE_DATA, 32'hFFFFFFFF, SHIFT_TABLE_WORD,
+                    "blue table word 64 after a table write during a scan shift");
 
     // Clearing BIST_CTRL.run stops a run
     step = "MBIST stopped by BIST_CTRL";
@@ -2081,6 +2197,11 @@
     // The start cleared done and the fail flags of the faulted run
     bist_status(value);
     check(value == 13'b01, $sformatf("BIST_STATUS %04h while the run after a complete one runs", value));
+
+    // BIST_CTRL changes only in Update-DR, so neither the instruction change
+    // after the BIST_STATUS scan nor a write of run = 1 may stop or restart
+    // the run. A restart would show in the run length below.
+    bist_run(1'b1);
     expect_register(STATUS, (32'h1 << MBIST_BUSY) | (32'h1 << STATUS_TABLES) | (32'h1 << LAG_VALID),
                     32'h1 << MBIST_BUSY, "STATUS while MBIST runs");
     expect_register(CTRL, 32'h1 << TABLES_LOADED, 32'h0, "CTRL.tables_loaded while MBIST runs");
@@ -2465,6 +2586,30 @@
     video.front_porch = 6;
     video.vblank_lines = 1;
     @(video.line_started);
+
+    // Video reset request across test mode
+    // The write side follows rst_n in test mode, so it cannot acknowledge a
+    // request, which is then held after the bit is cleared. When test_mode
+    // falls the held request resets the video domain, and with vid_pclk
+    // stopped the read side stays in reset. The video stops at the end of its
+    // line, so that no frame error moves the lost-frame count.
+    step = "video reset request across test mode";
+    video.running = 1'b0;
+    read_register(FRAMES, frames_before);
+    write_register(CTRL, 32'h1 << VIDEO_RESET);
+    expect_register(STATUS, 32'h1 << VIDEO_IN_RESET, 32'h0,
+                    "STATUS.video_in_reset in test mode with CTRL.video_reset set");
+    write_register(CTRL, 32'h0);
+    cycles(10);
+    test_mode = 1'b0;
+    expect_register(STATUS, 32'h1 << VIDEO_IN_RESET, 32'h1 << VIDEO_IN_RESET,
+                    "STATUS.video_in_reset after test mode, with vid_pclk stopped and a request held");
+    read_register(FRAMES, data);
+    check(data[31:16] - frames_before[31:16] == 16'd1,
+          $sformatf("FRAMES lost went from %0d to %0d over a request held across test mode",
+                    frames_before[31:16], data[31:16]));
+    video.running = 1'b1;
+    @(video.frame_started);
 
     // Back to functional mode, with rst_n released in the middle of a frame
     step = "rst_n back in functional mode";

@@ -15,6 +15,7 @@ module spi_master (
   real      half_ns;
   real      core_period_ns;
   bit       watch;
+  bit       check_miso;
   bit       late_seen;
   semaphore port;
   int       errors;
@@ -40,6 +41,7 @@ module spi_master (
     half_ns = 50.0;
     core_period_ns = 8.474;
     watch = 1'b0;
+    check_miso = 1'b1;
     late_seen = 1'b0;
     port = new(1);
     errors = 0;
@@ -156,16 +158,16 @@ module spi_master (
       end
 
       checks += 2;
-      if (undriven_seen)
+      if (undriven_seen && check_miso)
         fail($sformatf("spi_miso not driven with spi_cs_n low (address 0x%02h)", request_address));
-      if (late_seen)
+      if (late_seen && check_miso)
         fail($sformatf("spi_miso changed later than 4 core cycles after spi_sclk fell (address 0x%02h)",
                        request_address));
 
       #(half_ns);
       cs_n = 1'b1;
       #(half_ns);
-      if (watch)
+      if (watch && check_miso)
         check_released("after a transaction");
       #(half_ns);
       pending = 1'b0;
