@@ -295,3 +295,23 @@ stated.
      - 0 (sign-off ``drc``); ``routing`` and ``lvs`` pass
      - 1,343,581 with macros (557,356 standard cells)
      - :doc:`mutant_draws_signoff`
+   * - run P: ``make signoff`` of fbbf907 in a clean clone on a replaced machine, 8 threads
+     - signed-off GDS (OPEN on ``electrical`` only, 27 passed), every own check passed
+     - 35,554 (sign-off's placed cells)
+     - +0.375 (sign-off)
+     - 0.00
+     - +0.055 (fast)
+     - 0
+     - 0 (sign-off ``drc``); ``routing`` and ``lvs`` pass
+     - 1,343,581 with macros (557,356 standard cells)
+     - :doc:`new_machine_signoff`
+   * - run Q: function checks of 1341e2a on run P's ``base_kit2``, bench with the steps of the sixth to eighth mutant draws
+     - sign-off's function checks only
+     - 35,554 (unchanged)
+     - not timed (function only)
+     -
+     -
+     -
+     -
+     -
+     - :doc:`new_machine_signoff`
