@@ -879,7 +879,10 @@ at 98.9% of lines and 98.8% of branches. The steps lengthen ``video`` from
 589,321 to 762,308 core cycles, ``mbist`` from 396,382 to 398,342,
 ``testmode`` from 78,071 to 80,602 and ``vreset`` from 151,789 to 153,368.
 The twelve runs took 45 to 54 s together in these draws, against the 40 s
-that the command advises.
+that the command advises. With all five steps, the bench, coverage and the
+default draw passed again on run P's database, and all 24 ``gatesim`` items
+passed on its synthesized and final netlists (run Q,
+runs/new_machine_signoff.rst).
 
 Netlist simulations
 -------------------
