@@ -540,6 +540,12 @@ The state takes the code that was sent, so a blanked sample cools the model
 exactly as it cools the laser. ``THERMAL_TAUS`` is 1 (see Sizing). A shift of
 0 makes the state follow the last code.
 
+``rst_n`` clears every state, also as a pulse between two ``core_clk`` edges
+in test mode. A blanked sample's update leaves a state of 0 at 0 under any
+shift, so states that a reset in test mode cleared are still 0 when test mode
+ends if the laser stayed off, even where SPI traffic in test mode has changed
+the ``THERMAL`` registers (see Test).
+
 Drive output
 ============
 

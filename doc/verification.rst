@@ -47,7 +47,9 @@ probe, so a pad that drives when it should not fails. Every run ends with
    * - ``thermal``
      - slow lock and backward sweeps blanked; exact codes show the thermal
        state took the codes sent; then the instant at which a ``THERMAL``
-       write takes effect for each emitter
+       write takes effect for each emitter; then ``rst_n`` in test mode with
+       lit samples in flight, and after a new lock lit codes that show
+       thermal states of 0
      - SR3
    * - ``video``
      - short and long lines, wrong frame height, video that stops for more
@@ -815,7 +817,7 @@ the RTL and ran all twelve runs, and all passed:
   a pulse of ``rst_n`` in test mode it can write a pixel and a one-pixel line
   marker, which the writer drops while it waits for a frame marker.
 
-One survivor remains without a step, and it changes the pins:
+One survivor changes the pins and was left without a step at first:
 
 * ``difference_low_q`` of the thermal update without reset (seed 8,
   mutant 28). After a pulse of ``rst_n`` in test mode it adds the low part of
@@ -826,8 +828,8 @@ One survivor remains without a step, and it changes the pins:
   clock gates, and the stale state then stays. In a trial, with the
   ``THERMAL`` registers written with shift 20 after test mode, the states
   were 1C317F5A, 13C7D933 and 13C7D9B7 in place of 0, a correction of about
-  56 codes once lit. A step that catches it needs a new lock and lit video
-  after the pulse, several thousand core cycles, and has not been written.
+  56 codes once lit. A step needs a new lock and lit video after the pulse;
+  it was written later (`Thermal states after a reset in test mode`_).
 
 With the five steps every draw passes, the eighth with mutants 1, 5 and 28
 left:
@@ -883,6 +885,63 @@ that the command advises. With all five steps, the bench, coverage and the
 default draw passed again on run P's database, and all 24 ``gatesim`` items
 passed on its synthesized and final netlists (run Q,
 runs/new_machine_signoff.rst).
+
+Thermal states after a reset in test mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+:doc:`spec` (Thermal model) now states what the design already did: a
+reset in test mode clears the thermal states, and with the laser off they
+stay 0 until test mode ends, whatever SPI traffic in test mode leaves in
+the ``THERMAL`` registers. The ``thermal`` run checks it after the write
+timing step:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Run
+     - Step
+     - Mutant caught
+   * - ``thermal``
+     - ``THERMAL[e][0]`` is set to shift 20 and coefficient 0xFFFF, so the
+       states pick up low bits, and once a run of lit samples is at the pins
+       the clock goes to 25 MHz and ``rst_n`` is pulsed in test mode between
+       two ``core_clk`` edges. An SPI write of ``THERMAL`` follows in test
+       mode, with every drive sample checked dark. After test mode the
+       ``THERMAL`` registers are written first, with the same value, then
+       the case's other registers and the tables; a two-line frame and a
+       new window follow, and tracking locks again. From states of 0 an
+       update adds at most 4092, so over the first 32 lit samples the
+       state's top half is at most 1 and the correction is 0: each of them
+       must carry the uncorrected code of table word 255 for every emitter.
+     - ``difference_low_q`` without reset (seed 8, mutant 28); the first lit
+       sample read 1023, 1023 and 531 where 399, 401 and 400 were expected
+
+With the mutant applied to the bench's design (the seed 8 draw's mutated
+netlist, ``+signoff_mutant=28``), ``thermal`` failed with those codes; with
+no mutant selected it passed. ``signoff run --only design,bench,mutants``
+on the bench with the step then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules
+     - Control logic
+     - Survivors
+   * - default
+     - 28 of 30
+     - 18 of 20
+     - 4, 30, control 90 and 98, as before
+   * - ``--seed 8``
+     - 28 of 30
+     - 20 of 20
+     - 1 and 5, argued above
+
+The two draws ran side by side at ``-j 3``, beside a ``make drc-extra`` run
+at 12 threads on 15 cores. The step lengthens ``thermal`` from 87,654 to
+161,412 core cycles, and the twelve runs took 59 and 61 s together in these
+two draws.
 
 Netlist simulations
 -------------------

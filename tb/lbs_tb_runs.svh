@@ -261,6 +261,7 @@
     wait_sample(sample_total - 1);
     end_window(sample_total - 1, 1'b1);
     thermal_write_timing();
+    thermal_states_after_test_reset();
     required_checks = sample_total + 20;
   endtask
 
@@ -425,6 +426,124 @@
     check(moved[0] < 0 || moved[1] == (moved[0] + 1) % 3,
           $sformatf("emitter %0d moved first and emitter %0d next, not in the order red, green, blue",
                     moved[0], moved[1]));
+  endtask
+
+  // rst_n clears the thermal states, also as a pulse between two core_clk
+  // edges in test mode. While the laser is off every update takes the blanked
+  // code 0, and a state of 0 stays 0 under any shift, so the states are still
+  // 0 when test mode ends, whatever SPI traffic in test mode left in THERMAL.
+  // The step pulses rst_n with lit samples in flight and states whose low bits
+  // are set, writes THERMAL in test mode, and lights the laser again with
+  // RELIGHT_THERMAL written before any other register. From a state of 0 an
+  // update adds at most (1023 << 22) >> 20 = 4092, so over the first
+  // RELIGHT_SAMPLES lit samples the state stays below 2^17, its top half is at
+  // most 1 and the correction (top half * 0xFFFF) >> 16 is 0: each of those
+  // samples has the uncorrected code of table word 255 for every emitter.
+  localparam logic [31:0] RELIGHT_THERMAL = 32'h0014FFFF;
+  localparam int          RELIGHT_SAMPLES = 32;
+
+  task automatic thermal_states_after_test_reset();
+    real         functional_period_ns;
+    logic [32:0] word;
+    logic [7:0]  address;
+    int          code [0:2];
+    int          lit;
+    int          index;
+    int          observed;
+    longint      deadline;
+
+    step = "thermal states after rst_n in test mode";
+    for (int e = 0; e < 3; e++)
+      for (int j = 0; j < thermal_taus; j++)
+        write_register(THERMAL + 7'(4 * e + j), RELIGHT_THERMAL);
+
+    // A run of lit samples at the pins, well after the write
+    cycles(3000);
+    deadline = core_edge + 60000;
+    lit = 0;
+    index = rx.last_index;
+    while (lit < 8 && core_edge < deadline) begin
+      wait (rx.last_index > index || core_edge >= deadline);
+      index = rx.last_index;
+      lit = rx.captured[index][30] ? lit + 1 : 0;
+    end
+    if (lit < 8) begin
+      fail("no run of lit samples before the reset in test mode");
+      return;
+    end
+
+    rx.checking = 1'b0;
+    functional_period_ns = period_ns;
+    switch_clock(40.0);
+    @(posedge core_clk);
+    #(0.2 * period_ns);
+    check(drv_laser_en == 1'b1, "the laser was off before the reset in test mode");
+    test_mode = 1'b1;
+    #(0.1 * period_ns);
+    rst_n = 1'b0;
+    #(0.1 * period_ns);
+    rst_n = 1'b1;
+    rx.have_rise = 1'b0;
+    rx.all_dark = 1'b1;
+    rx.checking = 1'b1;
+    write_register(THERMAL, RELIGHT_THERMAL);
+    cycles(3);
+    #(0.2 * period_ns);
+    test_mode = 1'b0;
+    rx.checking = 1'b0;
+    switch_clock(functional_period_ns);
+    cycles(6);
+    rx.have_rise = 1'b0;
+    rx.checking = 1'b1;
+
+    // THERMAL first, then the case's other settings, the tables and tracking
+    for (int e = 0; e < 3; e++)
+      for (int j = 0; j < thermal_taus; j++)
+        write_register(THERMAL + 7'(4 * e + j), RELIGHT_THERMAL);
+    for (int i = 0; i < write_total - 1; i++) begin
+      address = writes[i][39:32];
+      if (address < 8'(THERMAL) || address >= 8'(THERMAL) + 12) begin
+        write_register(address[6:0], writes[i][31:0]);
+        if (address == 8'(PIC_SIZE))
+          write_height(video.current_frame_lines);
+      end
+    end
+    write_register(IRQ_STATUS, 32'hFF);
+    load_tables();
+    for (int e = 0; e < 3; e++) begin
+      word = (e == 0) ? table_red[255] : (e == 1) ? table_green[255] : table_blue[255];
+      code[e] = thermal_code(int'(word[15:0]), 0, 0);
+    end
+    // The frame in flight is a window long. As after power-on, a frame of two
+    // lines comes first, whose end marker is the first that sets lag_valid.
+    // The case's model holds other thermal settings.
+    video.frame_lines = 2;
+    end_frame_soon();
+    @(video.frame_started);
+    video.frame_lines = window_lines();
+    @(video.frame_started);
+    wait (video.line_in_frame >= 3);
+    rx.add_segment(core_edge, NEVER, IGNORE);
+    start_tracking(case_ctrl);
+
+    lit = 0;
+    index = 0;
+    deadline = core_edge + 3 * longint'(sample_total);
+    while (lit < RELIGHT_SAMPLES && index < sample_total && core_edge < deadline) begin
+      wait (rx.last_index >= index || core_edge >= deadline);
+      if (rx.last_index >= index && rx.captured_valid[index] && rx.captured[index][30]) begin
+        for (int e = 0; e < 3; e++) begin
+          observed = emitter_code(rx.captured[index], e);
+          check(observed == code[e],
+                $sformatf("emitter %0d code %0d in lit sample %0d after rst_n in test mode, expected %0d from thermal states of 0",
+                          e, observed, index, code[e]));
+        end
+        lit++;
+      end
+      index++;
+    end
+    check(lit == RELIGHT_SAMPLES,
+          $sformatf("%0d lit samples after rst_n in test mode, %0d needed", lit, RELIGHT_SAMPLES));
   endtask
 
   // ---------------------------------------------------------------------

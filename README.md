@@ -26,7 +26,7 @@ in 5 hours 3 minutes beside other work. It ended with 27 checks passed and
 `electrical` open, every own check passed, and every figure equal to that
 of run M, the same command on commit 32312e5 on the machine before
 (runs/clean_signoff.rst). Since fbbf907 only the bench, its specification
-rules and the documents changed: six more steps from three more mutant
+rules and the documents changed: seven more steps from three more mutant
 draws, and all eight draws pass (doc/verification.rst). Run Q ran the
 function checks of commit 1341e2a (bench, coverage, gate-level simulation
 on both netlists and mutants) on run P's database, and all passed.
@@ -66,8 +66,8 @@ checks on it:
   simulation of every run on the synthesized and the final netlist,
   coverage (98.9% of lines, 98.8% of branches), mutants (28 of 30 in all
   and 18 of 20 in control logic in the default draw, and every one of eight
-  draws above the bars; doc/verification.rst argues each survivor but one,
-  listed below).
+  draws above the bars; doc/verification.rst argues each survivor that no
+  step catches).
 - Logic: size, structure, equivalence of the final netlist with the
   synthesized one and with the RTL, clock-domain crossings.
 - Layout: placement, macros, grid, routing, antennas, power and IR drop,
@@ -89,12 +89,6 @@ Open, with a row in signoff/pending:
   SPI bus need. The specification gives the 10 pF load only for the drive
   port. Every slew, capacitance and fanout limit of the core is met.
 
-Open weakness, without a row in signoff/pending since the mutant check
-passes: the thermal update's `difference_low_q` without reset (eighth draw,
-mutant 28) changes the laser codes after a reset pulse in test mode followed
-by SPI traffic in test mode, and no bench step catches it yet
-(doc/verification.rst, Seventh and eighth draws).
-
 Not run by `make signoff`: `make drc-extra` (sign-off's DRC with the kit's
 extra rule groups, which a release run leaves out above 10,000 cells). It
 passed with no marker on run M's shapes (runs/drc_extra_rules.rst). It was
@@ -112,7 +106,7 @@ passed. Each record gives the cause, the fix and the figures.
 | The hand-off Liberty models counted the board driver into every input arc | `make handoff` writes each model without it | runs/handoff_liberty.rst |
 | The own clock-trunk check passed a pad stub shorted to the pad's obstruction, and earlier a trunk net open at one sink | the check also reads the cells' pins and obstructions and counts each net's pieces | runs/clock_leaves.rst, runs/routed_balance.rst |
 | check_antennas and the kit's antenna deck passed two gates at 200.2 and 222.4 against a ratio of 200 | the own check `antenna-strict` and a diode margin in the flow | runs/strict_antenna.rst, runs/antenna_margin.rst |
-| Mutant draws with other seeds left survivors that a bench step could catch; the fifth draw caught 24 of 30 and the eighth 23 of 30, below the bar of 85% | nineteen bench steps, several for rules that the specification now states (among them `TABLE_DATA` after a reset, `rst_n` during a video reset, a start of MBIST clearing `done`, a pixel dropped at a `vid_vsync` rise, a video reset request held across test mode); the fifth draw now catches 28 of 30 and the eighth 27 of 30 | doc/verification.rst |
+| Mutant draws with other seeds left survivors that a bench step could catch; the fifth draw caught 24 of 30 and the eighth 23 of 30, below the bar of 85% | twenty bench steps, several for rules that the specification now states (among them `TABLE_DATA` after a reset, `rst_n` during a video reset, a start of MBIST clearing `done`, a pixel dropped at a `vid_vsync` rise, a video reset request held across test mode, thermal states of 0 after a reset in test mode); the fifth draw now catches 28 of 30 and the eighth 28 of 30 | doc/verification.rst |
 
 ## RTL freeze
 
