@@ -126,6 +126,25 @@ starting states, among them the second MBIST run with faults, whose scan
 windows shift the real chains there. The twelve RTL runs took 58 s
 together, beside run P's own checks.
 
-Not done: a full sign-off run of 1341e2a (only the bench and the tests
-changed after fbbf907, so the layout checks have the same inputs), and the
-kit's extra DRC rule groups on run P's GDS.
+Bench of commit 75debbf on this database
+========================================
+
+Commit 75debbf added the step for the thermal states after a reset in test
+mode to ``thermal``. Run R ran the same function checks of that commit on
+run P's ``base_kit2``, at ``-j 6`` beside two mutant draws and a DRC run::
+
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  bench        17 of 17 items passed, 140 s
+    PASS  coverage     3 of 3 items passed, 149 s
+    PASS  gatesim      24 of 24 items passed, 655 s
+    PASS  mutants      2 of 2 items passed, 1037 s
+    SIGNOFF PARTIAL lbs_chip (not signed off): 5 passed; not applicable: lock
+
+Coverage stayed at 1304 of 1319 lines (98.9%) and 590 of 597 branches
+(98.8%), and the default draw at 28 of 30 and 18 of 20 with survivors 4,
+30, and control mutants 90 and 98, as before. The new step passes on the
+synthesized and the final netlist. The twelve RTL runs took 56 s together.
+
+Not done: a full sign-off run of 1341e2a or 75debbf (only the bench and the
+tests changed after fbbf907, so the layout checks have the same inputs), and
+the kit's extra DRC rule groups on run P's GDS.

@@ -315,3 +315,13 @@ stated.
      -
      -
      - :doc:`new_machine_signoff`
+   * - run R: function checks of 75debbf on run P's ``base_kit2``, bench with the step for the thermal states after a reset in test mode
+     - sign-off's function checks only
+     - 35,554 (unchanged)
+     - not timed (function only)
+     -
+     -
+     -
+     -
+     -
+     - :doc:`new_machine_signoff`

@@ -29,7 +29,8 @@ of run M, the same command on commit 32312e5 on the machine before
 rules and the documents changed: seven more steps from three more mutant
 draws, and all eight draws pass (doc/verification.rst). Run Q ran the
 function checks of commit 1341e2a (bench, coverage, gate-level simulation
-on both netlists and mutants) on run P's database, and all passed.
+on both netlists and mutants) on run P's database, and run R those of
+commit 75debbf, and all passed.
 runs/runs.rst lists every run.
 
 ## Targets and results
