@@ -305,7 +305,7 @@ layer-rc:
 # when an earlier check fails; the summary lists the failures.
 SIGNOFF_FULL_OUT = build/signoff/lbs_chip
 SIGNOFF_CHECKS_BESIDE = scan-shift-sim mbist-netlist-sim reset-x-sim clock-trunk floorplan-check antenna-strict
-SIGNOFF_CHECKS_AFTER = em-supply clock-figures
+SIGNOFF_CHECKS_AFTER = em-supply clock-figures mbist-start-timing
 SIGNOFF_CHECKS = $(SIGNOFF_CHECKS_BESIDE) $(SIGNOFF_CHECKS_AFTER)
 
 .PHONY: signoff signoff-run signoff-checks signoff-checks-beside signoff-checks-after

@@ -622,7 +622,11 @@ and like the update stage of any test data register, ``run`` changes only in
 Update-DR with ``BIST_CTRL`` selected and in Test-Logic-Reset. A complete run leaves every macro holding all-zero words,
 since the last element reads zeros, so the tables must be loaded again after
 it. While it runs the functional side sees no macro, clears
-``CTRL.tables_loaded`` and ``STATUS.lag_valid``, and blanks the laser. Clearing
+``CTRL.tables_loaded`` and ``STATUS.lag_valid``, and blanks the laser. The
+start blanks every sample whose lag check comes after it. A sample that
+passed its lag check before the start is still shown, with the codes of its
+own table words, because the engines take the macros only after such samples
+have read them. Clearing
 ``BIST_CTRL.run`` (or a Test-Logic-Reset) stops it; its flags keep their
 values until the next start. Each macro has a sticky fail flag. ``done`` is
 set when a run completes, and a start clears ``done`` and every fail flag, so

@@ -2158,6 +2158,9 @@
     logic [12:0] value;
     logic [31:0] data;
     longint      start_edge;
+    longint      phase_edge;
+    int          in_flight_lit;
+    int          start_moves;
     real         length;
 
     watchdog_us = 4000.0;
@@ -2297,6 +2300,13 @@
       stop_on_bad_case("no lit sample");
     wait_sample(first_lit + 500);
     step = "MBIST";
+
+    // Run-Test/Idle moves ahead of the start shift it by whole tck periods
+    // (+mbist_start_moves=K), for the sweep of make mbist-start-timing
+    if (!$value$plusargs("mbist_start_moves=%d", start_moves))
+      start_moves = 0;
+    repeat (start_moves)
+      jtag.move(1'b0);
     select_instruction(IR_BIST_CTRL);
     fork
       begin
@@ -2312,6 +2322,22 @@
       end
     join
     cycles(2000);
+
+    // Samples in flight at the start. The tck synchronizer decides which of
+    // them the start blanks, but a lit one must still carry the codes of its
+    // own table words, so it must match the model exactly.
+    in_flight_lit = 0;
+    for (int i = 0; i <= rx.last_index; i++) begin
+      phase_edge = rx.capture_edge[i] - rx.FIRST_HALF_EDGE;
+      if (rx.captured_valid[i] && rx.captured[i][30] && phase_edge >= start_edge - 30 &&
+          phase_edge < start_edge + 60) begin
+        in_flight_lit++;
+        check(rx.captured[i] == rx.expected[i],
+              $sformatf("sample %0d lit at the MBIST start: got %08h, expected %08h", i,
+                        rx.captured[i], rx.expected[i]));
+      end
+    end
+    check(in_flight_lit > 0, "no lit sample in flight at the MBIST start");
 
     // The start cleared done and the fail flags of the faulted run
     bist_status(value);

@@ -4,7 +4,7 @@ NETLIST ?= $(or $(FLOW_RESULTS),build/flow/results/ihp-sg13g2/lbs_chip/base)/6_f
 NETSIM = build/netsim
 SCAN_SMALL = tests/cases/scan_chains_small.v
 
-.PHONY: reset-x-sim mbist-netlist-sim scan-shift-sim netsim-cases
+.PHONY: reset-x-sim mbist-netlist-sim scan-shift-sim netsim-cases mbist-start-timing
 
 reset-x-sim:
 	tests/sim/reset_x.sh $(NETLIST) $(NETSIM)/reset_x
@@ -30,3 +30,10 @@ netsim-cases:
 	for case in tests/cases/mbist_*.sed; do \
 	  tests/sim/run_case.sh tests/sim/mbist_netlist.sh $(NETLIST) $$case $(NETSIM)/cases/$$(basename $$case .sed) || exit 1; \
 	done
+
+# The bench's mbist run with the MBIST start moved by 0 to 7 tck periods, on
+# the RTL bench that the sign-off run built
+MBIST_START_BENCH ?= $(or $(SIGNOFF_FULL_OUT),build/signoff/lbs_chip)/bench/obj/bench
+
+mbist-start-timing:
+	tests/sim/mbist_start_timing.sh $(MBIST_START_BENCH) $(NETSIM)/mbist_start

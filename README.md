@@ -15,7 +15,9 @@ sends the codes as 15-bit double data rate with a forwarded clock. The chip,
 The chip is routed, filled and sealed, but it is **not signed off**. Its
 full sign-off run in every mode and corner ends with **SIGNOFF OPEN**, and
 the only open check is `electrical`, on the two tri-state pads (see Open
-below). Every one of the project's own checks passes. The RTL is frozen,
+below). Every one of the project's own checks passes but the new
+`mbist-start-timing`, which found a design miss at the start of MBIST (see
+Open below). The RTL is frozen,
 with the outline derived in doc/spec.rst (Floorplan).
 
 The figures below come from the database `base_kit2` of run P, with
@@ -89,6 +91,14 @@ Open, with a row in signoff/pending:
   push-pull pad would break the bus release that IEEE 1149.1 and a shared
   SPI bus need. The specification gives the 10 pF load only for the drive
   port. Every slew, capacitance and fanout limit of the core is met.
+- `mbist_start_timing` (own check `make mbist-start-timing`, run by `make
+  signoff` after the sign-off run): the bench's `mbist` run with its MBIST
+  start moved by 0 to 7 `tck` periods fails at 3, 4 and 6. There the last
+  lit sample before the start reaches the pins with a stale red code (394 in
+  place of 382 at 3 periods), because table r's BIST enable can come on the
+  edge of that sample's red read. The MBIST controller's two lead cycles are
+  one too few. The fix is an RTL change to `mbist`, which needs a new layout
+  and sign-off run. The bench's own start timing passes.
 
 Not run by `make signoff`: `make drc-extra` (sign-off's DRC with the kit's
 extra rule groups, which a release run leaves out above 10,000 cells). It
