@@ -240,6 +240,8 @@ writes. RW1C bits are cleared by writing 1.
 
 ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. A status
 event in the same cycle as a write of 1 to its bit leaves the bit set.
+``IRQ_STATUS`` is not a configuration register: flags raised in test mode
+stay set after it until they are cleared or ``rst_n`` is asserted.
 
 Shared resources and ordering
 =============================
@@ -261,6 +263,11 @@ Shared resources and ordering
      - the frame is dropped, counted as lost, and the laser is blanked through
        ``lag_valid``; writing resumes at the first frame marker after the read
        side leaves reset
+   * - ``video_reset``, or the end of test mode with a request held, against
+       an entry still crossing the video FIFO
+     - the entry is taken or dropped with its frame. The request takes effect
+       a few core cycles after the last bit of its write, and the FIFO crosses
+       from ``vid_pclk``, so the cycle is not fixed at the pins
    * - MBIST against functional access
      - MBIST owns every macro while it runs: samples are blanked, pixel writes
        and SPI table accesses are dropped (a table read returns 0)

@@ -223,7 +223,9 @@ period. Sync and enable inputs are active high.
 
 * A frame starts at the rising edge of ``vid_vsync``. The capture unit then
   writes a frame marker whose payload is the number of ``vid_hsync`` pulses
-  (rising edges) in the frame before, saturating at 2047. The FIFO takes one
+  (rising edges) in the frame before, saturating at 2047. A pulse belongs to
+  the frame in which it rises, also when ``vid_hsync`` is still high at the
+  rise of ``vid_vsync``. The FIFO takes one
   entry a ``vid_pclk`` period, so when ``vid_vsync`` rises in a period with
   ``vid_de`` high, the frame marker takes that period's entry and the pixel
   is dropped.
@@ -373,7 +375,9 @@ Lock detect::
     else:                                 good = good + 1
 
 A lost lock (locked falling), an acquired lock (locked rising) and a low
-amplitude (amp_ok falling) each set their interrupt flag.
+amplitude (amp_ok falling) each set their interrupt flag. ``LOCK.count`` can
+be written while locked: the lock then holds, and ``good`` counts on from its
+value until it equals the new count.
 
 Scan-path mapper
 ================
@@ -673,7 +677,9 @@ Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, transparent in test
 mode. Every gated register then loads at each edge, so the configuration
 registers and the estimator state hold no specified value after test mode,
 and the host must write them again and restart tracking before the laser is
-used. The macros are disabled while ``scan_en`` is high, so a shift keeps
+used. The thermal states are gated too. After test mode they hold a
+specified value only when ``rst_n`` was asserted in test mode and the laser
+stayed off after it (see Thermal model). The macros are disabled while ``scan_en`` is high, so a shift keeps
 every table and line-buffer word, whatever comes on the SPI pins meanwhile.
 The tester changes
 its inputs from 5 ns to 10 ns after each rising edge of ``core_clk`` and

@@ -122,6 +122,7 @@
     end_window(sample_total - 1, 1'b1);
     estimator_limits();
     estimator_first_sample();
+    narrow_angle_window();
     required_checks = sample_total + 20;
   endtask
 
@@ -165,6 +166,15 @@
       read_register(FREQ, data);
       check(data < 32'h10000000 && data > 32'h10000000 - 32'd8192,
             $sformatf("FREQ %08h with Q held negative, FREQ_NOM 10000000", data));
+
+      // LOCK.count raised while locked
+      // good then counts on towards the new count, and the lock holds
+      if (thresh == 4095) begin
+        write_register(LOCK, {8'h0, 8'd200, 4'h0, 12'd4095});
+        cycles(200);
+        expect_register(STATUS, 32'h1, 32'h1, "STATUS.locked after LOCK.count was raised while locked");
+        expect_irq_status(8'h81, 8'h00, "lock acquired or lost after LOCK.count was raised while locked");
+      end
       write_register(CTRL, 32'h0);
     end
   endtask
@@ -200,6 +210,144 @@
       expect_register(STATUS, 32'h3, 32'h0, "locked and amp_ok with the sensor at mid-scale");
       write_register(CTRL, 32'h0);
     end
+  endtask
+
+  // Sine of a phase, from the rotation-mode CORDIC of the mapper
+  function automatic int mapper_sine(input logic [31:0] phase);
+    int x;
+    int y;
+    int z;
+    int x_next;
+    int angle;
+    x = 19896;
+    y = 0;
+    z = int'(phase[29:0]);
+    for (int i = 0; i < 16; i++) begin
+      angle = int'($floor(4294967296.0 * $atan(2.0 ** (-i)) / (2.0 * 3.14159265358979) + 0.5));
+      if (z >= 0) begin
+        x_next = x - (y >>> i);
+        y = y + (x >>> i);
+        z = z - angle;
+      end
+      else begin
+        x_next = x + (y >>> i);
+        y = y - (x >>> i);
+        z = z + angle;
+      end
+      x = x_next;
+    end
+    case (phase[31:30])
+      2'd0: return y;
+      2'd1: return x;
+      2'd2: return -y;
+      default: return -x;
+    endcase
+  endfunction
+
+  // Drive codes of a sample at a column, where every line has the same
+  // pixels, with no thermal correction
+  function automatic logic [29:0] column_codes(input int column_q6);
+    int          column;
+    int          fraction;
+    int          left;
+    int          right;
+    int          level;
+    logic [32:0] word;
+    longint      total;
+    logic [29:0] codes;
+    column = column_q6 >>> 6;
+    fraction = column_q6 & 63;
+    for (int e = 0; e < 3; e++) begin
+      left = int'((row[column] >> (16 - 8 * e)) & 32'hFF);
+      right = int'((row[column + 1] >> (16 - 8 * e)) & 32'hFF);
+      level = ((left * (64 - fraction) + right * fraction) * 64 + 128) >> 8;
+      word = (e == 0) ? table_red[level >> 4] : (e == 1) ? table_green[level >> 4] :
+             table_blue[level >> 4];
+      total = (longint'(word[15:0]) + ((longint'(word[31:16]) * longint'(level % 16)) >> 4) + 32) >> 6;
+      codes[29 - 10 * e -: 10] = (total > 1023) ? 10'd1023 : 10'(total);
+    end
+    return codes;
+  endfunction
+
+  // Columns at exact phases. With FREQ_NOM at three eighths of a turn a cycle
+  // every sensor sample sits at a quarter turn, where the cosine is 0, so Q
+  // stays 0, the frequency stays at FREQ_NOM and sample s takes the phase
+  // ((s + 1) mod 8) * 2^29 + LEAD_OFFSET. The sensor is kept 1024 steps above
+  // dc >> 12, which with dc_shift 15 and lpf_shift 0 holds the amplitude at
+  // 2047 from sample 0. The lead offset puts every even phase where the
+  // residual angle of the last CORDIC iterations comes within two units of
+  // zero, so their directions rest on the lowest bits of the angle, and a
+  // wrong turn moves the column by a few 64ths.
+  localparam logic [31:0] NARROW_LEAD = 32'd494964934;
+  localparam int          NARROW_SAMPLES = 400;
+
+  task automatic narrow_angle_window();
+    longint      dc;
+    int          sensor;
+    int          amplitude;
+    int          column_q6;
+    int          lit;
+    int          lit_narrow;
+    logic [31:0] phase;
+    logic [31:0] value;
+
+    step = "columns at exact phases";
+    for (int i = 0; i < 12; i++)
+      if (thermal_written[i])
+        write_register(THERMAL + 7'(i), 32'h0);
+    write_register(FREQ_NOM, 32'h60000000);
+    write_register(LOOP, 32'h0010020F);
+    write_register(LOCK, 32'h000000A0);
+    write_register(AMP_FLOOR, 32'd256);
+    write_register(LEAD_OFFSET, NARROW_LEAD);
+    write_register(COL_MAP, {16'd16384, 16'd20448});
+    dc = longint'(2048) << 12;
+    for (int k = 0; k < 1024; k++) begin
+      sensor = int'(dc >> 12) + 1024;
+      adc.samples[k] = 16'(sensor);
+      dc = (dc + (((longint'(sensor) << 12) - dc) >>> 15)) & 64'hFFFFFF;
+    end
+    adc.sample_count = 1024;
+    amplitude = (1024 * 2047) >> 10;
+
+    // The window must fall between the rows' entry and exit
+    wait (video.line_in_frame >= 3 && video.line_in_frame < video.current_frame_lines);
+    rx.open_window(NARROW_SAMPLES);
+    adc.arm();
+    t0_armed = 1'b1;
+    t0_edge = -1;
+    write_register(CTRL, (32'h1 << DISPLAY_EN) | (32'h1 << TRACK_EN) | (32'h1 << TABLES_LOADED) |
+                         (32'h1 << BIDIR));
+    for (int i = 0; i < 40 && t0_edge < 0; i++)
+      @(posedge core_clk);
+    if (t0_edge < 0) begin
+      fail("adc_clk did not start after CTRL.track_en was set");
+      return;
+    end
+    rx.t0 = t0_edge;
+    rx.t0_time = t0_time;
+    wait_sample(NARROW_SAMPLES - 1);
+
+    lit = 0;
+    lit_narrow = 0;
+    for (int s = 0; s < NARROW_SAMPLES; s++) begin
+      if (!rx.captured_valid[s] || !rx.captured[s][30])
+        continue;
+      phase = (32'(s + 1) << 29) + NARROW_LEAD;
+      column_q6 = 20448 + ((((mapper_sine(phase) * amplitude) >>> 12) * 16384) >>> 14);
+      lit++;
+      if (!phase[29])
+        lit_narrow++;
+      value = rx.captured[s];
+      check(column_q6 >= 0 && (column_q6 >>> 6) <= width - 2 &&
+            value[29:0] == column_codes(column_q6),
+            $sformatf("sample %0d at phase %08h, column %0d/64: codes %08h, expected %08h",
+                      s, phase, column_q6, value[29:0], column_codes(column_q6)));
+    end
+    $display("columns at exact phases: %0d of %0d samples lit, %0d at the narrow angle", lit,
+             NARROW_SAMPLES, lit_narrow);
+    check(lit_narrow >= NARROW_SAMPLES / 4,
+          $sformatf("%0d of %0d samples lit at the narrow angle", lit_narrow, NARROW_SAMPLES));
   endtask
 
   // ---------------------------------------------------------------------
@@ -922,6 +1070,34 @@
                     "lag valid after the narrow picture at 18.4 MHz");
     expect_register(LINE_PERIOD, 32'hFFFF, 32'd513, "LINE_PERIOD of the lines at 18.4 MHz");
 
+    // Again at 13.7 MHz, with lines of 688 core cycles. For every period from
+    // 683 to 693 the division meets a partial remainder less than 32 below the
+    // divisor, which makes these periods a corner of the divider's compare.
+    step = "narrow picture, 13.7 MHz pixel clock";
+    video.period_ns = 688.0 * period_ns / real'(video.line_cycles(width, 0));
+    line_period = 688.0;
+    video.frame_lines = 2;
+    await_frame(marker, first);
+    video.frame_lines = lines;
+
+    await_frame(marker, first);
+    frame_start_segments(marker);
+    write_register(IRQ_STATUS, 32'hFF);
+    rows_leave = marker + line_edges(real'(lines) + 1.5 - offset_high);
+    rows_left = marker + line_edges(real'(lines) + 1.5 - offset_low);
+    rx.add_segment(marker + line_edges(2.8 - offset_low), rows_leave - 60, LIT);
+    segment_h = rx.segment_count - 1;
+    rx.add_segment(rows_leave - 60, rows_left + 60, IGNORE);
+    rx.add_segment(rows_left + 60, marker + line_edges(real'(lines) + 2.0), DARK);
+    wait_edge(marker + line_edges(real'(lines) + 2.0));
+    check_lit(segment_h, 0.5, "laser in the narrow picture at 13.7 MHz");
+    expect_irq_status(8'h1C, 8'h00, "lag, line or frame error in the narrow picture at 13.7 MHz");
+    expect_register(STATUS, 32'h1 << LAG_VALID, 32'h1 << LAG_VALID,
+                    "lag valid after the narrow picture at 13.7 MHz");
+    read_register(LINE_PERIOD, data);
+    check(data[15:0] >= 16'd687 && data[15:0] <= 16'd689,
+          $sformatf("LINE_PERIOD %0d, lines at 13.7 MHz are 688 core cycles", data[15:0]));
+
     // Long lines at 25 MHz. The rows of a frame leave the picture t edges
     // after its marker, and a step short by e puts them e * t / step edges
     // late, which grows with P squared. Lines of 7902 pixel clocks are about
@@ -1218,6 +1394,7 @@
 
     rst_n_in_video_reset();
     held_marker_against_test_reset();
+    sync_pulse_across_frame_start();
     required_checks = sample_total / 2;
   endtask
 
@@ -1316,6 +1493,31 @@
     check(data[15:0] == 16'd0,
           $sformatf("FRAMES received %0d after rst_n in test mode with no VSYNC rise after it",
                     data[15:0]));
+  endtask
+
+  // A frame counts the rising edges of vid_hsync, so a pulse that is high
+  // across a VSYNC rise belongs to the frame in which it rose. The testbench
+  // drives nine periods with the clock otherwise stopped: frame markers at
+  // periods 1, 3 and 7, HSYNC high in periods 2 and 3 and again in period 5.
+  // The frame between the second and third markers then holds one rising
+  // edge and two falling ones. Every earlier frame had HSYNC low at its
+  // VSYNC rise, where the two counts agree. CTRL is written first, since
+  // test mode left it without a specified value.
+  task automatic sync_pulse_across_frame_start();
+    step = "HSYNC pulse across a frame start";
+    write_register(CTRL, 32'h0);
+    video.pixel_cycle(1'b0, 1'b1, 1'b0, 24'h000000);
+    video.pixel_cycle(1'b1, 1'b0, 1'b0, 24'h000000);
+    video.pixel_cycle(1'b1, 1'b1, 1'b0, 24'h000000);
+    video.pixel_cycle(1'b0, 1'b0, 1'b0, 24'h000000);
+    video.pixel_cycle(1'b1, 1'b0, 1'b0, 24'h000000);
+    video.pixel_cycle(1'b0, 1'b0, 1'b0, 24'h000000);
+    video.pixel_cycle(1'b0, 1'b1, 1'b0, 24'h000000);
+    video.pixel_cycle(1'b0, 1'b0, 1'b0, 24'h000000);
+    video.pixel_cycle(1'b0, 1'b0, 1'b0, 24'h000000);
+    cycles(20);
+    expect_register(VIDEO_LINES, 32'h7FF, 32'd1, "VIDEO_LINES of a frame that began with HSYNC high");
+    expect_register(FRAMES, 32'hFFFF, 32'd3, "FRAMES received after three VSYNC rises");
   endtask
 
   // ---------------------------------------------------------------------
@@ -2753,6 +2955,13 @@
     check(data[31:16] - frames_before[31:16] == 16'd1,
           $sformatf("FRAMES lost went from %0d to %0d over a request held across test mode",
                     frames_before[31:16], data[31:16]));
+
+    // Pixels dropped in test mode stay flagged, and irq follows the flag once
+    // it is enabled
+    expect_irq_status(8'h20, 8'h20, "pixels dropped after test mode");
+    write_register(IRQ_ENABLE, 32'h1 << PIXELS_DROPPED);
+    cycles(4);
+    check(irq == 1'b1, "irq low with IRQ_STATUS.pixels_dropped set and enabled");
     video.running = 1'b1;
     @(video.frame_started);
 
