@@ -943,6 +943,161 @@ at 12 threads on 15 cores. The step lengthens ``thermal`` from 87,654 to
 161,412 core cycles, and the twelve runs took 59 and 61 s together in these
 two draws.
 
+Ninth and tenth draws
+~~~~~~~~~~~~~~~~~~~~~
+
+``--seed 9`` caught 24 of 30 and 18 of 20 in control logic, and
+``--seed 10`` 25 of 30 and 19 of 20, both below the bar of 26 over all
+modules. Of their fourteen survivors, six change the pins, and each now has
+a step:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Run
+     - Step
+     - Mutant caught
+   * - ``mbist``
+     - The samples at phase edges from 30 before to 60 after the clean run's
+       start were ignored before. Which of them the start blanks is set by
+       the ``tck`` synchronizer, but a sample that stays lit carries the
+       codes of its own table words (:doc:`spec`, MBIST), so 2000 cycles
+       after the start every lit sample there must equal the model's, and
+       at least one must be lit (nine are).
+     - the idle match inverted in the logic of ``lead_q`` (seed 9, control
+       mutant 110), which never clears it, so every run after the first
+       takes the macros a cycle sooner; ``sample 2877 lit at the MBIST
+       start: got 47d481d0, expected 471481d0``
+   * - ``video``
+     - The 64-pixel picture again from a 13.7 MHz pixel clock, so each line
+       is 688 core cycles. For every period from 683 to 693 the division of
+       2^32 meets a partial remainder less than 32 below the divisor, so
+       bit 5 of the divisor decides a quotient bit. After a two-line frame a
+       six-line frame must keep the lag, be lit and go dark after its rows
+       leave, and ``LINE_PERIOD`` must read 687 to 689. At the earlier
+       periods the mutant's step was off by 1.3% at most.
+     - bit 5 of the divisor inverted in the ramp divider's compare (seed 9,
+       mutant 18), a step 34% too large; ``0 of 1058 samples lit`` and lag
+       lost
+   * - ``vreset``
+     - The testbench drives nine ``vid_pclk`` periods itself with
+       ``vid_hsync`` still high when the second frame starts. Pulses are
+       counted by their rising edges, so ``VIDEO_LINES`` must read 1 and
+       ``FRAMES`` must count three frames.
+     - ``hsync_fall_q`` inverted in the capture (seed 9, control mutant 90),
+       which counts falling edges and read 2
+   * - ``track``
+     - In the estimator limits step, once the lock at ``LOCK.thresh`` 4095
+       holds, ``LOCK.count`` is raised from 2 to 200. ``good`` counts on
+       toward it and the lock holds (:doc:`spec`, Lock detect), so 200
+       cycles later ``STATUS.locked`` must read 1 with neither lock flag set.
+     - ``locked_q`` stuck at 0 in the hold branch of ``locked_next`` (seed 9,
+       mutant 32), which drops the lock; ``STATUS`` read 00000086 and
+       ``IRQ_STATUS`` 00000001
+   * - ``track``
+     - Columns at exact phases. With ``FREQ_NOM`` at three eighths of a turn
+       a cycle every sensor sample sits at a quarter turn, so ``Q`` stays 0
+       and sample ``s`` takes the phase ``((s + 1) mod 8) * 2^29 +
+       LEAD_OFFSET`` exactly, with the amplitude held at 2047 from the first
+       sample. ``LEAD_OFFSET`` 494964934 puts every even phase where the
+       residual angle of the last CORDIC iterations comes within two units
+       of 0. With the thermal coefficients at 0, every lit sample of a
+       400-sample window must carry the codes that the testbench computes
+       from the CORDIC, column and predistortion formulas, and at least a
+       quarter must be lit (198 are).
+     - bit 1 of ``z_in`` of CORDIC stage 2 stuck at 1 (seed 10, mutant 30),
+       which moves the sine and cosine by up to 4 steps at about one phase
+       in 86,000; 198 errors, such as ``codes 0a4678a2, expected 0aa65ca2``
+   * - ``testmode``
+     - After test mode ends in the video reset step, the pixels that the
+       FIFO dropped in test mode must still show in
+       ``IRQ_STATUS.pixels_dropped``. ``IRQ_ENABLE`` is then written with that
+       bit alone, and ``irq`` must be high 4 cycles after the write.
+     - bit 5 left out of the ``irq`` reduction (seed 9, mutant 25); ``irq low
+       with IRQ_STATUS.pixels_dropped set and enabled``
+
+Before the ``mbist`` step was kept, the start was moved by 0 to 7 ``tck``
+periods in a scratch copy of the bench, and the design itself failed it at
+3, 4 and 6. There the red table read of the last lit sample comes on the
+edge at which table r's ``A_BIST_EN`` takes the macro, the read is lost and
+the sample shows the red word of the sample before (394 in place of 382 at
+3 periods). The two lead cycles of the MBIST controller are one too few.
+The bench keeps its own start timing, at which the RTL passes, and
+``make mbist-start-timing`` runs the sweep on the sign-off run's bench
+(``+mbist_start_moves=K``). It fails, and the miss is listed as open
+(``mbist_start_timing`` in signoff/pending). On the final netlist the bench's own
+start timing meets the miss too: ``gatesim`` fails the ``mbist`` run from all four starting states with the
+mutant's signature, ``sample 2877 lit at the MBIST start: got 47d481d0,
+expected 471481d0`` (run S, ``lbs_chip:gatesim`` in signoff/pending). The fix
+is an RTL change with a new layout.
+
+The other eight survivors change nothing that :doc:`spec` fixes at the
+pins. Each was applied by hand to a copy of the RTL, and all twelve runs
+passed:
+
+* The ``drain_q`` clear of the line-buffer March engine decoded in the step
+  before the raise instead of the settle step (seed 9, mutant 9). Every path
+  into the settle step passes that step two edges earlier and the raise
+  leaves ``drain_q`` alone, so the first drain cycle finds 0 as in the
+  design. ``drain_q`` is read only in the drain step.
+* The idle match stuck at 1 in the clear of the fail flags (seed 9,
+  mutant 17), which clears them at every rise of the synchronized ``run``.
+  A rise needs ``run`` low at the edge before, which stops a run, and the
+  controller is idle within seven cycles of that. ``run`` changes only in
+  Update-DR, and two Update-DRs are at least five ``tck`` periods apart, so
+  the synchronized bit stays low for at least 59 core cycles (12 at
+  25 MHz). In a trial with 82 shortest stop-and-restart pairs around the
+  end of macro e0, all 169 rises came in the idle state.
+* The read capture of line-buffer macro o1 stuck at 1 (seed 10, mutant 28),
+  the change of mutant 1 of the second draw, argued above.
+* ``read_run_q`` of the video reset loading the acknowledge alone (seed 10,
+  mutant 20). The read side then enters reset two edges later after a
+  ``video_reset`` write, which is the design's trace for the same write sent
+  17 ns later. Whether an entry crossing the FIFO in those cycles is taken
+  is not fixed at the pins (:doc:`interface`, Shared resources and
+  ordering). A probe counted 8 such edges in ``vreset`` and 1 in
+  ``testmode``, with no entry popped in any of them. In test mode a held
+  request gives the mutant's read side one more edge after ``test_mode``
+  falls; a marker taken exactly there would be counted by the mutant alone.
+  That case comes from reading the RTL and was not simulated.
+* Bit 0 of the FIFO's read-pointer synchronizer stuck at 1 (seed 10,
+  mutant 21), the stuck-at-1 form of mutant 14 of the second draw. The full
+  flag never rises at up to 25 MHz. A shadow probe found no write past the
+  design's full flag and no overwrite in ``testmode`` and ``vreset``; the
+  566 late writes and 117 overwrites in ``video`` all fell in its 250 MHz
+  frames, ten times the pixel clock limit, where only the markers are
+  checked.
+* ``is_pixel`` of the line-buffer writer stuck at 1 (seed 10, control
+  mutant 98). A marker can then be taken a cycle later, which the
+  asynchronous pixel clock leaves open anyway, and a marker taken inside
+  the picture writes its payload to the line buffer. That happens only with
+  a line or frame error, which clears the lag at the edge at which the row
+  becomes readable, and the next frame rewrites the word first. A probe saw
+  23 such writes in ``video`` and 1 in ``spi``, and no read took any of
+  them.
+* The test enable of green's thermal state gate tied to 0 (seed 9,
+  mutant 20). It matters only in test mode, where the design's open gates
+  load all three states at every edge with whichever emitter's update is in
+  the stage, so the states mix. They differ only when the states are not all
+  equal in test mode, which needs the laser lit before it and no reset in
+  it, and the states then hold no specified value (:doc:`spec`, Test). A
+  monitor counted no edge in the twelve runs at which the open gate changed
+  green's state away from green's own edge.
+* The table prefetch's delay count never loaded (seed 10, mutant 26), so the
+  prefetch goes out 7 cycles sooner. It still reads the index that
+  ``TABLE_ADDR`` holds after the access, stays in order behind its write in
+  the table queue, and fills the holding register long before it is read,
+  at least eight SPI bits (94 core cycles at 10 MHz) after the access.
+  Against the start or end of MBIST the interface already allows the word
+  or 0.
+
+With the steps, ``--seed 9`` catches 27 of 30 and 20 of 20, and
+``--seed 10`` 26 of 30 and 19 of 20, both at or above the
+bars. The steps lengthen ``video`` from 762,308 to 775,994 core cycles,
+``track`` from 128,334 to 136,365, ``vreset`` from 153,368 to 154,908 and
+``testmode`` from 80,602 to 81,441.
+
 Netlist simulations
 -------------------
 

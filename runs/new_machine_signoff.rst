@@ -145,6 +145,62 @@ Coverage stayed at 1304 of 1319 lines (98.9%) and 590 of 597 branches
 30, and control mutants 90 and 98, as before. The new step passes on the
 synthesized and the final netlist. The twelve RTL runs took 56 s together.
 
-Not done: a full sign-off run of 1341e2a or 75debbf (only the bench and the
-tests changed after fbbf907, so the layout checks have the same inputs), and
-the kit's extra DRC rule groups on run P's GDS.
+Bench of commit 99d372a on this database
+========================================
+
+Commit 99d372a added the steps of the ninth and tenth mutant draws, among
+them one in ``mbist`` that compares every lit sample in flight at the start
+of the clean MBIST run with the model (doc/verification.rst, Ninth and tenth
+draws). Run S ran the function checks of that commit on run P's
+``base_kit2`` at ``-j 4``, beside two mutant draws::
+
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  bench        17 of 17 items passed, 262 s
+    PASS  coverage     3 of 3 items passed, 276 s
+    FAIL  gatesim      23 of 24 items passed, 911 s
+            fail final/test=mbist: fails from seed1, seed2, seed3, ones: BENCH FAIL mbist: 1 errors,
+            after: ERROR 1968.096 us MBIST: sample 2877 lit at the MBIST start: got 47d481d0, expected 471481d0
+    PASS  mutants      2 of 2 items passed, 1490 s
+    SIGNOFF FAIL lbs_chip (not signed off): 4 passed; failed: gatesim
+
+The new step fails on the final netlist from every starting state, and
+passes on the RTL and on the synthesized netlist. The sample is the last
+lit one before the start, and its red code is 125 in place of 113: table
+r's BIST enable came on the edge of its red read, and the sample kept the
+red word of the sample before. This is a design miss. The MBIST controller
+waits two lead cycles before the engines take the macros, one too few for
+every drive phase at the start, and the RTL shows it too when the start is
+moved by 3, 4 or 6 ``tck`` periods (``make mbist-start-timing``). It stays
+open as ``lbs_chip:gatesim`` and ``mbist_start_timing`` in signoff/pending
+until the controller is changed and the chip is built again. Coverage stayed
+at 98.9% of lines and 98.8% of branches, and the default draw at 28 of 30
+and 18 of 20.
+
+The sweep of ``make mbist-start-timing`` was also run on the two gate-level
+benches of run S (``MBIST_START_BENCH`` set to each, without the random
+initial values of ``gatesim``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Start moved by (``tck`` periods)
+     - Failing
+   * - RTL (sign-off bench of 99d372a)
+     - 0 to 7
+     - 3, 4, 6
+   * - synthesized netlist
+     - 0 to 7
+     - 3, 4, 6
+   * - final netlist
+     - 0 to 7
+     - 0, 1, 2
+
+Every failure is one lit sample with a red code 12 to 24 too high,
+and green and blue exact. The final netlist fails at other start timings
+than the RTL, so a bench that passes at one start timing shows nothing
+about the others.
+
+Not done: a full sign-off run of any commit after fbbf907 (only the bench,
+the tests and the documents changed, so the layout checks have the same
+inputs).

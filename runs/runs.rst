@@ -325,3 +325,13 @@ stated.
      -
      -
      - :doc:`new_machine_signoff`
+   * - run S: function checks of 99d372a on run P's ``base_kit2``, bench with the steps of the ninth and tenth mutant draws
+     - sign-off's function checks only; ``gatesim`` fails the final netlist's ``mbist`` run (a stale red code at the MBIST start)
+     - 35,554 (unchanged)
+     - not timed (function only)
+     -
+     -
+     -
+     -
+     -
+     - :doc:`new_machine_signoff`

@@ -13,12 +13,13 @@ sends the codes as 15-bit double data rate with a forwarded clock. The chip,
 ## Status
 
 The chip is routed, filled and sealed, but it is **not signed off**. Its
-full sign-off run in every mode and corner ends with **SIGNOFF OPEN**, and
-the only open check is `electrical`, on the two tri-state pads (see Open
-below). Every one of the project's own checks passes but the new
-`mbist-start-timing`, which found a design miss at the start of MBIST (see
-Open below). The RTL is frozen,
-with the outline derived in doc/spec.rst (Floorplan).
+last full sign-off run (run P) ends with **SIGNOFF OPEN**, with `electrical`
+open on the two tri-state pads. Bench steps added since then found a design
+miss at the start of MBIST: the last lit sample before the start can show a
+stale red code. It fails sign-off's `gatesim` on the final netlist (run S)
+and the own check `mbist-start-timing` on the RTL, and its fix is an RTL
+change with a new layout (see Open below). Every other own check passes.
+The RTL is frozen, with the outline derived in doc/spec.rst (Floorplan).
 
 The figures below come from the database `base_kit2` of run P, with
 sign-off command version 1.6d (runs/new_machine_signoff.rst,
@@ -27,12 +28,14 @@ clean clone with an empty build folder, on a replaced machine, on 8 threads
 in 5 hours 3 minutes beside other work. It ended with 27 checks passed and
 `electrical` open, every own check passed, and every figure equal to that
 of run M, the same command on commit 32312e5 on the machine before
-(runs/clean_signoff.rst). Since fbbf907 only the bench, its specification
-rules and the documents changed: seven more steps from three more mutant
-draws, and all eight draws pass (doc/verification.rst). Run Q ran the
-function checks of commit 1341e2a (bench, coverage, gate-level simulation
-on both netlists and mutants) on run P's database, and run R those of
-commit 75debbf, and all passed.
+(runs/clean_signoff.rst). Since fbbf907 only the bench, the own check
+`mbist-start-timing`, the specification's rules and the documents changed:
+thirteen more steps from five more mutant draws, and all ten draws pass
+(doc/verification.rst). Runs Q, R and S ran the function checks of commits
+1341e2a, 75debbf and 99d372a (bench, coverage, gate-level simulation on
+both netlists and mutants) on run P's database. Q and R passed. S failed
+`gatesim` on the final netlist's `mbist` run with the miss above, and passed
+the rest.
 runs/runs.rst lists every run.
 
 ## Targets and results
@@ -66,9 +69,10 @@ Closed, passing in the sign-off run of `base_kit2` or in the project's own
 checks on it:
 
 - Function: design, bench (12 runs and 17 items on the RTL), gate-level
-  simulation of every run on the synthesized and the final netlist,
+  simulation of every run on the synthesized netlist and of every run but
+  `mbist` on the final netlist,
   coverage (98.9% of lines, 98.8% of branches), mutants (28 of 30 in all
-  and 18 of 20 in control logic in the default draw, and every one of eight
+  and 18 of 20 in control logic in the default draw, and every one of ten
   draws above the bars; doc/verification.rst argues each survivor that no
   step catches).
 - Logic: size, structure, equivalence of the final netlist with the
@@ -91,14 +95,18 @@ Open, with a row in signoff/pending:
   push-pull pad would break the bus release that IEEE 1149.1 and a shared
   SPI bus need. The specification gives the 10 pF load only for the drive
   port. Every slew, capacitance and fanout limit of the core is met.
-- `mbist_start_timing` (own check `make mbist-start-timing`, run by `make
-  signoff` after the sign-off run): the bench's `mbist` run with its MBIST
-  start moved by 0 to 7 `tck` periods fails at 3, 4 and 6. There the last
-  lit sample before the start reaches the pins with a stale red code (394 in
-  place of 382 at 3 periods), because table r's BIST enable can come on the
-  edge of that sample's red read. The MBIST controller's two lead cycles are
-  one too few. The fix is an RTL change to `mbist`, which needs a new layout
-  and sign-off run. The bench's own start timing passes.
+- `gatesim` and `mbist_start_timing` (own check `make mbist-start-timing`,
+  run by `make signoff` after the sign-off run): a lit sample in flight at
+  the start of MBIST must carry the codes of its own table words
+  (doc/spec.rst, MBIST), and the design misses that at some start timings.
+  Table r's BIST enable can come on the edge of the last lit sample's red
+  read, so the read is lost and the sample shows the red word of the sample
+  before. On the final netlist the bench's own `mbist` run meets it (sample
+  2877, red 125 for 113, from all four starting states, run S). On the RTL
+  it passes at the bench's timing, and the sweep of the start over 0 to 7
+  `tck` periods fails at 3, 4 and 6 (394 for 382 at 3 periods). The MBIST
+  controller's two lead cycles are one too few. The fix is an RTL change to
+  `mbist`, which needs a new layout and sign-off run.
 
 Not run by `make signoff`: `make drc-extra` (sign-off's DRC with the kit's
 extra rule groups, which a release run leaves out above 10,000 cells). It
@@ -117,7 +125,7 @@ passed. Each record gives the cause, the fix and the figures.
 | The hand-off Liberty models counted the board driver into every input arc | `make handoff` writes each model without it | runs/handoff_liberty.rst |
 | The own clock-trunk check passed a pad stub shorted to the pad's obstruction, and earlier a trunk net open at one sink | the check also reads the cells' pins and obstructions and counts each net's pieces | runs/clock_leaves.rst, runs/routed_balance.rst |
 | check_antennas and the kit's antenna deck passed two gates at 200.2 and 222.4 against a ratio of 200 | the own check `antenna-strict` and a diode margin in the flow | runs/strict_antenna.rst, runs/antenna_margin.rst |
-| Mutant draws with other seeds left survivors that a bench step could catch; the fifth draw caught 24 of 30 and the eighth 23 of 30, below the bar of 85% | twenty bench steps, several for rules that the specification now states (among them `TABLE_DATA` after a reset, `rst_n` during a video reset, a start of MBIST clearing `done`, a pixel dropped at a `vid_vsync` rise, a video reset request held across test mode, thermal states of 0 after a reset in test mode); the fifth draw now catches 28 of 30 and the eighth 28 of 30 | doc/verification.rst |
+| Mutant draws with other seeds left survivors that a bench step could catch; the fifth draw caught 24 of 30, the eighth 23 and the ninth 24, below the bar of 85% | twenty-six bench steps, several for rules that the specification now states (among them `TABLE_DATA` after a reset, `rst_n` during a video reset, a start of MBIST clearing `done`, a pixel dropped at a `vid_vsync` rise, a video reset request held across test mode, thermal states of 0 after a reset in test mode, lit samples in flight at the MBIST start); the fifth draw now catches 28 of 30, the eighth 28 and the ninth 27 | doc/verification.rst |
 
 ## RTL freeze
 
