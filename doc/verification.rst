@@ -126,6 +126,13 @@ after a reset is dark until the host sets ``tables_loaded``.
 Results
 =======
 
+With the bench of commit 99d372a the chip misses one rule. A lit sample in
+flight at the start of MBIST must carry the codes of its own table words,
+and at some start timings the last one shows a stale red code. ``gatesim``
+fails the final netlist's ``mbist`` run with it (run S), and the own check
+``make mbist-start-timing`` fails on the RTL (`Ninth and tenth draws`_).
+The results below were all obtained before that step was added.
+
 In the full sign-off run of the routed chip (``make signoff`` from a clean
 clone of commit 13f5b2e) the bench passes all twelve runs and its 17 items on
 the RTL. It measures 3 core cycles per drive sample and a latency of 27
