@@ -178,7 +178,7 @@ KLayout and Python 3.
     make ci             # the test command: what CI runs
 
 `make ci` is the test command, and `.ci/run` installs what it needs and
-calls it. With an empty HOME it passed on a clean clone of commit 1341e2a
-in 901 s (mutants alone 828 s, with four jobs). `make signoff` runs outside CI and takes about 4.5 hours on 8
+calls it. With an empty HOME it passed on a clean clone of commit 1585ef6
+in 1034 s (mutants alone 948 s, with four jobs), beside a DRC run. `make signoff` runs outside CI and takes about 4.5 hours on 8
 threads (runs/clean_signoff.rst gives each stage). `make handoff` then
 writes the hand-off views and reports (doc/integration.rst) in under two minutes.
