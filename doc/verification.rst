@@ -1029,7 +1029,12 @@ periods in a scratch copy of the bench, and the design itself failed it at
 3, 4 and 6. There the red table read of the last lit sample comes on the
 edge at which table r's ``A_BIST_EN`` takes the macro, the read is lost and
 the sample shows the red word of the sample before (394 in place of 382 at
-3 periods). The two lead cycles of the MBIST controller are one too few.
+3 periods). The MBIST controller waits two lead cycles, three too few.
+The last sample that passed its lag check reads table r up to seven edges
+after the controller goes active, and table r's ``A_BIST_EN`` takes the
+macro at the sixth. A lead of five cycles passed the sweep at 0 to 23
+``tck`` periods on the RTL, where the current controller fails 12 of 24;
+one of three still failed at the worst drive phase.
 The bench keeps its own start timing, at which the RTL passes, and
 ``make mbist-start-timing`` runs the sweep on the sign-off run's bench
 (``+mbist_start_moves=K``). It fails, and the miss is listed as open

@@ -168,8 +168,8 @@ passes on the RTL and on the synthesized netlist. The sample is the last
 lit one before the start, and its red code is 125 in place of 113: table
 r's BIST enable came on the edge of its red read, and the sample kept the
 red word of the sample before. This is a design miss. The MBIST controller
-waits two lead cycles before the engines take the macros, one too few for
-every drive phase at the start, and the RTL shows it too when the start is
+waits two lead cycles before the engines take the macros, three too few
+for every drive phase at the start, and the RTL shows it too when the start is
 moved by 3, 4 or 6 ``tck`` periods (``make mbist-start-timing``). It stays
 open as ``lbs_chip:gatesim`` and ``mbist_start_timing`` in signoff/pending
 until the controller is changed and the chip is built again. Coverage stayed

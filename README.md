@@ -105,8 +105,13 @@ Open, with a row in signoff/pending:
   2877, red 125 for 113, from all four starting states, run S). On the RTL
   it passes at the bench's timing, and the sweep of the start over 0 to 7
   `tck` periods fails at 3, 4 and 6 (394 for 382 at 3 periods). The MBIST
-  controller's two lead cycles are one too few. The fix is an RTL change to
-  `mbist`, which needs a new layout and sign-off run.
+  controller waits two lead cycles, three too few: the last sample that
+  passed its lag check reads table r up to seven edges after the controller
+  goes active, and table r's BIST enable comes at the sixth. The fix, five
+  lead cycles in `rtl/mbist.sv`, is on branch `mbist-lead` (commit 34809a2):
+  there the bench passes and the sweep passes at 0 to 7 `tck` periods (0 to
+  23 in a longer trial, where the current RTL fails 12 of 24). It has not
+  been synthesized or laid out, and needs a new layout and sign-off run.
 
 Not run by `make signoff`: `make drc-extra` (sign-off's DRC with the kit's
 extra rule groups, which a release run leaves out above 10,000 cells). It
