@@ -201,6 +201,9 @@ and green and blue exact. The final netlist fails at other start timings
 than the RTL, so a bench that passes at one start timing shows nothing
 about the others.
 
+``make drc-extra`` then passed on run P's GDS with 863 rules and no marker
+(:doc:`drc_extra_rules`).
+
 Not done: a full sign-off run of any commit after fbbf907 (only the bench,
 the tests and the documents changed, so the layout checks have the same
 inputs).

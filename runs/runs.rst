@@ -325,6 +325,16 @@ stated.
      -
      -
      - :doc:`new_machine_signoff`
+   * - the kit's extra DRC rule groups on run P's filled GDS of ``base_kit2``
+     - ``make drc-extra``: sign-off's ``drc`` alone with ``extra_rules`` on
+     - 35,554 (unchanged)
+     - not timed (DRC only)
+     -
+     -
+     -
+     - 0 with the extra groups (863 rules), 3 hours 46 minutes beside other runs
+     -
+     - :doc:`drc_extra_rules`
    * - run S: function checks of 99d372a on run P's ``base_kit2``, bench with the steps of the ninth and tenth mutant draws
      - sign-off's function checks only; ``gatesim`` fails the final netlist's ``mbist`` run (a stale red code at the MBIST start)
      - 35,554 (unchanged)

@@ -115,9 +115,8 @@ Open, with a row in signoff/pending:
 
 Not run by `make signoff`: `make drc-extra` (sign-off's DRC with the kit's
 extra rule groups, which a release run leaves out above 10,000 cells). It
-passed with no marker on run M's shapes (runs/drc_extra_rules.rst). It was
-not run on run P's GDS, whose figures equal run M's but whose shapes were not
-compared with them, and has to be run again there.
+passed with 863 rules and no marker on run P's GDS in 3 hours 46 minutes
+(runs/drc_extra_rules.rst), as it had on run M's shapes.
 
 ## Weaknesses found and mended
 
