@@ -60,7 +60,7 @@ runs/runs.rst lists every run.
 | Port skew | the larger of 3% of the period and 0.5 ns | met at every port register | sign-off `clocks` |
 | Clock trunk | twice minimum width, double vias | every wire at 0.40 um on Metal2 to Metal4, every via two cuts, each net in one piece, no short to the cells on it | `make clock-trunk` |
 | Scan | full scan, 12 chains from `vid_data` to `drv_data` | 12 chains of 276 to 278 flops, each shifting its pattern back at the traced delay on the final netlist | `make scan-shift-sim` |
-| MBIST | working on the final netlist | a clean run and 11 faulted runs on the final netlist, each fault flagged on its own macro alone | `make mbist-netlist-sim` |
+| MBIST | working on the final netlist | a clean run and 11 faulted runs on the final netlist, each fault flagged on its own macro alone; open: the last lit sample at the start can show a stale red code (see Open) | `make mbist-netlist-sim`, `make mbist-start-timing`, sign-off `gatesim` |
 | DRC, LVS | clean, no waiver | clean: 591 KLayout rules with density, LVS of the whole chip; with the kit's extra rule groups, which the sign-off run leaves out as at a release of over 10,000 cells, 863 rules and no marker | sign-off `drc`, `lvs`; `make drc-extra` |
 
 ## Closed and open
