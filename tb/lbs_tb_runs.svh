@@ -1607,6 +1607,7 @@
     table_data_after_reset();
     table_data_after_test_reset();
     lock_event_against_test_reset();
+    table_queue_against_reset();
     required_checks = reset_sample;
   endtask
 
@@ -1652,6 +1653,45 @@
     read_register(TABLE_DATA, data);
     check(data == 32'h0,
           $sformatf("TABLE_DATA reads %08h in the first access after rst_n, expected 0", data));
+  endtask
+
+  // rst_n falls k edges after the last SPI bit of a TABLE_DATA write, while
+  // the write or its prefetch may still wait in the table queue. The reset
+  // empties the queue, so no read may reach the holding register after it,
+  // and the first TABLE_DATA read must return 0. The write stores red word
+  // 1's own value, so the words stay known whether it is applied or dropped.
+  task automatic table_queue_against_reset();
+    longint      last_bit_edge;
+    realtime     start;
+    logic [31:0] data;
+
+    step = "TABLE_DATA after rst_n against a queued table access";
+    for (int k = 1; k <= 16; k++) begin
+      write_register(TABLE_ADDR, {22'h0, 2'd0, 8'd1});
+      spi.port.get(1);
+      last_bit_edge = core_edge + longint'(spi.write_length_ns() / period_ns) + 2;
+      start = edge_time(last_bit_edge) + 0.5 * period_ns - spi.write_length_ns();
+      fork
+        begin
+          #(start - $realtime);
+          spi.tx_words[0] = TABLE_PATTERN + 1;
+          spi.run(1'b0, TABLE_DATA, 1, 0);
+        end
+        begin
+          #(edge_time(last_bit_edge + k) + 0.3 * period_ns - $realtime);
+          rst_n = 1'b0;
+          #(3.0 * period_ns);
+          rst_n = 1'b1;
+        end
+      join
+      spi.port.put(1);
+      cycles(2);
+      #1.0;
+      read_register(TABLE_DATA, data);
+      check(data == 32'h0,
+            $sformatf("TABLE_DATA reads %08h after rst_n %0d edges after a write, expected 0",
+                      data, k));
+    end
   endtask
 
   // In test mode a pulse of rst_n between two core_clk edges resets the
