@@ -257,7 +257,9 @@ keeps these counts and flags:
 * ``w``, the index of the line being written, is 0 after a frame marker and
   counts line markers up to the picture height.
 * Pixels past the picture width, and lines past the picture height, are not
-  written.
+  written. The height is compared when each pixel is taken, so a line taken
+  while ``PIC_SIZE.height`` is at or below its index leaves its ring slot as
+  it was, even when the height is raised again before its line marker.
 * A line marker whose pixel count differs from ``PIC_SIZE.width``, or whose
   bit 23 is set, raises a line error.
 * A frame marker raises a frame error when the frame before it had a line

@@ -728,7 +728,7 @@
     longint      rows_left;
     int          long_line;
 
-    watchdog_us = 7000.0;
+    watchdog_us = 7500.0;
     load_case("track");
     lines = 6;
 
@@ -991,6 +991,9 @@
     step = "frame of graded lines";
     graded_frame(lines);
 
+    step = "line past a lowered height";
+    graded_frame(lines, 4);
+
     // A picture 64 pixels wide gives lines of 80 pixel clocks, 377.6 core
     // cycles. The ramp must take its step from the new line period and keep
     // the lag over a frame of 24 lines, and the rows must leave the picture
@@ -1159,7 +1162,7 @@
   // the pins, and a lit code must lie between the codes of the rows that this
   // allows. The thermal coefficients are set to 0 first, which takes the
   // thermal state out of the codes.
-  task automatic graded_frame(input int lines);
+  task automatic graded_frame(input int lines, input int stale = -1);
     int          low;
     int          high;
     int          component;
@@ -1173,6 +1176,13 @@
     int          code_low [0:2];
     int          code_high [0:2];
     bit          in_picture;
+    bit          off_picture;
+    int          stale_samples;
+    int          shown_upper;
+    int          shown_lower;
+    int          sent_low [0:2];
+    int          sent_high [0:2];
+    longint      restore_edge;
     longint      marker;
     longint      last_edge;
     longint      ramp_edge;
@@ -1216,45 +1226,76 @@
       lit_rows[i] = 0;
       video.line_fill[first + i] = {3{8'(level[i])}};
     end
+    stale_samples = 0;
+
 
     // The ramp of a sample is the one at its phase edge plus 13
     last_edge = marker + line_edges(real'(lines) + 1.5 - offset_low) + 100;
-    while (core_edge < last_edge && video.frame_count == frame) begin
-      @(rx.sample_done);
-      ramp_edge = rx.rise_edge - 13;
-      if (rx.value[30] && ramp_edge > marker + 60) begin
-        row_low = ramp_row(ramp_edge - marker - 60, ramp_step) + longint'(offset_low * 64.0);
-        row_high = ramp_row(ramp_edge - marker + 40, ramp_step) + longint'(offset_high * 64.0);
-        in_picture = 1'b0;
-        for (int e = 0; e < 3; e++) begin
-          code_low[e] = 1023;
-          code_high[e] = 0;
-        end
-        for (longint q = row_low; q <= row_high; q++)
-          if (q >= 0 && (q >>> 6) <= lines - 2) begin
-            in_picture = 1'b1;
-            for (int e = 0; e < 3; e++) begin
-              code = uniform_code(e, level[q >>> 6], level[(q >>> 6) + 1], int'(q % 64));
-              if (code < code_low[e])
-                code_low[e] = code;
-              if (code > code_high[e])
-                code_high[e] = code;
-            end
-          end
-        check(in_picture, $sformatf("sample lit at phase edge %0d with its rows outside the picture",
-                                    rx.rise_edge - 26));
-        if (in_picture) begin
-          lit_rows[(row_low < 0) ? 0 : int'(row_low >>> 6)]++;
+    fork
+      // Height held at the stale line while its pixels arrive
+      if (stale >= 4) begin
+        wait (video.line_in_frame == stale);
+        restore_edge = edge_at(video.line_end_time) + line_edges(1.0) - 1000;
+        write_height(stale);
+        wait_edge(restore_edge);
+        write_height(lines);
+      end
+
+      while (core_edge < last_edge && video.frame_count == frame) begin
+        @(rx.sample_done);
+        ramp_edge = rx.rise_edge - 13;
+        if (rx.value[30] && ramp_edge > marker + 60) begin
+          row_low = ramp_row(ramp_edge - marker - 60, ramp_step) + longint'(offset_low * 64.0);
+          row_high = ramp_row(ramp_edge - marker + 40, ramp_step) + longint'(offset_high * 64.0);
+          in_picture = 1'b0;
           for (int e = 0; e < 3; e++) begin
-            code = emitter_code(rx.value, e);
-            check(code >= code_low[e] && code <= code_high[e],
-                  $sformatf("emitter %0d code %0d at phase edge %0d, rows %0.2f to %0.2f give %0d to %0d",
-                            e, code, rx.rise_edge - 26, real'(row_low) / 64.0,
-                            real'(row_high) / 64.0, code_low[e], code_high[e]));
+            code_low[e] = 1023;
+            code_high[e] = 0;
+            sent_low[e] = 1023;
+            sent_high[e] = 0;
+          end
+          for (longint q = row_low; q <= row_high; q++)
+            if (q >= 0 && (q >>> 6) <= lines - 2) begin
+              in_picture = 1'b1;
+              shown_upper = ((q >>> 6) == stale) ? level[stale - 4] : level[q >>> 6];
+              shown_lower = ((q >>> 6) + 1 == stale) ? level[stale - 4] : level[(q >>> 6) + 1];
+              for (int e = 0; e < 3; e++) begin
+                code = uniform_code(e, level[q >>> 6], level[(q >>> 6) + 1], int'(q % 64));
+                if (code < sent_low[e])
+                  sent_low[e] = code;
+                if (code > sent_high[e])
+                  sent_high[e] = code;
+                if (code < code_low[e])
+                  code_low[e] = code;
+                if (code > code_high[e])
+                  code_high[e] = code;
+                code = uniform_code(e, shown_upper, shown_lower, int'(q % 64));
+                if (code < code_low[e])
+                  code_low[e] = code;
+                if (code > code_high[e])
+                  code_high[e] = code;
+              end
+            end
+          check(in_picture, $sformatf("sample lit at phase edge %0d with its rows outside the picture",
+                                      rx.rise_edge - 26));
+          if (in_picture) begin
+            lit_rows[(row_low < 0) ? 0 : int'(row_low >>> 6)]++;
+            off_picture = 1'b0;
+            for (int e = 0; e < 3; e++) begin
+              code = emitter_code(rx.value, e);
+              if (code < sent_low[e] || code > sent_high[e])
+                off_picture = 1'b1;
+              check(code >= code_low[e] && code <= code_high[e],
+                    $sformatf("emitter %0d code %0d at phase edge %0d, rows %0.2f to %0.2f give %0d to %0d",
+                              e, code, rx.rise_edge - 26, real'(row_low) / 64.0,
+                              real'(row_high) / 64.0, code_low[e], code_high[e]));
+            end
+            if (off_picture)
+              stale_samples++;
           end
         end
       end
-    end
+    join
 
     counts = "";
     for (int r = 0; r <= lines - 2; r++) begin
@@ -1264,6 +1305,12 @@
     end
     $display("graded frame: levels %0d to %0d, lit samples by row%s", level[0],
              level[lines - 1], counts);
+    if (stale >= 4) begin
+      check(stale_samples >= 20, $sformatf("%0d lit samples show line %0d where line %0d was not written",
+                                           stale_samples, stale - 4, stale));
+      $display("line %0d kept out of the line buffer: %0d samples show line %0d", stale, stale_samples,
+               stale - 4);
+    end
   endtask
 
 
@@ -2854,7 +2901,7 @@
     int          full_line;
     bit          dropped;
 
-    watchdog_us = 1500.0;
+    watchdog_us = 1800.0;
     power_on_reset();
     functional_period_ns = period_ns;
     lines = 3;
@@ -2965,6 +3012,32 @@
       check(dropped, $sformatf("pixel behind the waiting marker of a %0d-pixel line not flagged as dropped",
                                full_line - 1));
     end
+
+    // Line marker followed by a pixel line
+    // Two-pixel lines each followed, one period after the marker, by a
+    // six-pixel line with R[7] set. A frame then makes 11 FIFO entries, so
+    // over eight frames the first line marker takes every entry once, and it
+    // waits for the reader while the pixels behind it are written. None of
+    // the lines loses a pixel.
+    step = "pixels right behind a line marker";
+    for (int i = 0; i < 256; i++)
+      video.row[i][23] = 1'b1;
+    for (int frame = 0; frame < 8; frame++) begin
+      write_register(IRQ_STATUS, 32'hFF);
+      video.width = 2;
+      video.frame_lines = 2;
+      video.pixels_override[video.line_count + 1] = 6;
+      @(posedge drv_clk);
+      video.vsync_open = 1'b1;
+      @(video.frame_started);
+      wait (video.line_in_frame == video.current_frame_lines);
+      cycles(20);
+      read_register(IRQ_STATUS, data);
+      check(!data[PIXELS_DROPPED],
+            $sformatf("pixels reported dropped in frame %0d of a two-pixel and a six-pixel line", frame));
+    end
+    for (int i = 0; i < 256; i++)
+      video.row[i] = {8'(i), 8'(255 - i), 8'(i * 3)};
     video.vsync_gate = 1'b0;
     video.width = 256;
     video.frame_lines = lines;
