@@ -1110,6 +1110,103 @@ bars. The steps lengthen ``video`` from 762,308 to 775,994 core cycles,
 ``track`` from 128,334 to 136,365, ``vreset`` from 153,368 to 154,908 and
 ``testmode`` from 80,602 to 81,441.
 
+Eleventh and twelfth draws
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the bench of the ninth and tenth draws, ``--seed 11`` caught 30 of 30
+and 18 of 20 in control logic, and ``--seed 12`` 24 of 30 and 17 of 20,
+below the bar of 26. Three of the survivors change the pins, and each now
+has a step:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Run
+     - Step
+     - Mutant caught
+   * - ``resets``
+     - A ``TABLE_DATA`` write stores red word 1's own value, and ``rst_n``
+       falls 1 to 16 edges after its last SPI bit, in functional mode, for
+       three core periods. The reset empties the table queue, so the first
+       ``TABLE_DATA`` read after each reset must return 0 (:doc:`spec`,
+       Table access).
+     - ``head_valid_q`` of the table queue without reset (seed 12,
+       mutant 29). The queue's slot is held at 0 in reset, so the head is
+       never sent and the flag survives any reset; its read of red word 0
+       then loads the holding register. ``TABLE_DATA reads 3c5a0f00 after
+       rst_n 5 edges after a write, expected 0``
+   * - ``video``
+     - A second graded frame. When line 3 ends, ``PIC_SIZE.height`` is
+       written with 4, and 1000 core cycles before line 4 ends it is written
+       back with 6. Line 4 is past the height while its pixels are taken, so
+       it is not written (:doc:`spec`, Line-buffer writer) and its ring slot
+       keeps line 0. At least 20 lit samples must show line 0's level there
+       (970 do).
+     - the height compare stuck at 1 in the writer's ``pixel_in_picture``
+       (seed 12, control mutant 93), which writes the line; ``0 lit samples
+       show line 0 where line 4 was not written``
+   * - ``testmode``
+     - Eight frames in test mode, each a two-pixel line followed one period
+       after its marker by a six-pixel line, with R[7] set in every pixel.
+       A frame makes 11 FIFO entries, so over the eight frames the first
+       line marker takes every entry once while the pixels behind it are
+       written. No pixel is lost, so ``IRQ_STATUS.pixels_dropped`` must read
+       0 after each frame.
+     - bit 23 of FIFO entry 0 loaded at every write (seed 11, control
+       mutant 97), which gives a waiting line marker in entry 0 the R[7] of
+       a later pixel; ``pixels reported dropped in frame 0``. At up to
+       25 MHz entry 0 is always read before the next write, so only test
+       mode shows it.
+
+The steps lengthen ``resets`` from 137,746 to 161,949 core cycles,
+``video`` from 775,994 to 825,595 and ``testmode`` from 81,441 to 88,425.
+
+The other eight survivors change nothing at the pins. Each was applied by
+hand to a copy of the RTL (a register without reset made a plain flop that
+also loads in reset), and all twelve runs passed:
+
+* ``table_slot_q`` of the table port without reset (mutant 23) and ``de_q``
+  of the capture without reset (mutant 6), the changes of mutant 0 of the
+  third draw and control mutant 107 of the seventh, argued above.
+* ``pair_q`` of the third CORDIC stage without reset (mutant 25). It
+  reloads at the edge where the drive phase becomes 1 and rotates
+  otherwise, so from the second edge after any reset it holds the design's
+  value, as the first stage's y register of mutant 28 of the fourth draw.
+  The samples of those edges are blanked.
+* ``dc_shift_q`` of the estimator without reset (mutant 10). It loads
+  ``LOOP.dc_shift`` at each capture edge while tracking runs, and reaches
+  the state only at a commit, which needs a sample of the current tracking
+  run. Every commit therefore uses a shift loaded since tracking last
+  started. In test mode the open gate could pass a stale shift, but the
+  estimator holds no specified value after test mode.
+* ``entry_q`` of the video FIFO without reset (mutant 13). An entry is read
+  only when the read pointer differs from the synchronized write pointer.
+  The read side is in reset whenever the write side is, and leaves it only
+  after the write side has, so after any reset both pointers start at 0 and
+  an entry is read only after it has been written again.
+
+* The settle match inverted in the logic of ``drain_q`` of the line-buffer
+  March engine (seed 12, control mutant 92). ``drain_q`` is then cleared in
+  every step but settle and drain and held in settle. A drain is entered
+  from the march, which clears it, or from the settle step after a stop,
+  which holds the 0 that the raise left, so every drain starts from 0, as
+  for mutant 9 of the ninth draw.
+* The march-step match stuck at 1 in the table engine's BIST enable (seed
+  12, control mutant 109), the table-engine form of control mutant 95 of
+  the seventh draw, argued above. Only inside the open MBIST start miss
+  would it show: where the design loses a lit sample's red read and shows
+  the word of the sample before, the mutant shows the word of the BIST
+  read. Both break the same rule.
+* The read capture of line-buffer macro o1 stuck at 1 while its BIST
+  enable is high (seed 11, control mutant 94), the case of mutant 1 of the
+  second draw during o1's part of the run, argued above.
+
+With the three steps, ``--seed 11`` catches 30 of 30 and 19 of 20, and
+``--seed 12`` 25 of 30 and 18 of 20. The twelfth draw stays one below the
+bar of 26 over all modules. Its five survivors there are the registers
+without reset argued above (mutants 6, 10, 13, 23 and 25), and no step can
+catch them, so the draw's score is what the design and the bench give.
 Netlist simulations
 -------------------
 

@@ -201,6 +201,18 @@ and green and blue exact. The final netlist fails at other start timings
 than the RTL, so a bench that passes at one start timing shows nothing
 about the others.
 
+Run T ran ``gatesim`` alone for commit ec38901, which adds the steps of the
+eleventh and twelfth mutant draws in ``resets``, ``video`` and ``testmode``
+(``signoff run --only design,gatesim -D variant=base_kit2 -j 4``). With the
+pending row in place the check reads open, and only the known item fails::
+
+    OPEN  gatesim      23 of 24 items passed, 838 s
+            fail final/test=mbist: fails from seed1, seed2, seed3, ones: BENCH FAIL mbist: 1 errors,
+            after: ERROR 1968.096 us MBIST: sample 2877 lit at the MBIST start: got 47d481d0, expected 471481d0
+
+The new steps pass on the synthesized and the final netlist from all four
+starting states.
+
 ``make drc-extra`` then passed on run P's GDS with 863 rules and no marker
 (:doc:`drc_extra_rules`).
 

@@ -345,3 +345,13 @@ stated.
      -
      -
      - :doc:`new_machine_signoff`
+   * - run T: ``gatesim`` of ec38901 on run P's ``base_kit2``, bench with the steps of the eleventh and twelfth mutant draws
+     - ``gatesim`` only; open on the final netlist's ``mbist`` run alone, 23 of 24 items
+     - 35,554 (unchanged)
+     - not timed (function only)
+     -
+     -
+     -
+     -
+     -
+     - :doc:`new_machine_signoff`

@@ -30,12 +30,14 @@ in 5 hours 3 minutes beside other work. It ended with 27 checks passed and
 of run M, the same command on commit 32312e5 on the machine before
 (runs/clean_signoff.rst). Since fbbf907 only the bench, the own check
 `mbist-start-timing`, the specification's rules and the documents changed:
-thirteen more steps from five more mutant draws, and all ten draws pass
-(doc/verification.rst). Runs Q, R and S ran the function checks of commits
+sixteen more steps from seven more mutant draws (doc/verification.rst).
+Eleven of the twelve draws pass, and the twelfth catches 25 of 30, one
+below the bar, with five survivors argued to change no pin. Runs Q, R and S ran the function checks of commits
 1341e2a, 75debbf and 99d372a (bench, coverage, gate-level simulation on
 both netlists and mutants) on run P's database. Q and R passed. S failed
 `gatesim` on the final netlist's `mbist` run with the miss above, and passed
-the rest.
+the rest. Run T ran `gatesim` of commit ec38901, with the steps of the
+eleventh and twelfth draws, and only that `mbist` run failed.
 runs/runs.rst lists every run.
 
 ## Targets and results
@@ -72,8 +74,9 @@ checks on it:
   simulation of every run on the synthesized netlist and of every run but
   `mbist` on the final netlist,
   coverage (98.9% of lines, 98.8% of branches), mutants (28 of 30 in all
-  and 18 of 20 in control logic in the default draw, and every one of ten
-  draws above the bars; doc/verification.rst argues each survivor that no
+  and 18 of 20 in control logic in the default draw, and eleven of twelve
+  draws above the bars, the twelfth at 25 of 30 against 26 with five
+  survivors that change no pin; doc/verification.rst argues each survivor that no
   step catches).
 - Logic: size, structure, equivalence of the final netlist with the
   synthesized one and with the RTL, clock-domain crossings.
@@ -129,7 +132,7 @@ passed. Each record gives the cause, the fix and the figures.
 | The hand-off Liberty models counted the board driver into every input arc | `make handoff` writes each model without it | runs/handoff_liberty.rst |
 | The own clock-trunk check passed a pad stub shorted to the pad's obstruction, and earlier a trunk net open at one sink | the check also reads the cells' pins and obstructions and counts each net's pieces | runs/clock_leaves.rst, runs/routed_balance.rst |
 | check_antennas and the kit's antenna deck passed two gates at 200.2 and 222.4 against a ratio of 200 | the own check `antenna-strict` and a diode margin in the flow | runs/strict_antenna.rst, runs/antenna_margin.rst |
-| Mutant draws with other seeds left survivors that a bench step could catch; the fifth draw caught 24 of 30, the eighth 23 and the ninth 24, below the bar of 85% | twenty-six bench steps, several for rules that the specification now states (among them `TABLE_DATA` after a reset, `rst_n` during a video reset, a start of MBIST clearing `done`, a pixel dropped at a `vid_vsync` rise, a video reset request held across test mode, thermal states of 0 after a reset in test mode, lit samples in flight at the MBIST start); the fifth draw now catches 28 of 30, the eighth 28 and the ninth 27 | doc/verification.rst |
+| Mutant draws with other seeds left survivors that a bench step could catch; the fifth draw caught 24 of 30, the eighth 23, the ninth 24 and the twelfth 24, below the bar of 85% | twenty-nine bench steps, several for rules that the specification now states (among them `TABLE_DATA` after a reset, `rst_n` during a video reset, a start of MBIST clearing `done`, a pixel dropped at a `vid_vsync` rise, a video reset request held across test mode, thermal states of 0 after a reset in test mode, lit samples in flight at the MBIST start, `TABLE_DATA` after a reset with a queued access, a line past a lowered height); the fifth draw now catches 28 of 30, the eighth 28, the ninth 27 and the twelfth 25 | doc/verification.rst |
 
 ## RTL freeze
 
@@ -182,7 +185,8 @@ KLayout and Python 3.
     make ci             # the test command: what CI runs
 
 `make ci` is the test command, and `.ci/run` installs what it needs and
-calls it. With an empty HOME it passed on a clean clone of commit 1585ef6
-in 1034 s (mutants alone 948 s, with four jobs), beside a DRC run. `make signoff` runs outside CI and takes about 4.5 hours on 8
+calls it. With an empty HOME it passed on a clean clone of commit ec38901
+in 1146 s (mutants alone 1065 s, with four jobs), beside two mutant draws
+and a gate-level run. `make signoff` runs outside CI and takes about 4.5 hours on 8
 threads (runs/clean_signoff.rst gives each stage). `make handoff` then
 writes the hand-off views and reports (doc/integration.rst) in under two minutes.
