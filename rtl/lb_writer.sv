@@ -24,6 +24,7 @@ module lb_writer (
   output logic [23:0] wr_data,
 
   output logic        frame_marker,
+  output logic        line_marker,
   output logic        frame_ok,
   output logic [10:0] write_line,
   output logic [15:0] line_period,
@@ -160,14 +161,15 @@ module lb_writer (
   end
 
   // Status and events
-  // write_line follows the line count one edge late, so that it returns to 0
-  // in the same cycle as the frame_marker pulse that restarts the ramp; the
-  // lag check never sees the new frame's count against the old ramp.
+  // write_line follows the line count one edge late, so that it changes in
+  // the same cycle as the frame_marker and line_marker pulses that set the
+  // ramp; the lag check never sees a new count against the old ramp.
   // A frame cut off by a video reset is counted by the register file, which
   // sees the reset begin; the writer counts only frames of the wrong height.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_marker <= 1'b0;
+      line_marker <= 1'b0;
       frame_ok <= 1'b0;
       write_line <= '0;
       evt_line_error <= 1'b0;
@@ -178,6 +180,7 @@ module lb_writer (
       video_lines <= '0;
     end else begin
       frame_marker <= take_frame;
+      line_marker <= take_line;
       frame_ok <= take_frame & (first_frame_q | height_ok);
       write_line <= line_q;
       evt_line_error <= take_line & line_bad;

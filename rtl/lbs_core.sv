@@ -85,6 +85,7 @@ module lbs_core #(
   logic [8:0]  lb_wr_addr;
   logic [23:0] lb_wr_data;
   logic        frame_marker;
+  logic        line_marker;
   logic        frame_ok;
   logic [10:0] write_line;
   logic [15:0] line_period;
@@ -214,6 +215,7 @@ module lbs_core #(
     .wr_addr            (lb_wr_addr),
     .wr_data            (lb_wr_data),
     .frame_marker       (frame_marker),
+    .line_marker        (line_marker),
     .frame_ok           (frame_ok),
     .write_line         (write_line),
     .line_period        (line_period),
@@ -305,6 +307,7 @@ module lbs_core #(
     .mbist_active    (mbist_active),
     .video_in_reset  (video_in_reset),
     .frame_marker    (frame_marker),
+    .line_marker     (line_marker),
     .frame_ok        (frame_ok),
     .write_line      (write_line),
     .line_period     (line_period),

@@ -41,6 +41,7 @@ module mbist (
 
   localparam logic [2:0] LB_LAST = 3'd7;
   localparam logic [2:0] LUT_COUNT = 3'd3;
+  localparam logic [2:0] LEAD_LAST = 3'd4;
 
   run_state_t state_q;
   logic       run_sync;
@@ -50,7 +51,7 @@ module mbist (
   logic       event_q;
   logic [10:0] fail_q;
   logic [2:0] macro_q;
-  logic       lead_q;
+  logic [2:0] lead_q;
   logic       abort;
   logic       start_lb;
   logic       start_lut;
@@ -77,7 +78,7 @@ module mbist (
       done_q <= 1'b0;
       event_q <= 1'b0;
       macro_q <= 3'd0;
-      lead_q <= 1'b0;
+      lead_q <= 3'd0;
     end else begin
       run_prev_q <= run_sync;
       event_q <= 1'b0;
@@ -89,17 +90,21 @@ module mbist (
             active_q <= 1'b1;
             done_q <= 1'b0;
             macro_q <= 3'd0;
-            lead_q <= 1'b0;
+            lead_q <= 3'd0;
           end
         end
 
-        // Two cycles for the functional requests to stop before any BIST_EN change
+        // Five cycles before any BIST_EN change, so that every table read of
+        // a sample that passed its lag check before the start is made with
+        // BIST_EN low: the last of them comes up to seven edges after
+        // active_q rises, and table r's BIST_EN reaches its macro at the
+        // ninth.
         RUN_LEAD: begin
-          lead_q <= 1'b1;
+          lead_q <= lead_q + 3'd1;
           if (abort) begin
             state_q <= RUN_IDLE;
             active_q <= 1'b0;
-          end else if (lead_q) begin
+          end else if (lead_q == LEAD_LAST) begin
             state_q <= RUN_START;
           end
         end

@@ -31,6 +31,7 @@ module scan_mapper (
   input  logic        mbist_active,
   input  logic        video_in_reset,
   input  logic        frame_marker,
+  input  logic        line_marker,
   input  logic        frame_ok,
   input  logic [10:0] write_line,
   input  logic [15:0] line_period,
@@ -52,8 +53,9 @@ module scan_mapper (
 
   localparam int STATUS_DEPTH = 4;
 
-  // -2.5 rows with 32 fractional bits
+  // -2.5 and -1.5 rows with 32 fractional bits
   localparam logic signed [43:0] RAMP_START = -44'sd10737418240;
+  localparam logic signed [43:0] RAMP_LINE_1 = -44'sd6442450944;
 
   // Drive phase
   logic [1:0] drive_phase_q;
@@ -247,11 +249,27 @@ module scan_mapper (
     .quotient (ramp_step)
   );
 
+  // The ramp is anchored to the frame's lines rather than to its frame
+  // marker, so that it stands at w - 2.5 rows when line w starts whatever the
+  // vertical sync and back porch: the frame marker sets -2.5 rows and holds
+  // the ramp there, and the frame's first line marker (the end of line 0)
+  // sets -1.5 rows and lets it run. The ramp leaves reset held at -2.5 rows,
+  // outside the picture, so no sample is judged against a ramp from before
+  // the first frame.
+  logic ramp_hold_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ramp_q <= '0;
+      ramp_q <= RAMP_START;
+      ramp_hold_q <= 1'b1;
     end else if (frame_marker) begin
       ramp_q <= RAMP_START;
+      ramp_hold_q <= 1'b1;
+    end else if (ramp_hold_q) begin
+      if (line_marker) begin
+        ramp_q <= RAMP_LINE_1;
+        ramp_hold_q <= 1'b0;
+      end
     end else if ($signed(ramp_q[43:32]) < $signed({2'b00, pic_height})) begin
       ramp_q <= ramp_sum;
     end

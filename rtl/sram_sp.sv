@@ -1,8 +1,11 @@
 // Single-port SRAM wrapper with its launch and capture registers.
 // Every macro input is launched from a falling-edge flop, so the macro samples a
 // request at the rising edge after the caller's request edge with half a cycle
-// of hold. Read data is caught in a rising-edge register at the macro pins one
-// edge later, and the BIST comparison is made from that register.
+// of hold. The launch flops have no asynchronous clear: the reset takes effect
+// at a falling edge, so the macro inputs change only at those edges and never
+// inside the window of the rising edge at which the macro samples them. Read
+// data is caught in a rising-edge register at the macro pins one edge later,
+// and the BIST comparison is made from that register.
 
 module sram_sp #(
   parameter WORDS = 512,
@@ -51,8 +54,8 @@ module sram_sp #(
   logic                 check_q;
   logic [31:0]          expect_q;
 
-  // Launch registers
-  always_ff @(negedge clk or negedge rst_n) begin
+  // Launch registers, reset synchronously
+  always_ff @(negedge clk) begin
     if (!rst_n) begin
       men_fall_q <= 1'b0;
       wen_fall_q <= 1'b0;

@@ -99,9 +99,21 @@ module tap_ctrl (
     .q     (done_sync)
   );
 
-  // The fail flags are stable once done has passed its synchronizer, so they
-  // are sampled only then.
-  assign status_capture = {done_sync ? mbist_fail : 11'd0, done_sync, busy_sync};
+  // Each fail flag is sticky and changes only from 0 to 1 between two starts
+  // (a start clears them all), so each crosses on its own synchronizer and a
+  // capture shows every fault found so far, during a run and after a stop.
+  logic [10:0] fail_sync;
+
+  for (genvar i = 0; i < 11; i++) begin : g_fail_sync
+    sync_bit u_fail_sync (
+      .clk   (tck),
+      .rst_n (rst_n),
+      .d     (mbist_fail[i]),
+      .q     (fail_sync[i])
+    );
+  end
+
+  assign status_capture = {fail_sync, done_sync, busy_sync};
 
   // Instruction register
   always_ff @(posedge tck or negedge rst_n) begin

@@ -131,13 +131,9 @@ reason = "acknowledge of the video reset handshake, back to core_clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_tap_ctrl.mbist_run", "u_core.u_mbist.mbist_active", "u_core.u_mbist.mbist_done"]
-reason = "MBIST run bit from the TAP, and its busy and done flags back to tck"
+from = ["u_core.u_tap_ctrl.mbist_run", "u_core.u_mbist.mbist_active", "u_core.u_mbist.mbist_done", "u_core.u_mbist.mbist_fail"]
+reason = "MBIST run bit from the TAP, and its busy, done and fail flags back to tck, each on its own two-flop synchronizer; a fail flag only rises between two starts, so no flag depends on another's timing"
 
-[[crossing]]
-scheme = "other"
-from = ["u_core.u_mbist.mbist_fail"]
-reason = "fail flags are static once done is set, and the tester captures BIST_STATUS only after done has passed its synchronizer"
 
 [[crossing]]
 scheme = "other"
