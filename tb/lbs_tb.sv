@@ -67,6 +67,7 @@ module lbs_tb;
   localparam logic [3:0] IR_BIST_STATUS = 4'b0011;
   localparam logic [3:0] IR_BYPASS      = 4'b1111;
   localparam logic [3:0] CAPTURE_IR     = 4'b0001;
+  localparam int         TAP_RESET      = 0;
   localparam int         TAP_UPDATE_DR  = 8;
 
   // Pins

@@ -2350,20 +2350,44 @@
 
   longint fault_delay;
 
-  task automatic inject_faults(input longint start_edge, input int faulty [0:3]);
+  task automatic inject_fault(input longint start_edge, input int macro);
     longint first_edge;
     longint last_edge;
     longint ignored_edge;
-    fault_delay = 0;
-    for (int i = 0; i < 4; i++) begin
-      wait_edge(start_edge + MACRO_CYCLES * faulty[i] + 900 + fault_delay);
-      scan_window(1'b0, first_edge, ignored_edge);
-      cycles(48);
-      scan_window(1'b1, ignored_edge, last_edge);
-      if (have_chains)
-        fault_delay += last_edge - first_edge;
-    end
+    wait_edge(start_edge + MACRO_CYCLES * macro + 900 + fault_delay);
+    scan_window(1'b0, first_edge, ignored_edge);
+    cycles(48);
+    scan_window(1'b1, ignored_edge, last_edge);
+    if (have_chains)
+      fault_delay += last_edge - first_edge;
   endtask
+
+  task automatic inject_faults(input longint start_edge, input int faulty [0:3]);
+    fault_delay = 0;
+    for (int i = 0; i < 4; i++)
+      inject_fault(start_edge, faulty[i]);
+  endtask
+
+  // Start a run and note the core edge at which the TAP enters Update-DR
+  task automatic start_bist(output longint start_edge);
+    select_instruction(IR_BIST_CTRL);
+    fork
+      begin
+        logic [63:0] captured;
+        jtag.shift_dr(1, 64'h1, captured);
+      end
+      begin
+        wait (jtag.state == TAP_UPDATE_DR);
+        start_edge = core_edge;
+      end
+    join
+  endtask
+
+  // Flags of a run with only e0 faulted. Its windows also fault table r,
+  // which is tested alongside e0. Both are found within 2000 cycles of the
+  // start, and e1 starts 5130 cycles after it.
+  localparam logic [10:0] E0_FAILS = 11'b001_0000_0001;
+  localparam int          E0_FOUND_CYCLES = 3000;
 
   // A complete run leaves every line-buffer word at zero, and a line writes
   // only the columns below the picture width. With PIC_SIZE.width raised past
@@ -2483,43 +2507,50 @@
     expect_register(TABLE_DATA, 32'hFFFFFFFF, SHIFT_TABLE_WORD,
                     "blue table word 64 after a table write during a scan shift");
 
-    // Clearing BIST_CTRL.run stops a run
+    // Clearing BIST_CTRL.run stops a run, and the flags found so far stay
     step = "MBIST stopped by BIST_CTRL";
-    bist_run(1'b1);
-    cycles(3000);
+    start_bist(start_edge);
+    fault_delay = 0;
+    inject_fault(start_edge, 0);
+    wait_edge(start_edge + E0_FOUND_CYCLES + fault_delay);
     expect_register(STATUS, 32'h1 << MBIST_BUSY, 32'h1 << MBIST_BUSY, "STATUS.mbist_busy while running");
+    bist_status(value);
+    check(value == {E0_FAILS, 2'b01},
+          $sformatf("BIST_STATUS %04h while running with e0 faulted, expected %04h", value,
+                    {E0_FAILS, 2'b01}));
     bist_run(1'b0);
     cycles(100);
     expect_register(STATUS, 32'h1 << MBIST_BUSY, 32'h0, "STATUS.mbist_busy after BIST_CTRL.run was cleared");
     bist_status(value);
-    check(value == 13'h0, $sformatf("BIST_STATUS %04h after a run stopped by BIST_CTRL", value));
+    check(value == {E0_FAILS, 2'b00},
+          $sformatf("BIST_STATUS %04h after a run stopped by BIST_CTRL, expected %04h", value,
+                    {E0_FAILS, 2'b00}));
 
-    // A Test-Logic-Reset stops a run
+    // A Test-Logic-Reset stops a run in the same way. The start clears the
+    // flags of the stopped run.
     step = "MBIST stopped by Test-Logic-Reset";
-    bist_run(1'b1);
-    cycles(3000);
+    start_bist(start_edge);
+    bist_status(value);
+    check(value == 13'b01, $sformatf("BIST_STATUS %04h after a start following a stopped run", value));
+    fault_delay = 0;
+    inject_fault(start_edge, 0);
+    wait_edge(start_edge + E0_FOUND_CYCLES + fault_delay);
     expect_register(STATUS, 32'h1 << MBIST_BUSY, 32'h1 << MBIST_BUSY, "STATUS.mbist_busy while running");
     bist_status(value);
-    check(value[1:0] == 2'b01, $sformatf("BIST_STATUS %04h while running", value));
+    check(value == {E0_FAILS, 2'b01},
+          $sformatf("BIST_STATUS %04h while running with e0 faulted, expected %04h", value,
+                    {E0_FAILS, 2'b01}));
     jtag.reset_tap();
     cycles(100);
     expect_register(STATUS, 32'h1 << MBIST_BUSY, 32'h0, "STATUS.mbist_busy after Test-Logic-Reset");
     bist_status(value);
-    check(value == 13'h0, $sformatf("BIST_STATUS %04h after a stopped run", value));
+    check(value == {E0_FAILS, 2'b00},
+          $sformatf("BIST_STATUS %04h after a run stopped by Test-Logic-Reset, expected %04h", value,
+                    {E0_FAILS, 2'b00}));
 
     // Full run with faults on six macros. Its flags hold until the next start.
     step = "MBIST with faults";
-    select_instruction(IR_BIST_CTRL);
-    fork
-      begin
-        logic [63:0] captured;
-        jtag.shift_dr(1, 64'h1, captured);
-      end
-      begin
-        wait (jtag.state == TAP_UPDATE_DR);
-        start_edge = core_edge;
-      end
-    join
+    start_bist(start_edge);
     inject_faults(start_edge, '{0, 2, 5, 7});
     $display("MBIST with faults: the scan windows delayed the run by %0d cycles", fault_delay);
     wait_edge(start_edge + 40960 + fault_delay);
@@ -2543,17 +2574,7 @@
     // Full run with faults on the other five macros. The start clears the
     // flags of the run before, so only the new faults may show.
     step = "MBIST with the other faults";
-    select_instruction(IR_BIST_CTRL);
-    fork
-      begin
-        logic [63:0] captured;
-        jtag.shift_dr(1, 64'h1, captured);
-      end
-      begin
-        wait (jtag.state == TAP_UPDATE_DR);
-        start_edge = core_edge;
-      end
-    join
+    start_bist(start_edge);
     inject_faults(start_edge, '{1, 3, 4, 6});
     $display("MBIST with the other faults: the scan windows delayed the run by %0d cycles", fault_delay);
     wait_edge(start_edge + 40960 + fault_delay);
@@ -2591,9 +2612,13 @@
     step = "MBIST";
 
     // Run-Test/Idle moves ahead of the start shift it by whole tck periods
-    // (+mbist_start_moves=K), for the sweep of make mbist-start-timing
+    // (+mbist_start_moves=K), for the sweep of make mbist-start-timing. The
+    // TAP is first taken out of Test-Logic-Reset, as the IR scan would do
+    // anyway, so that the first move delays the start as the others do.
     if (!$value$plusargs("mbist_start_moves=%d", start_moves))
       start_moves = 0;
+    if (jtag.state == TAP_RESET)
+      jtag.move(1'b0);
     repeat (start_moves)
       jtag.move(1'b0);
     select_instruction(IR_BIST_CTRL);
