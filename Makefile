@@ -122,6 +122,8 @@ ci: model-test
 
 ci-layout:
 	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory macro-inputs-cases
+	$(MAKE) --no-print-directory macro-inputs NETLIST=$(FLOW_RESULTS)/1_2_yosys.v
 	$(MAKE) --no-print-directory floorplan-check-cases
 	$(MAKE) --no-print-directory antenna-strict-cases
 	$(MAKE) --no-print-directory antenna-margin-cases
@@ -304,7 +306,7 @@ layer-rc:
 # read its current files and extraction, and follow it. Each step runs even
 # when an earlier check fails; the summary lists the failures.
 SIGNOFF_FULL_OUT = build/signoff/lbs_chip
-SIGNOFF_CHECKS_BESIDE = scan-shift-sim mbist-netlist-sim reset-x-sim clock-trunk floorplan-check antenna-strict
+SIGNOFF_CHECKS_BESIDE = scan-shift-sim mbist-netlist-sim reset-x-sim clock-trunk floorplan-check antenna-strict macro-inputs
 SIGNOFF_CHECKS_AFTER = em-supply clock-figures mbist-start-timing
 SIGNOFF_CHECKS = $(SIGNOFF_CHECKS_BESIDE) $(SIGNOFF_CHECKS_AFTER)
 

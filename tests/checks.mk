@@ -23,6 +23,7 @@ endef
 
 .PHONY: em-supply clock-trunk clock-figures clock-figures-slow clock-figures-fast checks-cases
 .PHONY: em-supply-cases clock-trunk-cases clock-figures-cases antenna-strict antenna-strict-cases antenna-margin-cases antenna-pin-metal1
+.PHONY: macro-inputs macro-inputs-cases
 
 # ---------------------------------------------------------------------------
 # Supply EM, on the currents of the sign-off IR run
@@ -141,4 +142,37 @@ antenna-pin-metal1:
 antenna-margin-cases:
 	tclsh tests/cases/antenna_margin_cases.tcl $(CHECKS_OUT)/cases/antenna_margin
 
-checks-cases: em-supply-cases clock-trunk-cases clock-figures-cases antenna-strict-cases antenna-margin-cases
+# ---------------------------------------------------------------------------
+# SRAM macro inputs against asynchronous clears, on a gate netlist
+# ---------------------------------------------------------------------------
+
+# NETLIST is that of tests/sim/sim.mk, the final netlist of the variant. The
+# synthesized one (1_2_yosys.v) can be given as well.
+macro-inputs:
+	$(call run_check,macro_inputs,timeout 600 python3 tests/macro_inputs.py $(NETLIST),PASS macro_inputs)
+
+# The small netlist must pass, and each spoiled copy must fail for the reason
+# on the "# expect:" line of its case
+MACRO_INPUTS_SMALL = tests/cases/macro_inputs_small.v
+
+macro-inputs-cases:
+	mkdir -p $(CHECKS_OUT)/cases
+	python3 tests/macro_inputs.py $(MACRO_INPUTS_SMALL) > $(CHECKS_OUT)/cases/macro_inputs_small.log 2>&1 \
+	  || { cat $(CHECKS_OUT)/cases/macro_inputs_small.log; echo "macro_inputs_small: the check failed a correct netlist"; exit 1; }
+	grep "^PASS" $(CHECKS_OUT)/cases/macro_inputs_small.log
+	for case in tests/cases/macro_inputs_*.sed; do \
+	  name=$$(basename $$case .sed); \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  sed -f $$case $(MACRO_INPUTS_SMALL) > $(CHECKS_OUT)/cases/$$name.v || exit 1; \
+	  if cmp -s $(MACRO_INPUTS_SMALL) $(CHECKS_OUT)/cases/$$name.v; then echo "$$name: the case changes nothing"; exit 1; fi; \
+	  if python3 tests/macro_inputs.py $(CHECKS_OUT)/cases/$$name.v > $(CHECKS_OUT)/cases/$$name.log 2>&1; then \
+	    echo "$$name: the check passed a spoiled netlist"; exit 1; \
+	  fi; \
+	  grep "^FAIL macro_inputs" $(CHECKS_OUT)/cases/$$name.log || { echo "$$name: no FAIL line"; exit 1; }; \
+	  if [ -z "$$expect" ] || ! grep -qF -- "$$expect" $(CHECKS_OUT)/cases/$$name.log; then \
+	    echo "$$name: failed, but not with '$$expect'"; exit 1; \
+	  fi; \
+	  echo "$$name: rejected"; \
+	done
+
+checks-cases: em-supply-cases clock-trunk-cases clock-figures-cases antenna-strict-cases antenna-margin-cases macro-inputs-cases
