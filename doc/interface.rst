@@ -121,7 +121,11 @@ Port timing
    * - SPI
      - ``spi_miso`` changes within 4 core cycles plus the pad delay after a
        falling ``spi_sclk`` edge; inputs are synchronized, so they need only be
-       stable for 2 core cycles around each ``spi_sclk`` edge
+       stable for 2 core cycles around each ``spi_sclk`` edge. A register
+       write takes effect at the fourth rising ``core_clk`` edge after the
+       ``spi_sclk`` edge that samples its last bit (a cycle later when that
+       edge meets the synchronizer's window); a ``TABLE_DATA`` write is
+       timed in :doc:`spec` (Table access)
    * - JTAG
      - ``tdi`` and ``tms`` are sampled on the rising ``tck`` edge, ``tdo``
        changes on the falling edge
@@ -158,8 +162,9 @@ writes. RW1C bits are cleared by writing 1.
      - ``IRQ_STATUS``
      - RW1C
      - [0] lock lost, [1] amplitude low, [2] lag lost, [3] line error,
-       [4] frame error, [5] pixels dropped, [6] MBIST done, [7] lock acquired
-       (all 0)
+       [4] frame error, [5] pixels dropped (a line marker with bit 23 set,
+       whether the pixel was lost to a full FIFO or to a ``vid_vsync`` rise),
+       [6] MBIST done, [7] lock acquired (all 0)
    * - 0x04
      - ``IRQ_ENABLE``
      - RW
@@ -188,7 +193,7 @@ writes. RW1C bits are cleared by writing 1.
    * - 0x0A
      - ``COL_MAP``
      - RW
-     - [15:0] ``center``, column with 6 fractional bits (20448), [31:16]
+     - [15:0] ``center``, unsigned column with 6 fractional bits (20448), [31:16]
        ``gain`` (0)
    * - 0x0B
      - ``PIC_SIZE``
@@ -203,7 +208,8 @@ writes. RW1C bits are cleared by writing 1.
      - ``TABLE_ADDR``
      - RW
      - [7:0] ``index`` (0), [9:8] ``emitter`` (0: red, 1: green, 2: blue;
-       3 ignores writes and reads 0)
+       3 selects no table: ``TABLE_ADDR`` reads back 3, ``TABLE_DATA`` reads 0
+       and its writes change no word, and the index still advances)
    * - 0x0E
      - ``TABLE_DATA``
      - RW
@@ -224,22 +230,27 @@ writes. RW1C bits are cleared by writing 1.
    * - 0x13
      - ``FRAMES``
      - RO
-     - [15:0] frames received, [31:16] frames lost (one for each frame error
-       and one for each video reset, which drops the frame in flight), both
-       wrap
+     - [15:0] frames received (every frame marker that the writer takes, the
+       first after a reset included), [31:16] frames lost (one for each frame
+       error and one for each video reset, which drops the frame in flight),
+       both wrap
    * - 0x14
      - ``VIDEO_LINES``
      - RO
      - [10:0] ``vid_hsync`` pulses in the last whole frame; 0 until the second
-       frame marker after a reset, since the first frame is not whole
+       frame marker after ``rst_n`` or a video reset, since the first frame is
+       not whole
    * - 0x20 + 4e + j
      - ``THERMAL[e][j]``
      - RW
      - [15:0] ``coef`` (0), [20:16] ``shift`` (0), for emitter ``e`` = 0..2 and
        time constant ``j`` = 0..3; registers of ``j >= THERMAL_TAUS`` read 0
 
-``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. A status
-event in the same cycle as a write of 1 to its bit leaves the bit set.
+``irq`` is registered. An event sets its ``IRQ_STATUS`` bit at the edge after
+it takes effect, and ``irq`` follows ``IRQ_STATUS & IRQ_ENABLE`` one edge
+later (lock acquired at ``8k + 11``: the bit at ``8k + 12``, ``irq`` at
+``8k + 13``). A status event in the same cycle as a write of 1 to its bit
+leaves the bit set.
 ``IRQ_STATUS`` is not a configuration register: flags raised in test mode
 stay set after it until they are cleared or ``rst_n`` is asserted.
 
@@ -255,8 +266,9 @@ Shared resources and ordering
      - never in the same cycle: reads use the edges where the drive phase
        becomes 0, writes the other two; a pixel waits at most one cycle
    * - SPI table write against its emitter's sample read
-     - the write uses a free phase of that macro; a sample that reads the
-       word in the same drive period gets the old word, later ones the new
+     - the write uses a free phase of that macro; a sample whose read edge
+       comes after the edge at which the write reaches the table gets the new
+       word, earlier ones the old (see Table access in :doc:`spec`)
    * - SPI table read (prefetch) against a write of the same word
      - a prefetch is started after the write, so it returns the new word
    * - ``video_reset`` against a frame in flight
@@ -286,8 +298,9 @@ Shared resources and ordering
        reset, so the frame is not served as sent; the host raises
        ``spi_cs_n`` before its first access after a reset
    * - SPI write of ``CTRL.track_en`` while tracking
-     - clearing it stops the estimator at the next edge; setting it again
-       starts from the reset state at the next ``t0``
+     - clearing it stops the estimator at the next edge and clears ``locked``
+       and ``amp_ok`` without setting lock lost or amplitude low; setting it
+       again starts from the reset state at the next ``t0``
    * - Status event and RW1C clear of the same bit in one cycle
      - the bit stays set
    * - Two SPI writes of one register in a burst

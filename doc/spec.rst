@@ -186,7 +186,8 @@ edge starts a frame.
      - the video domain, the whole video FIFO (both pointers and both pointer
        synchronizers) and the line-buffer writer
      - video pixels are dropped and counted as a lost frame; the laser is
-       blanked through the lag status
+       blanked through the lag status. ``LINE_PERIOD`` is cleared, and the
+       ramp keeps its step until a new ``P`` is measured
 
 ``video_reset`` uses a four-phase handshake. Setting the bit asserts a request
 that resets the video domain asynchronously and holds the FIFO read side and
@@ -203,6 +204,10 @@ since every reset follows ``rst_n`` there. The write side then cannot
 acknowledge, so the request is held, also after the bit is cleared. When
 ``test_mode`` falls, a held request resets the video domain as in functional
 mode and counts one lost frame.
+
+After ``rst_n``, too, the read side leaves reset only when the acknowledge
+shows the write side out of reset, so ``STATUS.video_in_reset`` reads 1 until
+``vid_pclk`` has run.
 
 After any video reset, and after ``rst_n``, the line-buffer writer drops FIFO
 entries until it pops a frame marker, so the first line that it writes is the
@@ -228,7 +233,10 @@ period. Sync and enable inputs are active high.
   rise of ``vid_vsync``. The FIFO takes one
   entry a ``vid_pclk`` period, so when ``vid_vsync`` rises in a period with
   ``vid_de`` high, the frame marker takes that period's entry and the pixel
-  is dropped.
+  is dropped. When ``vid_de`` falls in the period in which ``vid_vsync``
+  rises, the line marker takes that period's entry and the frame marker the
+  next. A ``vid_hsync`` pulse that rises in the same period as ``vid_vsync``
+  belongs to the new frame.
 * A line is the run of pixels with ``vid_de`` high. Each such pixel is written
   to the FIFO. When ``vid_de`` falls, a line marker is written whose payload
   is the pixel count of the line, saturating at 2047, and whose bit 23 is set
@@ -266,18 +274,30 @@ keeps these counts and flags:
   count other than ``PIC_SIZE.height``. The first marker after a reset
   raises none.
 * The line period ``P`` is the number of core cycles between two line markers
-  of the same frame, saturating at 65535. It is measured at each such pair.
+  of the same frame, saturating at 65535. It is measured at each such pair,
+  and the ramp adds the new step from the 35th core edge after the writer
+  takes the line marker that completes it.
+
+With ``vid_pclk`` at 6 core periods, the writer takes an entry at the ninth
+core edge after the rising ``vid_pclk`` edge that completes it (1.5
+``vid_pclk`` periods), or at the tenth for a pixel whose write would
+otherwise fall on a read edge.
 
 Vertical ramp and lag
 ---------------------
 
 The displayed row follows a ramp held in a signed fixed-point register with
-32 fractional bits. A frame marker sets the ramp to -2.5 rows. Each core
-cycle adds ``floor(2^32 / P)`` (the step, recomputed after each new ``P``; it
-is 0 until the first ``P`` is known), until the ramp reaches
-``PIC_SIZE.height`` rows, where it stops. The ramp therefore trails the
-written line by 2.5 line periods: when line ``w`` starts, the ramp is at
-``w - 2.5``.
+32 fractional bits. The ramp follows the lines of the frame, not its
+vertical sync. A frame marker sets it to -2.5 rows and holds it there, and
+the frame's first line marker, which ends line 0, sets it to -1.5 rows. From
+then on each core cycle adds ``floor(2^32 / P)`` (the step, recomputed after
+each new ``P``; it is 0 until the first ``P`` is known), until the ramp
+reaches ``PIC_SIZE.height`` rows, where it stops. Line ``w`` starts at the
+line marker that ends line ``w - 1``, so the ramp trails the written line by
+2.5 line periods: when line ``w`` starts, the ramp is at ``w - 2.5``,
+however many lines of vertical sync and back porch come before line 0. The
+ramp leaves reset at -2.5 rows, held as after a frame marker, so no sample
+is inside the picture before the first frame.
 
 A sample at rows ``r`` and ``r + 1`` needs both rows written and still in
 the ring, so the lag condition is::
@@ -297,6 +317,9 @@ reset. It is cleared, with the matching interrupt flags, by:
 * a line error;
 * a frame error;
 * the video read side in reset, or MBIST running.
+
+Lag lost is raised only when a failing sample clears a set ``lag_valid``. A
+lag failure in the cycle of a frame marker wins over the marker's set.
 
 The lag window edges are tested by lines that are longer or shorter than
 their neighbours (see the test plan).
@@ -460,7 +483,9 @@ when::
 
     col_q6 >= 0 and c <= width - 2 and row_q6 >= 0 and r <= height - 2
 
-The ramp value is the one at the neighborhood stage (``n_s + 13``).
+``COL_MAP.gain`` is read at ``n_s + 11``, and ``COL_MAP.center``,
+``ROW_OFFSET``, ``PIC_SIZE``, ``CTRL.bidir`` and the ramp at ``n_s + 12``,
+by the neighborhood stage that registers at ``n_s + 13``.
 
 Blanking
 --------
@@ -491,7 +516,7 @@ of these hold:
      - own value
    * - lag valid and the sample's rows meet the lag condition
      - ``STATUS.lag_valid``
-     - ``n_s + 13``
+     - ``n_s + 12``
    * - sample inside the picture
      - none
      - own value
@@ -536,7 +561,7 @@ Each emitter ``e`` has ``THERMAL_TAUS`` first-order thermal states ``T[e][j]``
 ``THERMAL`` registers. For each sample of emitter ``e``, with ``T`` as left by
 the emitter's previous sample::
 
-    corr    = sum over j of ((T[e][j] >> 16) * coef[e][j]) >> 16
+    corr    = sum over j of (((T[e][j] >> 16) * coef[e][j]) >> 16)
     total   = code_lin + corr
     code    = 0                                  if the sample is blanked
             = min((total + 32) >> 6, 1023)       otherwise
@@ -583,7 +608,8 @@ SPI registers
 The SPI slave works in mode 0. A transaction starts with ``spi_cs_n`` low, a
 command byte {R/W, address[6:0]} (R/W = 1 for a read) and then one or more
 32-bit data words, all MSB first. The address advances by one after each word,
-except for ``TABLE_DATA``, so a burst loads a whole table. A write takes effect
+except for ``TABLE_DATA``, so a burst loads a whole table. The address wraps
+from 0x7F to 0x00. A write takes effect
 when the last bit of its word is sampled; a word cut short by ``spi_cs_n``
 rising is discarded. Read data is taken from the register when the command
 byte (or the word before) completes, and shifted out after each falling
@@ -597,18 +623,27 @@ Table access
 ------------
 
 ``TABLE_ADDR`` selects the emitter and index. A ``TABLE_DATA`` write stores
-the word at that place and then advances the index. A ``TABLE_DATA`` read
+the word at that place and then advances the index. The index wraps from 255
+to 0 within the emitter. A ``TABLE_DATA`` read
 advances the index when its word starts to shift out, so a burst read returns
 consecutive words. Reads are prefetched: each
 write of ``TABLE_ADDR`` and each ``TABLE_DATA`` access starts a read of the
 word at the (new) index into a holding register, which a ``TABLE_DATA`` read
-returns. A reset leaves the table words unchanged. It clears the holding
+returns. A reset leaves the table words unchanged. Every macro input is
+launched at a falling ``core_clk`` edge, and the reset takes effect there
+too, so a reset never changes a macro input inside the window of the rising
+edge at which the macro takes a write. It clears the holding
 register and starts no prefetch, so a ``TABLE_DATA`` read returns 0 until a
 prefetch started after the reset has completed. The table port uses a free
-phase of the macro and never delays a sample. The host should load the
-tables with ``tables_loaded`` clear; a write while the laser runs is
-allowed, and the sample that reads the same word in the same drive period
-gets the old word.
+phase of the macro and never delays a sample. A ``TABLE_DATA`` write reaches
+its table at the sixth rising ``core_clk`` edge after the ``spi_sclk`` edge
+that samples its last bit, or at the seventh when the sixth is a read edge
+of that emitter (a cycle later when the ``spi_sclk`` edge meets the
+synchronizer's window). Samples read the red, green and blue tables at
+``n_s + 19``, ``n_s + 20`` and ``n_s + 21``. The host should load the tables
+with ``tables_loaded`` clear. A write while the laser runs is allowed, and a
+sample reads the new word exactly when its read edge comes after the edge at
+which the write reaches the table.
 
 MBIST
 =====
@@ -619,8 +654,11 @@ all-zero and all-one 32-bit words. The line-buffer macros are tested one at a
 time (e0, e1, e2, e3, o0, o1, o2, o3), and the table macros one at a time
 (r, g, b) alongside the first three line-buffer macros, so at most one
 line-buffer and one table macro are accessed in a cycle. Every BIST port is
-idle for a cycle before and after its ``A_BIST_EN`` changes. A full run takes
-about 41,500 cycles (0.35 ms).
+idle for a cycle before and after its ``A_BIST_EN`` changes. A full run sets
+``done`` at the 41,040th rising ``core_clk`` edge after the falling ``tck``
+edge of Update-DR that sets ``run`` (0.35 ms), and the MBIST done flag of
+``IRQ_STATUS`` at the next edge. The count is one more when that ``tck``
+edge meets the window of the run bit's synchronizer.
 
 It is started and observed through the TAP (``BIST_CTRL`` and
 ``BIST_STATUS``). A run starts when ``BIST_CTRL.run`` changes from 0 to 1,
@@ -656,7 +694,7 @@ every other code selects BYPASS.
      - 32 bits, 32'h10B5C001
    * - 0010
      - BIST_CTRL
-     - 1 bit: ``run``, reset 0
+     - 1 bit: ``run``, reset 0; Capture-DR loads ``run``
    * - 0011
      - BIST_STATUS
      - 13 bits, capture only: {fail[10:0], done, busy}
@@ -667,7 +705,9 @@ every other code selects BYPASS.
 Capture-IR loads 0001. ``tdo`` changes on the falling ``tck`` edge and is
 driven only in Shift-IR and Shift-DR; its enable also changes on the falling
 edge. ``rst_n`` resets the TAP asynchronously, and five ``tck`` cycles with
-``tms`` high reset it as usual. Fail flags in ``BIST_STATUS`` are bits 12:2 in
+``tms`` high reset it as usual. ``busy``, ``done`` and each fail flag cross
+into ``tck`` through two-stage synchronizers, so Capture-DR shows a change
+from the third rising ``tck`` edge after it. Fail flags in ``BIST_STATUS`` are bits 12:2 in
 the order e0..e3, o0..o3, r, g, b from bit 2 upward.
 
 Test

@@ -1024,25 +1024,13 @@ a step:
      - bit 5 left out of the ``irq`` reduction (seed 9, mutant 25); ``irq low
        with IRQ_STATUS.pixels_dropped set and enabled``
 
-Before the ``mbist`` step was kept, the start was moved by 0 to 7 ``tck``
-periods in a scratch copy of the bench, and the design itself failed it at
-3, 4 and 6. There the red table read of the last lit sample comes on the
-edge at which table r's ``A_BIST_EN`` takes the macro, the read is lost and
-the sample shows the red word of the sample before (394 in place of 382 at
-3 periods). The MBIST controller waits two lead cycles, three too few.
-The last sample that passed its lag check reads table r up to seven edges
-after the controller goes active, and table r's ``A_BIST_EN`` takes the
-macro at the sixth. A lead of five cycles passed the sweep at 0 to 23
-``tck`` periods on the RTL, where the current controller fails 12 of 24;
-one of three still failed at the worst drive phase.
-The bench keeps its own start timing, at which the RTL passes, and
-``make mbist-start-timing`` runs the sweep on the sign-off run's bench
-(``+mbist_start_moves=K``). It fails, and the miss is listed as open
-(``mbist_start_timing`` in signoff/pending). On the final netlist the bench's own
-start timing meets the miss too: ``gatesim`` fails the ``mbist`` run from all four starting states with the
-mutant's signature, ``sample 2877 lit at the MBIST start: got 47d481d0,
-expected 471481d0`` (run S, ``lbs_chip:gatesim`` in signoff/pending). The fix
-is an RTL change with a new layout.
+The own check ``make mbist-start-timing`` runs the ``mbist`` run on the
+sign-off run's bench with the start moved by 0 to 7 ``tck`` periods
+(``+mbist_start_moves=K``). The moves begin in Run-Test/Idle, so the
+controller goes active at all three drive phases. The last sample that
+passed its lag check reads table r up to seven edges after the controller
+goes active, and after the five lead cycles table r's ``A_BIST_EN`` reaches
+the macro at the ninth, so that read is always made on the functional port.
 
 The other eight survivors change nothing that :doc:`spec` fixes at the
 pins. Each was applied by hand to a copy of the RTL, and all twelve runs
@@ -1316,9 +1304,9 @@ test paths need steps of their own, each checked against the specification:
        raise a line error, because the pixel count saturates at 2047.
 
 Every point not reached is listed in the coverage report of the sign-off
-run. Three of them no input can reach: an MBIST abort in the two lead cycles
-of a macro (``BIST_CTRL.run`` would have to fall within two core cycles of
-rising, while a Test-Logic-Reset takes three TCK periods), the second entry
+run. Three of them no input can reach: an MBIST abort in the five lead
+cycles of a start (``BIST_CTRL.run`` would have to fall within five core
+cycles of rising, while a Test-Logic-Reset takes three TCK periods), the second entry
 of the table request queue (the register block never sends two requests
 close enough together), and a table read return for emitter 3 (the register
 block answers that read itself). The bars are met without excluding them.
@@ -1331,8 +1319,8 @@ Not covered
 
 * A table write while the laser is lit (the model has no such case).
 * Out-of-range ``PIC_SIZE`` values.
-* What Capture-DR loads into ``BIST_CTRL``, which the specification does not
-  state.
+* What Capture-DR loads into ``BIST_CTRL``. The specification says ``run``,
+  and no step checks the captured bit.
 * SPI and the registers in test mode, beyond the counters the ``testmode``
   run reads, the ``CTRL`` writes and ``STATUS`` reads of its video reset
   step, the ``TABLE_DATA`` write during the shift in ``mbist`` and the
@@ -1340,7 +1328,9 @@ Not covered
 * An SPI write whose last bit is still on its way when ``rst_n`` falls,
   which :doc:`interface` says is applied in whole or dropped. The
   ``resets`` step writes the word's own value there, so either outcome
-  passes, and a configuration register is reset anyway.
+  passes, and a configuration register is reset anyway. For a table write
+  the netlist side is checked instead: ``make macro-inputs`` finds no macro
+  input behind a register with a live asynchronous clear.
 * An SPI frame that began before ``rst_n`` ended, which :doc:`interface`
   says is not served as sent.
 * The MBIST fault step relies on the engine running on through capture
