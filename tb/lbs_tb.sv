@@ -486,6 +486,9 @@ module lbs_tb;
   // Only the entries that the picture can index are loaded. With a vertically
   // uniform row, the interpolated level of an emitter lies between its lowest
   // and highest component, and so does the table index L >> 4.
+  int loaded_low [0:2];
+  int loaded_high [0:2];
+
   task automatic load_tables();
     int low;
     int high;
@@ -503,6 +506,8 @@ module lbs_tb;
       end
       if (high >= table_entries)
         stop_on_bad_case("the picture indexes past lut_entries");
+      loaded_low[e] = low;
+      loaded_high[e] = high;
       for (int i = low; i <= high; i++) begin
         word = (e == 0) ? table_red[i] : (e == 1) ? table_green[i] : table_blue[i];
         burst_words[i - low] = word[31:0];
@@ -557,16 +562,24 @@ module lbs_tb;
       join_none
     end
     if (frame_segments)
-      frame_start_segments(edge_at(video.frame_start_time));
+      frame_start_segments(edge_at(video.frame_start_time), ramp_start_edge());
   end
 
-  // Rows are outside the picture until the ramp, started at -2.5 rows by the
-  // frame marker, passes the row offset. Samples in that band are blanked.
-  task automatic frame_start_segments(input longint marker);
+  // Edge of the DE fall of line 0 at the pins. The frame's first line marker
+  // starts the ramp there at -1.5 rows.
+  function automatic longint ramp_start_edge();
+    return edge_at(video.first_line_end_time);
+  endfunction
+
+  // Rows are outside the picture while the frame marker holds the ramp at
+  // -2.5 rows, and after the first line marker until the ramp passes the row
+  // offset. Samples in that band are blanked. Either marker may reach the
+  // ramp from 40 edges before to 60 edges after its time at the pins.
+  task automatic frame_start_segments(input longint marker, input longint ramp_start);
     longint first_inside;
     longint last_outside;
-    first_inside = marker + longint'((2.5 - offset_low) * line_period);
-    last_outside = marker + longint'((2.5 - offset_high) * line_period);
+    first_inside = ramp_start + longint'((1.5 - offset_low) * line_period);
+    last_outside = ramp_start + longint'((1.5 - offset_high) * line_period);
     rx.add_segment(marker - 40, marker + 60, IGNORE);
     rx.add_segment(marker + 60, last_outside - 60, DARK);
     rx.add_segment(last_outside - 60, first_inside + 60, IGNORE);

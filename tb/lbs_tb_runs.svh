@@ -727,26 +727,32 @@
     longint      rows_leave;
     longint      rows_left;
     int          long_line;
+    longint      ramp_start;
+    longint      ramp_step;
 
-    watchdog_us = 7500.0;
+    watchdog_us = 8000.0;
     load_case("track");
     lines = 6;
 
-    // Lag window. A line longer by a puts the ramp a rows ahead at its end,
-    // which breaks r <= w - 2 once a > 0.5 - offset. A frame whose last
-    // line is longer by a runs its first two lines of the next frame at the
-    // slower step, which leaves the ramp 2a / (1 + a) rows behind for that
-    // frame and breaks r >= w - 3 once that exceeds 0.5 + offset.
+    // Lag window. While line w is written the ramp runs from w - 2.5 to
+    // w - 1.5 rows, so a line longer by a puts it a rows ahead at its end,
+    // which breaks r <= w - 2 once a > 0.5 - offset. The first line marker of
+    // the next frame sets the ramp again, but line 1 still runs at the step
+    // of the last line before it. After a last line longer by a the ramp is
+    // then a / (1 + a) rows behind for the frame, which breaks r >= w - 3
+    // once that exceeds 0.5 + offset, first as line 3 ends. A last line that
+    // long breaks the upper edge itself, so line 4 before it is a pixel
+    // short: its line error clears lag_valid, and the next frame marker sets
+    // it again.
     up_inside = 0.5 - offset_high - 0.2;
     up_outside = 0.5 - offset_low + 0.2;
     deficit_inside = 0.5 + offset_low - 0.1;
     deficit_outside = 0.5 + offset_high + 0.1;
-    low_inside = deficit_inside / (2.0 - deficit_inside);
-    low_outside = deficit_outside / (2.0 - deficit_outside);
+    low_inside = deficit_inside / (1.0 - deficit_inside);
+    low_outside = deficit_outside / (1.0 - deficit_outside);
     $display("lag window: long lines %0.3f and %0.3f, last lines %0.3f and %0.3f", up_inside,
              up_outside, low_inside, low_outside);
-    if (up_inside < 0.1 || low_outside > 0.5 - offset_high - 0.04 ||
-        up_inside * up_inside / (1.0 + up_inside) + low_inside > 0.45 - offset_high)
+    if (up_inside < 0.1 || deficit_inside < 0.1 || deficit_outside > 0.8)
       stop_on_bad_case("ROW_OFFSET leaves no room to reach both edges of the lag window");
 
     power_on_reset();
@@ -767,15 +773,20 @@
 
     // Frames of six lines and three blank lines, so that the rows have left
     // the picture when the next frame marker comes, even with the ramp behind.
-    // Frame 1, upper edge just inside, last line long for the lower edge
+    // Frame 1, upper edge just inside, then line 4 a pixel short and the last
+    // line long for the lower edge
     step = "upper edge inside";
     await_frame(marker, first);
+    ramp_start = ramp_start_edge();
     read_register(FRAMES, frames_before);
     frames_seen = 0;
     video.extra_blank[first + 3] = extra_cycles(up_inside);
+    video.pixels_override[first + 4] = width - 1;
     video.extra_blank[first + 5] = extra_cycles(low_inside);
-    rx.add_segment(marker + line_edges(3.2 - offset_low), marker + line_edges(6.0), LIT);
+    rx.add_segment(ramp_start + line_edges(2.2 - offset_low), ramp_start + line_edges(3.9 + up_inside), LIT);
     segment_a = rx.segment_count - 1;
+    rx.add_segment(ramp_start + line_edges(4.05 + up_inside),
+                   ramp_start + line_edges(7.0 + up_inside + low_inside), DARK);
     read_register(LINE_PERIOD, data);
     check(real'(data[15:0]) > line_period - 2.0 && real'(data[15:0]) < line_period + 2.0,
           $sformatf("LINE_PERIOD %0d, lines are %0.1f core cycles", data[15:0], line_period));
@@ -783,27 +794,34 @@
     // Frame 2, lower edge just inside
     step = "lower edge inside";
     await_frame(marker, first);
+    ramp_start = ramp_start_edge();
     frames_seen++;
+    video.pixels_override[first + 4] = width - 1;
     video.extra_blank[first + 5] = extra_cycles(low_outside);
-    rx.add_segment(marker + line_edges(3.2 + deficit_inside - offset_low), marker + line_edges(6.0), LIT);
+    rx.add_segment(ramp_start + line_edges(2.2 + deficit_inside - offset_low), ramp_start + line_edges(3.9),
+                   LIT);
     segment_b = rx.segment_count - 1;
+    rx.add_segment(ramp_start + line_edges(4.05), ramp_start + line_edges(7.0 + low_outside), DARK);
     cycles(2000);
-    expect_irq_status(8'h1C, 8'h00, "upper edge of the lag window, just inside");
+    expect_irq_status(8'h1C, 8'h08, "upper edge of the lag window, just inside, then a short line");
     expect_register(STATUS, 32'h1 << LAG_VALID, 32'h1 << LAG_VALID, "lag valid after the long line");
     check_lit(segment_a, 0.05, "laser after the long line");
+    write_register(IRQ_STATUS, 32'hFF);
 
     // Frame 3, lower edge just outside, dark until the next good frame
     step = "lower edge outside";
     await_frame(marker, first);
+    ramp_start = ramp_start_edge();
     frames_seen++;
     video.frame_lines = lines - 1;
-    rx.add_segment(marker + line_edges(2.3), marker + line_edges(5.25), IGNORE);
-    rx.add_segment(marker + line_edges(5.25), marker + line_edges(11.3), DARK);
+    rx.add_segment(ramp_start + line_edges(1.3), ramp_start + line_edges(4.25), IGNORE);
+    rx.add_segment(ramp_start + line_edges(4.25), ramp_start + line_edges(10.3), DARK);
     cycles(2000);
-    expect_irq_status(8'h1C, 8'h00, "lower edge of the lag window, just inside");
+    expect_irq_status(8'h1C, 8'h08, "lower edge of the lag window, just inside, then a short line");
     check_lit(segment_b, 0.05, "laser with the ramp behind");
+    write_register(IRQ_STATUS, 32'hFF);
     follow_frames = 1'b0;
-    wait_edge(marker + line_edges(5.6));
+    wait_edge(ramp_start + line_edges(4.6));
     expect_register(STATUS, 32'h1 << LAG_VALID, 32'h0, "lag valid with the ramp too far behind");
     expect_irq_status(8'h1C, 8'h04, "lag lost below the window");
     check(irq == 1'b1, "irq low after lag lost");
@@ -813,13 +831,14 @@
     // Frame 4, upper edge just outside, and one line short of the height
     step = "upper edge outside";
     await_frame(marker, first);
+    ramp_start = ramp_start_edge();
     frames_seen++;
     video.frame_lines = lines;
     video.extra_blank[first + 4] = extra_cycles(up_outside);
-    rx.add_segment(marker + line_edges(2.8), marker + line_edges(4.0), LIT);
+    rx.add_segment(ramp_start + line_edges(1.8), ramp_start + line_edges(3.0), LIT);
     segment_c = rx.segment_count - 1;
-    rx.add_segment(marker + line_edges(4.0), marker + line_edges(5.7 - offset_low) + 60, IGNORE);
-    rx.add_segment(marker + line_edges(5.7 - offset_low) + 60, marker + line_edges(19.9), DARK);
+    rx.add_segment(ramp_start + line_edges(3.0), ramp_start + line_edges(4.7 - offset_low) + 60, IGNORE);
+    rx.add_segment(ramp_start + line_edges(4.7 - offset_low) + 60, ramp_start + line_edges(18.9), DARK);
 
     // Frame 5, frame error, dark for the whole frame
     step = "frame error";
@@ -837,19 +856,20 @@
     // Frame 6, a line one pixel short, one a pixel long, and a line too many
     step = "line errors";
     await_frame(marker, first);
+    ramp_start = ramp_start_edge();
     frames_seen++;
     video.frame_lines = lines;
     video.pixels_override[first + 3] = width - 1;
     video.pixels_override[first + 5] = width + 1;
-    rx.add_segment(marker + line_edges(2.8), marker + line_edges(3.9), LIT);
+    rx.add_segment(ramp_start + line_edges(1.8), ramp_start + line_edges(2.9), LIT);
     segment_d = rx.segment_count - 1;
-    rx.add_segment(marker + line_edges(3.9), marker + line_edges(4.05), IGNORE);
-    rx.add_segment(marker + line_edges(4.05), marker + line_edges(21.3), DARK);
-    wait_edge(marker + line_edges(4.3));
+    rx.add_segment(ramp_start + line_edges(2.9), ramp_start + line_edges(3.05), IGNORE);
+    rx.add_segment(ramp_start + line_edges(3.05), ramp_start + line_edges(20.3), DARK);
+    wait_edge(ramp_start + line_edges(3.3));
     expect_irq_status(8'h08, 8'h08, "line error after a short line");
     expect_register(STATUS, 32'h1 << LAG_VALID, 32'h0, "lag valid after a line error");
     write_register(IRQ_STATUS, 32'h1 << LINE_ERROR);
-    wait_edge(marker + line_edges(6.3));
+    wait_edge(ramp_start + line_edges(5.3));
     expect_irq_status(8'h08, 8'h08, "line error after a long line");
     write_register(IRQ_STATUS, 32'hFF);
 
@@ -869,8 +889,9 @@
     // then hold the largest period it counts.
     step = "video stops";
     await_frame(marker, first);
+    ramp_start = ramp_start_edge();
     frames_seen++;
-    rx.add_segment(marker + line_edges(2.8), marker + line_edges(3.9), LIT);
+    rx.add_segment(ramp_start + line_edges(1.8), ramp_start + line_edges(2.9), LIT);
     segment_e = rx.segment_count - 1;
     wait (video.line_in_frame >= 3);
     video.hold = 1'b1;
@@ -894,11 +915,12 @@
     // Frame 9, back to normal
     step = "recovery";
     await_frame(marker, first);
+    ramp_start = ramp_start_edge();
     frames_seen++;
     video.vblank_lines = 0;
     video.vsync_gate = 1'b1;
-    rx.add_segment(marker + line_edges(2.3), marker + line_edges(2.8), IGNORE);
-    rx.add_segment(marker + line_edges(2.8), marker + line_edges(5.8), LIT);
+    rx.add_segment(ramp_start + line_edges(1.3), ramp_start + line_edges(1.8), IGNORE);
+    rx.add_segment(ramp_start + line_edges(1.8), ramp_start + line_edges(4.8), LIT);
     segment_f = rx.segment_count - 1;
     check_lit(segment_e, 0.05, "laser before the video clock stopped");
     read_register(FRAMES, data);
@@ -908,7 +930,7 @@
     check(data[31:16] - frames_before[31:16] == 16'd2,
           $sformatf("FRAMES lost went from %0d to %0d over two frame errors", frames_before[31:16],
                     data[31:16]));
-    wait_edge(marker + line_edges(5.9));
+    wait_edge(ramp_start + line_edges(4.9));
     check_lit(segment_f, 0.05, "laser after the recovery");
     expect_register(STATUS, 32'h1 << LAG_VALID, 32'h1 << LAG_VALID, "lag valid after the recovery");
     expect_irq_status(8'h1C, 8'h00, "no lag, line or frame error after the recovery");
@@ -968,6 +990,13 @@
                     data[31:16]));
     expect_register(VIDEO_LINES, 32'h7FF, 32'd2,
                     "VIDEO_LINES after a frame at 250 MHz with no sync pulse in its first line");
+
+    // The eighth frame's first line marker starts the ramp at the step of
+    // the fast lines (P about 306), so the ramp passes row 0 while line 1 is
+    // written and the lag is lost
+    wait (video.line_in_frame >= 1);
+    wait_edge(ramp_start_edge() + line_edges(0.5));
+    expect_irq_status(8'h04, 8'h04, "lag lost in the first frame at 25 MHz, at the step of the fast lines");
     write_register(IRQ_STATUS, 32'hFF);
 
     // The next frame is tight at 25 MHz: its first pixel comes in the period
@@ -975,13 +1004,14 @@
     // display recovers in that frame.
     step = "first pixel after the frame marker";
     await_frame(marker, first);
-    rx.add_segment(marker + line_edges(2.8), marker + line_edges(5.8), LIT);
+    ramp_start = ramp_start_edge();
+    rx.add_segment(ramp_start + line_edges(1.8), ramp_start + line_edges(4.8), LIT);
     segment_g = rx.segment_count - 1;
     wait (video.line_in_frame >= 1);
     cycles(300);
     expect_irq_status(8'h28, 8'h00, "line error or dropped pixels, first pixel next to VSYNC");
     expect_register(VIDEO_LINES, 32'h7FF, 32'd3, "VIDEO_LINES after a frame back at 25 MHz");
-    wait_edge(marker + line_edges(5.9));
+    wait_edge(ramp_start + line_edges(4.9));
     check_lit(segment_g, 0.05, "laser after the pixel clock was too fast");
     expect_register(STATUS, 32'h1 << LAG_VALID, 32'h1 << LAG_VALID,
                     "lag valid after the pixel clock was too fast");
@@ -989,10 +1019,11 @@
     video.tight_start = 1'b0;
 
     step = "frame of graded lines";
-    graded_frame(lines);
+    graded_setup(ramp_step);
+    graded_frame(lines, ramp_step);
 
     step = "line past a lowered height";
-    graded_frame(lines, 4);
+    graded_frame(lines, ramp_step, 4);
 
     // A picture 64 pixels wide gives lines of 80 pixel clocks, 377.6 core
     // cycles. The ramp must take its step from the new line period and keep
@@ -1023,17 +1054,18 @@
     video.frame_lines = narrow_lines;
 
     await_frame(marker, first);
+    ramp_start = ramp_start_edge();
     video.vsync_gate = 1'b1;
-    frame_start_segments(marker);
-    rows_leave = marker + line_edges(real'(narrow_lines) + 1.5 - offset_high);
-    rows_left = marker + line_edges(real'(narrow_lines) + 1.5 - offset_low);
-    rx.add_segment(marker + line_edges(2.8 - offset_low), marker + line_edges(13.0), LIT);
+    frame_start_segments(marker, ramp_start);
+    rows_leave = ramp_start + line_edges(real'(narrow_lines) + 0.5 - offset_high);
+    rows_left = ramp_start + line_edges(real'(narrow_lines) + 0.5 - offset_low);
+    rx.add_segment(ramp_start + line_edges(1.8 - offset_low), ramp_start + line_edges(12.0), LIT);
     segment_h = rx.segment_count - 1;
-    rx.add_segment(marker + line_edges(13.0), rows_leave - 60, LIT);
+    rx.add_segment(ramp_start + line_edges(12.0), rows_leave - 60, LIT);
     segment_i = rx.segment_count - 1;
     rx.add_segment(rows_leave - 60, rows_left + 60, IGNORE);
-    rx.add_segment(rows_left + 60, marker + line_edges(real'(narrow_lines) + 2.0), DARK);
-    wait_edge(marker + line_edges(real'(narrow_lines) + 2.0));
+    rx.add_segment(rows_left + 60, ramp_start + line_edges(real'(narrow_lines) + 1.0), DARK);
+    wait_edge(ramp_start + line_edges(real'(narrow_lines) + 1.0));
     check_lit(segment_h, 0.5, "laser in the upper half of the narrow picture");
     check_lit(segment_i, 0.5, "laser in the lower half of the narrow picture");
     expect_irq_status(8'h1C, 8'h00, "lag, line or frame error in the narrow picture");
@@ -1058,15 +1090,16 @@
     video.frame_lines = lines;
 
     await_frame(marker, first);
-    frame_start_segments(marker);
+    ramp_start = ramp_start_edge();
+    frame_start_segments(marker, ramp_start);
     write_register(IRQ_STATUS, 32'hFF);
-    rows_leave = marker + line_edges(real'(lines) + 1.5 - offset_high);
-    rows_left = marker + line_edges(real'(lines) + 1.5 - offset_low);
-    rx.add_segment(marker + line_edges(2.8 - offset_low), rows_leave - 60, LIT);
+    rows_leave = ramp_start + line_edges(real'(lines) + 0.5 - offset_high);
+    rows_left = ramp_start + line_edges(real'(lines) + 0.5 - offset_low);
+    rx.add_segment(ramp_start + line_edges(1.8 - offset_low), rows_leave - 60, LIT);
     segment_h = rx.segment_count - 1;
     rx.add_segment(rows_leave - 60, rows_left + 60, IGNORE);
-    rx.add_segment(rows_left + 60, marker + line_edges(real'(lines) + 2.0), DARK);
-    wait_edge(marker + line_edges(real'(lines) + 2.0));
+    rx.add_segment(rows_left + 60, ramp_start + line_edges(real'(lines) + 1.0), DARK);
+    wait_edge(ramp_start + line_edges(real'(lines) + 1.0));
     check_lit(segment_h, 0.5, "laser in the narrow picture at 18.4 MHz");
     expect_irq_status(8'h1C, 8'h00, "lag, line or frame error in the narrow picture at 18.4 MHz");
     expect_register(STATUS, 32'h1 << LAG_VALID, 32'h1 << LAG_VALID,
@@ -1084,15 +1117,16 @@
     video.frame_lines = lines;
 
     await_frame(marker, first);
-    frame_start_segments(marker);
+    ramp_start = ramp_start_edge();
+    frame_start_segments(marker, ramp_start);
     write_register(IRQ_STATUS, 32'hFF);
-    rows_leave = marker + line_edges(real'(lines) + 1.5 - offset_high);
-    rows_left = marker + line_edges(real'(lines) + 1.5 - offset_low);
-    rx.add_segment(marker + line_edges(2.8 - offset_low), rows_leave - 60, LIT);
+    rows_leave = ramp_start + line_edges(real'(lines) + 0.5 - offset_high);
+    rows_left = ramp_start + line_edges(real'(lines) + 0.5 - offset_low);
+    rx.add_segment(ramp_start + line_edges(1.8 - offset_low), rows_leave - 60, LIT);
     segment_h = rx.segment_count - 1;
     rx.add_segment(rows_leave - 60, rows_left + 60, IGNORE);
-    rx.add_segment(rows_left + 60, marker + line_edges(real'(lines) + 2.0), DARK);
-    wait_edge(marker + line_edges(real'(lines) + 2.0));
+    rx.add_segment(rows_left + 60, ramp_start + line_edges(real'(lines) + 1.0), DARK);
+    wait_edge(ramp_start + line_edges(real'(lines) + 1.0));
     check_lit(segment_h, 0.5, "laser in the narrow picture at 13.7 MHz");
     expect_irq_status(8'h1C, 8'h00, "lag, line or frame error in the narrow picture at 13.7 MHz");
     expect_register(STATUS, 32'h1 << LAG_VALID, 32'h1 << LAG_VALID,
@@ -1102,11 +1136,11 @@
           $sformatf("LINE_PERIOD %0d, lines at 13.7 MHz are 688 core cycles", data[15:0]));
 
     // Long lines at 25 MHz. The rows of a frame leave the picture t edges
-    // after its marker, and a step short by e puts them e * t / step edges
-    // late, which grows with P squared. Lines of 7902 pixel clocks are about
-    // 37300 core cycles, where bit 7 of the step is set for every P near it,
-    // and a step without that bit would leave the rows of a two-line frame
-    // 145 edges late. The first line of the two-line frame before it stays
+    // after its first line marker, and a step short by e puts them
+    // e * t / step edges late, which grows with P squared. Lines of 7902
+    // pixel clocks are about 37300 core cycles, where bit 7 of the step is
+    // set for every P near it, and a step without that bit would leave the
+    // rows of a two-line frame 104 edges late. The first line of the two-line frame before it stays
     // short, since only the second one sets P.
     step = "narrow picture, long lines";
     video.period_ns = 40.0;
@@ -1118,12 +1152,13 @@
       video.extra_blank[i] = long_line - video.line_cycles(width, 0);
 
     await_frame(marker, first);
+    ramp_start = ramp_start_edge();
     video.vsync_gate = 1'b1;
-    frame_start_segments(marker);
+    frame_start_segments(marker, ramp_start);
     write_register(IRQ_STATUS, 32'hFF);
-    rows_leave = marker + line_edges(3.5 - offset_high);
-    rows_left = marker + line_edges(3.5 - offset_low);
-    rx.add_segment(marker + line_edges(2.5 - offset_low) + 60, rows_leave - 60, LIT);
+    rows_leave = ramp_start + line_edges(2.5 - offset_high);
+    rows_left = ramp_start + line_edges(2.5 - offset_low);
+    rx.add_segment(ramp_start + line_edges(1.5 - offset_low) + 60, rows_leave - 60, LIT);
     segment_h = rx.segment_count - 1;
     rx.add_segment(rows_leave - 60, rows_left + 60, IGNORE);
     rx.add_segment(rows_left + 60, rows_left + 1000, DARK);
@@ -1133,6 +1168,44 @@
     read_register(LINE_PERIOD, data);
     check(real'(data[15:0]) > line_period - 2.0 && real'(data[15:0]) < line_period + 2.0,
           $sformatf("LINE_PERIOD %0d, long lines are %0.1f core cycles", data[15:0], line_period));
+
+    // Ordinary vertical timing: VSYNC high for three line periods, rising
+    // with HSYNC, then 4, 8 and 12 blank lines of back porch, 16 picture lines
+    // and three blank lines of front porch, with an HSYNC pulse in every line
+    // period. Lines are 48 pixel clocks of 6 core cycles. Since the ramp
+    // starts at the first line marker, each graded frame must be shown whole
+    // whatever comes before its first line. The frame before them still
+    // starts at the step of the long lines and loses the lag.
+    step = "ordinary vertical timing";
+    width = 32;
+    video.width = width;
+    video.period_ns = 6.0 * period_ns;
+    line_period = 6.0 * real'(video.line_cycles(width, 0));
+    video.vsync_lines = 3;
+    video.back_porch_lines = 4;
+    video.vblank_lines = 3;
+    video.frame_lines = 16;
+    write_register(COL_MAP, {16'(int'(column_map[31:16]) * width / case_width), 16'((width - 1) * 32)});
+    write_height(video.current_frame_lines);
+    video.vsync_gate = 1'b0;
+    await_frame(marker, first);
+    wait (video.line_in_frame >= 2);
+    graded_setup(ramp_step);
+    check(ramp_step == (longint'(1) << 32) / 288,
+          $sformatf("ramp step %0d, lines are 288 core cycles", ramp_step));
+    wait (video.line_in_frame == video.current_frame_lines);
+    write_register(IRQ_STATUS, 32'hFF);
+    for (int porch = 4; porch <= 12; porch += 4) begin
+      video.back_porch_lines = porch;
+      graded_frame(video.frame_lines, ramp_step);
+    end
+    await_frame(marker, first);
+    cycles(300);
+    expect_irq_status(8'h1C, 8'h00, "lag, line or frame error with ordinary vertical timing");
+    expect_register(STATUS, 32'h1 << LAG_VALID, 32'h1 << LAG_VALID,
+                    "lag valid after frames with ordinary vertical timing");
+    expect_register(VIDEO_LINES, 32'h7FF, 32'd34,
+                    "VIDEO_LINES of a frame with 3 sync, 12 back porch, 16 picture and 3 front porch lines");
     required_checks = 200;
   endtask
 
@@ -1150,24 +1223,36 @@
   endfunction
 
   // Row with 6 fractional bits, from the ramp a given number of cycles after
-  // the frame marker set it to -2.5 rows
+  // the frame's first line marker set it to -1.5 rows. Before that marker
+  // the frame marker holds it at -2.5 rows.
   function automatic longint ramp_row(input longint cycles, input longint ramp_step);
-    return ((-(longint'(5) << 31)) + cycles * ramp_step) >>> 26;
+    if (cycles < 0)
+      return -longint'(160);
+    return ((-(longint'(3) << 31)) + cycles * ramp_step) >>> 26;
   endfunction
+
+  // Thermal coefficients at 0, which takes the thermal state out of the
+  // codes of graded frames, and the ramp step of the measured line period
+  task automatic graded_setup(output longint ramp_step);
+    logic [31:0] data;
+    for (int e = 0; e < 3; e++)
+      for (int j = 0; j < thermal_taus; j++)
+        write_register(THERMAL + 7'(4 * e + j), thermal_value[4 * e + j] & 32'h001F0000);
+    read_register(LINE_PERIOD, data);
+    ramp_step = (longint'(1) << 32) / longint'(data[15:0]);
+  endtask
 
   // Every line of one frame is a uniform gray, brighter from line to line, so
   // the code of a sample depends only on its rows. Those follow from the ramp
-  // at the sample's edge and the row offset of either direction. The ramp is
-  // taken as set from 40 edges before to 60 edges after the frame marker at
-  // the pins, and a lit code must lie between the codes of the rows that this
-  // allows. The thermal coefficients are set to 0 first, which takes the
-  // thermal state out of the codes.
-  task automatic graded_frame(input int lines, input int stale = -1);
+  // at the sample's edge and the row offset of either direction. The frame
+  // marker and the first line marker are each taken to reach the ramp from
+  // 40 edges before to 60 edges after their time at the pins, and a lit code
+  // must lie between the codes of the rows that this allows. Graded frames
+  // need graded_setup first, and with no register access between them they
+  // can follow each other.
+  task automatic graded_frame(input int lines, input longint ramp_step, input int stale = -1);
     int          low;
     int          high;
-    int          component;
-    int          emitter_low;
-    int          emitter_high;
     int          level [0:1023];
     int          lit_rows [0:1023];
     int          frame;
@@ -1184,42 +1269,27 @@
     int          sent_high [0:2];
     longint      restore_edge;
     longint      marker;
+    longint      ramp_start;
     longint      last_edge;
     longint      ramp_edge;
-    longint      ramp_step;
     longint      row_low;
     longint      row_high;
-    logic [31:0] data;
     string       counts;
 
     // Gray levels inside the table range that every emitter has loaded
     low = 0;
     high = 255;
     for (int e = 0; e < 3; e++) begin
-      emitter_low = 255;
-      emitter_high = 0;
-      for (int c = 0; c < width; c++) begin
-        component = int'((row[c] >> (16 - 8 * e)) & 32'hFF);
-        if (component < emitter_low)
-          emitter_low = component;
-        if (component > emitter_high)
-          emitter_high = component;
-      end
-      if (emitter_low > low)
-        low = emitter_low;
-      if (emitter_high < high)
-        high = emitter_high;
+      if (loaded_low[e] > low)
+        low = loaded_low[e];
+      if (loaded_high[e] < high)
+        high = loaded_high[e];
     end
     if (high - low < lines + 1)
       stop_on_bad_case("the loaded table range is too narrow for a graded frame");
 
-    for (int e = 0; e < 3; e++)
-      for (int j = 0; j < thermal_taus; j++)
-        write_register(THERMAL + 7'(4 * e + j), thermal_value[4 * e + j] & 32'h001F0000);
-    read_register(LINE_PERIOD, data);
-    ramp_step = (longint'(1) << 32) / longint'(data[15:0]);
-
     await_frame(marker, first);
+    ramp_start = ramp_start_edge();
     frame = video.frame_count;
     for (int i = 0; i < lines; i++) begin
       level[i] = low + (high - low) * (i + 1) / (lines + 1);
@@ -1228,9 +1298,8 @@
     end
     stale_samples = 0;
 
-
     // The ramp of a sample is the one at its phase edge plus 13
-    last_edge = marker + line_edges(real'(lines) + 1.5 - offset_low) + 100;
+    last_edge = ramp_start + line_edges(real'(lines) + 0.5 - offset_low) + 100;
     fork
       // Height held at the stale line while its pixels arrive
       if (stale >= 4) begin
@@ -1245,8 +1314,8 @@
         @(rx.sample_done);
         ramp_edge = rx.rise_edge - 13;
         if (rx.value[30] && ramp_edge > marker + 60) begin
-          row_low = ramp_row(ramp_edge - marker - 60, ramp_step) + longint'(offset_low * 64.0);
-          row_high = ramp_row(ramp_edge - marker + 40, ramp_step) + longint'(offset_high * 64.0);
+          row_low = ramp_row(ramp_edge - ramp_start - 60, ramp_step) + longint'(offset_low * 64.0);
+          row_high = ramp_row(ramp_edge - ramp_start + 40, ramp_step) + longint'(offset_high * 64.0);
           in_picture = 1'b0;
           for (int e = 0; e < 3; e++) begin
             code_low[e] = 1023;
@@ -1300,8 +1369,8 @@
     counts = "";
     for (int r = 0; r <= lines - 2; r++) begin
       counts = {counts, $sformatf(" %0d", lit_rows[r])};
-      check(lit_rows[r] >= 100, $sformatf("%0d lit samples in row %0d of the graded frame",
-                                          lit_rows[r], r));
+      check(lit_rows[r] >= int'(line_period / 30.0),
+            $sformatf("%0d lit samples in row %0d of the graded frame", lit_rows[r], r));
     end
     $display("graded frame: levels %0d to %0d, lit samples by row%s", level[0],
              level[lines - 1], counts);
@@ -1341,7 +1410,7 @@
   task automatic video_reset_release(input logic [31:0] base, input int lines, input bit mark,
                                      input logic [31:0] frames_before, input string what);
     logic [31:0] data;
-    longint      marker;
+    longint      ramp_start;
     write_register(CTRL, base);
     data = 32'h1 << VIDEO_IN_RESET;
     for (int i = 0; i < 20 && data[VIDEO_IN_RESET]; i++)
@@ -1350,17 +1419,17 @@
     video.frame_lines = 2;
     video.running = 1'b1;
     @(video.frame_started);
-    marker = edge_at(video.frame_start_time);
+    ramp_start = ramp_start_edge();
 
     // Whether rows of the two-line frame light depends on whether the reset
     // kept the line period, which the specification leaves open
     if (mark)
-      rx.add_segment(marker + line_edges(2.5 - offset_high) - 60, NEVER, IGNORE);
+      rx.add_segment(ramp_start + line_edges(1.5 - offset_high) - 60, NEVER, IGNORE);
     video.frame_lines = lines;
     @(video.frame_started);
-    marker = edge_at(video.frame_start_time);
+    ramp_start = ramp_start_edge();
     if (mark)
-      rx.add_segment(marker + line_edges(2.5 - offset_low) + 60, NEVER, 0);
+      rx.add_segment(ramp_start + line_edges(1.5 - offset_low) + 60, NEVER, 0);
     cycles(1000);
     expect_irq_status(8'h28, 8'h00, $sformatf("line error or dropped pixels after %s", what));
     expect_register(STATUS, 32'h1 << LAG_VALID, 32'h1 << LAG_VALID,
@@ -1655,7 +1724,106 @@
     table_data_after_test_reset();
     lock_event_against_test_reset();
     table_queue_against_reset();
+    first_frame_after_reset();
     required_checks = reset_sample;
+  endtask
+
+  // The ramp leaves rst_n held at -2.5 rows, outside the picture, so the
+  // first frame marker after a reset sets lag_valid even in the cycle of a
+  // sample's lag check, which is made every third edge. The video clock
+  // starts at three consecutive edges after rst_n, and COL_MAP has no gain,
+  // which keeps every sample at the centre column, inside the picture. The
+  // step is 0 until line 1 gives the first line period, so the ramp holds
+  // -1.5 rows through line 1 and runs a row late after it: rows enter the
+  // picture 2.5 lines after line 0 ends and are shown until line 3 ends,
+  // where w - r reaches 4. The frame may then lose the lag, with its flag.
+  // A back porch of 70 periods makes lines of 434 core cycles, so that
+  // about 40 samples are shown.
+  localparam int FIRST_FRAME_WIDTH  = 12;
+  localparam int FIRST_FRAME_HEIGHT = 5;
+  localparam int FIRST_FRAME_PORCH  = 70;
+  localparam int FIRST_FRAME_EDGE   = 3200;
+
+  task automatic first_frame_after_reset();
+    longint      reset_edge;
+    longint      marker;
+    longint      ramp_start;
+    int          first;
+    int          lit_segment;
+    logic [31:0] status;
+    logic [31:0] flags;
+
+    step = "first frame after rst_n";
+    follow_frames = 1'b0;
+    video.running = 1'b0;
+    video.hold = 1'b1;
+    wait (video.stopped);
+    video.width = FIRST_FRAME_WIDTH;
+    video.back_porch = FIRST_FRAME_PORCH;
+    video.frame_lines = FIRST_FRAME_HEIGHT;
+    line_period = real'(video.line_cycles(FIRST_FRAME_WIDTH, 0)) * video.period_ns / period_ns;
+    rx.open_window(0);
+
+    for (int delay = 0; delay < 3; delay++) begin
+      @(posedge core_clk);
+      #(0.3 * period_ns);
+      rst_n = 1'b0;
+      rx.all_dark = 1'b1;
+      cycles(4);
+      #(0.3 * period_ns);
+      rst_n = 1'b1;
+      reset_edge = core_edge;
+      cycles(4);
+
+      // Lock at the first sample, a small picture, and the laser on
+      burst_words[0] = {8'h0, 8'd0, 4'h0, 12'd4095};
+      burst_words[1] = 32'd0;
+      burst_write(LOCK, 2, 0);
+      burst_words[0] = {16'h0, 16'((FIRST_FRAME_WIDTH - 1) * 32)};
+      burst_words[1] = {6'h0, 10'(FIRST_FRAME_HEIGHT), 5'h0, 11'(FIRST_FRAME_WIDTH)};
+      burst_write(COL_MAP, 2, 0);
+      write_register(IRQ_ENABLE, 32'h3C);
+      write_with_rule(CTRL, (32'h1 << DISPLAY_EN) | (32'h1 << TRACK_EN) | (32'h1 << TABLES_LOADED) |
+                            (32'h1 << BIDIR), DARK);
+      check(core_edge < reset_edge + FIRST_FRAME_EDGE - 20,
+            "registers still being written when the video clock starts");
+
+      // The video clock starts at a set edge, and VSYNC rises three periods
+      // later, after the two edges that take the video domain out of reset
+      wait_edge(reset_edge + FIRST_FRAME_EDGE + delay);
+      #(0.4 * period_ns);
+      video.hold = 1'b0;
+      #(2.5 * video.period_ns);
+      video.running = 1'b1;
+      await_frame(marker, first);
+      ramp_start = ramp_start_edge();
+      rx.add_segment(ramp_start + line_edges(2.5) - 60, ramp_start + line_edges(2.5) + 100, IGNORE);
+      rx.add_segment(ramp_start + line_edges(2.5) + 100, ramp_start + line_edges(3.0), LIT);
+      lit_segment = rx.segment_count - 1;
+      rx.add_segment(ramp_start + line_edges(3.0), NEVER, IGNORE);
+      read_register(STATUS, status);
+      check(status[7:0] == 8'h9F,
+            $sformatf("STATUS %02h after the first frame marker after rst_n (video from edge %0d), expected 9F",
+                      status[7:0], FIRST_FRAME_EDGE + delay));
+
+      // No second frame
+      wait (video.line_in_frame == FIRST_FRAME_HEIGHT);
+      video.running = 1'b0;
+      video.hold = 1'b1;
+      wait_edge(ramp_start + line_edges(real'(FIRST_FRAME_HEIGHT) + 0.5) + 100);
+      read_register(IRQ_STATUS, flags);
+      read_register(STATUS, status);
+      check(flags[5:3] == 3'b000,
+            $sformatf("line or frame error or dropped pixels in the first frame after rst_n: IRQ_STATUS %02h",
+                      flags[7:0]));
+      check(status[LAG_VALID] ? !flags[LAG_LOST] : flags[LAG_LOST] && irq == 1'b1,
+            $sformatf("STATUS %02h, IRQ_STATUS %02h and irq %0b after the first frame after rst_n (video from edge %0d)",
+                      status[7:0], flags[7:0], irq, FIRST_FRAME_EDGE + delay));
+      check_lit(lit_segment, 0.9, $sformatf("first frame after rst_n, video from edge %0d", FIRST_FRAME_EDGE + delay));
+      $display("first frame after rst_n, video from edge %0d: STATUS %02h, IRQ_STATUS %02h, %0d lit samples",
+               FIRST_FRAME_EDGE + delay, status[7:0], flags[7:0], rx.segment_lit[lit_segment]);
+      wait (video.stopped);
+    end
   endtask
 
   // Red table words 0 to 3 of the TABLE_DATA steps hold this value plus

@@ -15,6 +15,8 @@ module video_source (
   int  back_porch;
   int  front_porch;
   int  vsync_cycles;
+  int  vsync_lines;
+  int  back_porch_lines;
   int  frame_lines;
   int  vblank_lines;
   logic [23:0] row [0:2047];
@@ -41,6 +43,7 @@ module video_source (
   int      line_in_frame;
   int      frame_count;
   realtime frame_start_time;
+  realtime first_line_end_time;
   realtime line_start_time;
   realtime line_end_time;
   event    frame_started;
@@ -59,6 +62,8 @@ module video_source (
     back_porch = 6;
     front_porch = 6;
     vsync_cycles = 6;
+    vsync_lines = 0;
+    back_porch_lines = 0;
     frame_lines = 2;
     vblank_lines = 2;
     running = 1'b0;
@@ -75,6 +80,7 @@ module video_source (
     line_in_frame = 0;
     frame_count = 0;
     frame_start_time = 0;
+    first_line_end_time = 0;
     line_start_time = 0;
     line_end_time = 0;
     for (int i = 0; i < 2048; i++)
@@ -136,6 +142,12 @@ module video_source (
       pixel_cycle(h, v, 1'b0, 24'h000000);
   endtask
 
+  // A line period with DE low, for the vertical sync and porches
+  task automatic blank_line(input bit v);
+    blank(hsync_cycles, 1'b1, v);
+    blank(line_cycles(width, 0) - hsync_cycles, 1'b0, v);
+  endtask
+
   // The first line of a tight frame has no sync pulse and no back porch
   task automatic send_line(input bit tight);
     int pixels;
@@ -155,6 +167,8 @@ module video_source (
     for (int i = 0; i < pixels && !abort; i++)
       pixel_cycle(1'b0, 1'b0, 1'b1, filled ? fill : row[i % 2048]);
     line_end_time = $realtime + 5.0;
+    if (line_in_frame == 0)
+      first_line_end_time = line_end_time;
     line_count++;
     line_in_frame++;
     fork
@@ -175,12 +189,19 @@ module video_source (
     end
   endtask
 
-  // The frame marker comes one line period before the end of line 0, as if a
-  // line had ended there, so the vertical ramp starts in step with the lines.
+  // By default VSYNC is a pulse of vsync_cycles periods, one line period
+  // before the end of line 0 when it is as long as the front porch. With
+  // vsync_lines set the frame has ordinary vertical timing instead: VSYNC
+  // high for that many line periods, rising with HSYNC, then back_porch_lines
+  // blank lines before the picture, and every blank line has its HSYNC pulse.
   // A tight frame has VSYNC high for one period and its first pixel in the
   // next. Abort cuts the line and the frame in progress.
+  // first_line_end_time is the DE fall of line 0, set from the settings at
+  // the frame start and again when line 0 ends.
   initial begin
     bit tight;
+    int first_pixels;
+    int lead_cycles;
     forever begin
       if (!running) begin
         abort = 1'b0;
@@ -193,22 +214,44 @@ module video_source (
         restart_frame = 1'b0;
         abort = 1'b0;
         frame_count++;
+        tight = tight_start;
+        first_pixels = pixels_override.exists(line_count) ? pixels_override[line_count] : width;
+        if (tight)
+          lead_cycles = 1;
+        else if (vsync_lines > 0)
+          lead_cycles = (vsync_lines + back_porch_lines) * line_cycles(width, 0) + hsync_cycles +
+                        back_porch + (extra_blank.exists(line_count) ? extra_blank[line_count] : 0);
+        else
+          lead_cycles = vsync_cycles + hsync_cycles + back_porch +
+                        (extra_blank.exists(line_count) ? extra_blank[line_count] : 0);
         frame_start_time = $realtime + 5.0;
+        first_line_end_time = frame_start_time + real'(lead_cycles + first_pixels) * period_ns;
         fork
           begin
             #5.0;
             -> frame_started;
           end
         join_none
-        tight = tight_start;
-        blank(tight ? 1 : vsync_cycles, 1'b0, 1'b1);
+        if (tight || vsync_lines == 0)
+          blank(tight ? 1 : vsync_cycles, 1'b0, 1'b1);
+        else begin
+          for (int i = 0; i < vsync_lines; i++)
+            blank_line(1'b1);
+          for (int i = 0; i < back_porch_lines; i++)
+            blank_line(1'b0);
+        end
         while (running && !abort && !restart_frame && line_in_frame < current_frame_lines) begin
           send_line(tight);
           tight = 1'b0;
           stop_while_held();
         end
-        if (running && !abort && !restart_frame)
-          blank(vblank_lines * line_cycles(width, 0), 1'b0, 1'b0);
+        if (running && !abort && !restart_frame) begin
+          if (vsync_lines > 0)
+            for (int i = 0; i < vblank_lines; i++)
+              blank_line(1'b0);
+          else
+            blank(vblank_lines * line_cycles(width, 0), 1'b0, 1'b0);
+        end
 
         // With the gate set, the next frame waits until the testbench opens it
         while (vsync_gate && !vsync_open)
