@@ -297,7 +297,10 @@ line marker that ends line ``w - 1``, so the ramp trails the written line by
 2.5 line periods: when line ``w`` starts, the ramp is at ``w - 2.5``,
 however many lines of vertical sync and back porch come before line 0. The
 ramp leaves reset at -2.5 rows, held as after a frame marker, so no sample
-is inside the picture before the first frame.
+is inside the picture before the first frame. The step is 0 after ``rst_n``
+until the end of line 1 gives the first ``P``, so the ramp of the first
+frame runs a line late. With ``ROW_OFFSET`` at 0 its rows enter the picture
+half a line before line 3 ends, and the end of line 3 raises lag lost.
 
 A sample at rows ``r`` and ``r + 1`` needs both rows written and still in
 the ring, so the lag condition is::

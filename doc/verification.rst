@@ -60,7 +60,8 @@ probe, so a pad that drives when it should not fails. Every run ends with
        then a frame of gray lines that brighten line by line, whose lit codes
        must follow the rows given by the ramp, and a picture 64 pixels wide,
        whose lines are an eighth as long, also at an 18.4 MHz pixel clock
-       and with lines of about 37,300 core cycles
+       and with lines of about 37,300 core cycles; last, graded frames with
+       3 lines of ``vid_vsync`` and 4, 8 and 12 lines of back porch
      - lag rules, FIFO, ring slots
    * - ``vreset``
      - ``video_reset`` in mid-line at 25 MHz, the next frame exact, the first
@@ -76,7 +77,9 @@ probe, so a pad that drives when it should not fails. Every run ends with
        ``TABLE_DATA`` read as 0 first after ``rst_n``, and after a pulse of
        ``rst_n`` in test mode 1 to 16 edges after a ``TABLE_DATA`` write,
        with the table words kept; a pulse of ``rst_n`` in test mode against
-       a lock-acquired event
+       a lock-acquired event; the first frame after ``rst_n`` with its frame
+       marker at three consecutive core phases, which must keep
+       ``lag_valid`` or clear it with lag lost
      - resets
    * - ``spi``
      - reset values, read-write fields, read-only and unlisted addresses,
@@ -90,7 +93,9 @@ probe, so a pad that drives when it should not fails. Every run ends with
      - DR3
    * - ``mbist``
      - a table word kept across a table write during a scan shift, MBIST
-       started through the TAP, run length, a stopped run, a run with
+       started through the TAP, run length, two runs with a fault in e0
+       that show its flags in ``BIST_STATUS`` while running and keep them
+       after a stop by ``BIST_CTRL`` and by Test-Logic-Reset, a run with
        faults from scan windows that flags exactly the macros hit, a second
        one that hits the other five, so that every flag is set once,
        then a clean run with no fail flags, not restarted by a second write
@@ -256,9 +261,10 @@ rule of :doc:`spec` that no run had reached before:
        with the thermal coefficients at 0. The code of a lit sample then
        depends only on its rows, which follow from the ramp and the row
        offsets. Each lit code must lie between the codes of the rows that
-       the sample's edge allows, with the ramp set from 40 edges before to
-       60 edges after the frame marker at the pins, and every row must have
-       at least 100 lit samples. Every earlier picture was the same on every
+       the sample's edge allows, with the ramp held from 40 edges before to
+       60 edges after the frame marker at the pins and started by the end of
+       line 0 within the same margin, and each row must be lit on at least a
+       tenth of a line's samples. Every earlier picture was the same on every
        line, so a row read from the wrong line looked right.
      - the slot compare of the even macro of ring slot 2 stuck at 1 in the
        write decode of ``line_buffer`` (mutant 11), which writes every even
@@ -733,7 +739,7 @@ change the pins, and we added five steps that catch them:
        few edges.
      - bit 7 of the ramp divider's quotient stuck at 0 on its hold path
        (seed 7, mutant 16), which makes the step 128 short and leaves the
-       rows about 145 edges late; the laser stayed on for 46 edges into the
+       rows about 104 edges late; the laser stayed on for 46 edges into the
        dark interval
    * - ``mbist``
      - Blue table word 64 is loaded, and during the shift in test mode that
