@@ -679,9 +679,19 @@ foreach name [dict keys $changed_nets] {
 }
 puts "balance: $cells cells added, resized or moved; [dict size $changed_nets] nets to route again, $wires of them routed before"
 puts "balance: nets routed again: [lsort [dict keys $changed_nets]]"
+# The detailed router can reroute the trunk nets of its own accord and leave
+# them open (DRT-0206 on core_clk_in in the second balance pass of one run),
+# so they are routed again from scratch, entering the clock pad on Metal3.
+# eco-kit routes and widens them once more after the last edit.
+source [file dirname [info script]]/trunk_nets.tcl
+trunk_release $block
 global_route -end_incremental
 
+set blockages [trunk_pad_blockages $block]
 detailed_route -verbose 1
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
 
 # Rerouted nets can break the antenna rule again
 set rounds 0
