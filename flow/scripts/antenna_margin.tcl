@@ -62,7 +62,9 @@ proc antenna_margin_gates { report margin macro_car } {
     set text [string trim $line]
     switch -glob -- $text {
       "Required ratio: *" {
-        if { [scan $text "Required ratio: %f (%\[^)\])%s" required what rest] != 2 } {
+        # a ratio over the rule carries a trailing (VIOLATED)
+        set fields [scan $text "Required ratio: %f (%\[^)\])%s" required what rest]
+        if { !($fields == 2 || ($fields == 3 && $rest eq "(VIOLATED)")) } {
           error "antenna_margin: unread line in $report: $line"
         }
         if { $value eq "" || $pin eq "" || $layer eq "" } {

@@ -87,6 +87,16 @@ expect "macro input at 140 and 30" { [lsearch -glob $named "u_m/B *"] < 0 }
 expect "gate under a diffusion's rule" { [lsearch -glob $named "g4/A *"] < 0 }
 expect "nothing else named" { [llength $named] == 3 }
 
+# a ratio over the rule is marked, and is named like any other
+write $out/violated.rpt "Net: n5
+  Pin:   g5/A (sg13g2_buf_1)
+    Layer: Metal2
+      Cumulative area ratio:   211.76
+      Required ratio:  200.00 (Cumulative area) (VIOLATED)
+"
+set violated [antenna_margin_gates $out/violated.rpt 0.9 $car]
+expect "ratio marked VIOLATED" { [llength $violated] == 1 && [lindex $violated 0 1] eq "g5/A" }
+
 write $out/unknown_line.rpt "Net: n1
   Pin:   g1/A (sg13g2_buf_1)
     Layer: Metal2
@@ -99,13 +109,19 @@ write $out/no_pin.rpt "Net: n1
       Required ratio:  200.00 (Cumulative area) 
 "
 write $out/empty.rpt "\n"
+write $out/bad_mark.rpt "Net: n1
+  Pin:   g1/A (sg13g2_buf_1)
+    Layer: Metal2
+      Cumulative area ratio:   190.00
+      Required ratio:  200.00 (Cumulative area) (WAIVED)
+"
 write $out/bad_rule.rpt "Net: n1
   Pin:   g1/A (sg13g2_buf_1)
     Layer: Metal2
       Cumulative area ratio:   190.00
       Required ratio:  200.00 (Cumulative aera) 
 "
-foreach bad {unknown_line no_pin empty bad_rule} {
+foreach bad {unknown_line no_pin empty bad_rule bad_mark} {
   set failed [catch { antenna_margin_gates $out/$bad.rpt 0.9 $car } message]
   puts "$bad: $message"
   expect "report $bad stops the reader" { $failed }
