@@ -1188,10 +1188,9 @@ also loads in reset), and all twelve runs passed:
   for mutant 9 of the ninth draw.
 * The march-step match stuck at 1 in the table engine's BIST enable (seed
   12, control mutant 109), the table-engine form of control mutant 95 of
-  the seventh draw, argued above. Only inside the open MBIST start miss
-  would it show: where the design loses a lit sample's red read and shows
-  the word of the sample before, the mutant shows the word of the BIST
-  read. Both break the same rule.
+  the seventh draw, argued above. It could show only where a lit sample's
+  red read meets table r's BIST enable, and with five lead cycles no read
+  does.
 * The read capture of line-buffer macro o1 stuck at 1 while its BIST
   enable is high (seed 11, control mutant 94), the case of mutant 1 of the
   second draw during o1's part of the run, argued above.
@@ -1201,6 +1200,83 @@ With the three steps, ``--seed 11`` catches 30 of 30 and 19 of 20, and
 bar of 26 over all modules. Its five survivors there are the registers
 without reset argued above (mutants 6, 10, 13, 23 and 25), and no step can
 catch them, so the draw's score is what the design and the bench give.
+
+Draws on the repaired RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL repairs of commit 0d16767 change the netlist that mutants are drawn
+from, so each seed now draws partly other mutants, and mutant numbers
+moved. With the RTL and bench of commit 203a476 (the steps for the repairs
+included), ``signoff run --only design,bench,mutants`` gave, three jobs a
+draw, beside a layout run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - All modules (bar 26 of 30)
+     - Control (bar 14 of 20)
+     - Survivors
+   * - default
+     - 29
+     - 18
+     - 4; control 91, 99
+   * - 2
+     - 28
+     - 19
+     - 1, 14; control 103
+   * - 3
+     - 29
+     - 19
+     - 0; control 109
+   * - 4
+     - 27
+     - 17
+     - 7, 25, 28; control 90, 98, 112
+   * - 5
+     - 28
+     - 18
+     - 3, 4; control 102, 105
+   * - 6
+     - 29
+     - 18
+     - 27; control 90, 92
+   * - 7
+     - 28
+     - 15
+     - 5, 32; control 91, 93, 96, 98, 108
+   * - 8
+     - 28
+     - 20
+     - 1, 6
+   * - 9
+     - 27
+     - 19
+     - 10, 17, 20; control 93
+   * - 10
+     - 27
+     - 19
+     - 21, 26, 28; control 101
+   * - 11
+     - 30
+     - 19
+     - control 95
+   * - 12
+     - 25
+     - 18
+     - 7, 10, 13, 23, 25; control 92, 111
+
+Eleven of the twelve draws meet both bars. The twelfth stays one below the
+bar over all modules with the same five registers without reset as before
+(now mutants 7, 10, 13, 23 and 25). The default draw's survivors are the
+ones argued above under their new numbers (4, and control 91 and 99 for 90
+and 98). The other survivors of these draws have not each been applied by
+hand and argued. Several are of kinds argued above (registers without
+reset, the MBIST settle and march-step matches, read captures stuck at 1),
+but that is a reading of the mutants' descriptions, not a run. The twelve
+runs took 41 to 53 s together in these draws, against the 40 s that the
+command advises.
+
 Netlist simulations
 -------------------
 
