@@ -131,12 +131,11 @@ after a reset is dark until the host sets ``tables_loaded``.
 Results
 =======
 
-With the bench of commit 99d372a the chip misses one rule. A lit sample in
-flight at the start of MBIST must carry the codes of its own table words,
-and at some start timings the last one shows a stale red code. ``gatesim``
-fails the final netlist's ``mbist`` run with it (run S), and the own check
-``make mbist-start-timing`` fails on the RTL (`Ninth and tenth draws`_).
-The results below were all obtained before that step was added.
+On the RTL of commit 0d16767, with the bench of commit 203a476, all twelve
+runs pass, ``make mbist-start-timing`` passes at every start timing, and
+coverage is 98.9% of lines and 98.8% of branches. Mutant draws on that RTL
+are in `Draws on the repaired RTL`_. The results below, up to that section,
+were obtained on the RTL before the repairs.
 
 In the full sign-off run of the routed chip (``make signoff`` from a clean
 clone of commit 13f5b2e) the bench passes all twelve runs and its 17 items on

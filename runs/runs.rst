@@ -355,3 +355,13 @@ stated.
      -
      -
      - :doc:`new_machine_signoff`
+   * - run U: ``make signoff`` of the repaired RTL (0d16767, flow from 18894f5 after two flow errors)
+     - laid out through ``base_kit2``; sign-off run not finished when recorded
+     - not yet counted
+     - not yet timed
+     -
+     -
+     -
+     -
+     -
+     - :doc:`rtl_repairs_signoff`

@@ -1,0 +1,116 @@
+====================================
+RTL repairs and a new layout (run U)
+====================================
+
+Five defects of the RTL were found at the pins or by reading the RTL against
+the specification after run P. All five were mended in one RTL change
+(commit 0d16767), and the chip was laid out again from the sources in run U.
+
+Repairs
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Defect
+     - Cause
+     - Repair and test
+   * - The last lit sample before an MBIST start showed a stale red code
+       at some start timings
+     - ``mbist`` waited two lead cycles. The last sample that passed its lag
+       check reads table r up to seven edges after the controller goes
+       active, and table r's ``A_BIST_EN`` reached its macro at the sixth
+     - five lead cycles, so the enable reaches the macro at the ninth.
+       ``make mbist-start-timing`` (moves 0 to 7, now from Run-Test/Idle so
+       that all three drive phases are met) fails at 3, 4 and 6 before and
+       passes after; the ``mbist`` run of ``gatesim`` on the final netlist
+       failed in run S and passes in run U
+   * - With several lines of vertical sync and back porch the laser never
+       lit (``STATUS`` 0x9B, lag lost at the top of every frame)
+     - the ramp started at -2.5 rows at the ``vid_vsync`` rise, so it stood
+       at ``N - 2.5`` when line 0 started after ``N`` line periods
+     - the frame marker holds the ramp at -2.5 rows and the frame's first
+       line marker sets -1.5 rows. The ``video`` step with 3 lines of sync
+       and 4, 8 and 12 of back porch lit 0 samples in every row before and
+       passes after
+   * - The first frame after a reset could stay dark with ``lag_valid`` clear
+       and nothing flagged
+     - the ramp left reset at 0 rows, inside the picture, so a sample judged
+       in the cycle of the first frame marker failed the lag and beat the
+       marker's set, while lag lost needs a set ``lag_valid``
+     - the ramp leaves reset held at -2.5 rows. The ``resets`` step with the
+       first frame marker at three consecutive core phases read ``STATUS``
+       0x9B with no flag and 0 of 39 samples lit at one phase before, and
+       passes after
+   * - A reset inside the write window of a table macro could corrupt a word
+     - every macro input was launched from a falling-edge flop with an
+       asynchronous clear from the core reset
+     - the launch flops reset synchronously at the falling edge. The own
+       check ``make macro-inputs`` failed 909 of 909 macro input pins (181
+       launch flops with ``RESET_B`` on ``rst_core_n``) on the synthesized
+       netlist before, and passes the synthesized and final netlists after
+   * - ``BIST_STATUS`` hid every fail flag until done, and for good after a
+       stop
+     - the capture gated the flags with the synchronized ``done``
+     - each flag crosses to ``tck`` on its own two-flop synchronizer, and the
+       crossing entry says so. The ``mbist`` steps that fault e0 read
+       ``BIST_STATUS`` 0001 while running and 0000 after each stop before,
+       and 0405 and 0404 after
+
+Run U
+=====
+
+Run U is one ``make signoff`` in a clean clone with an empty build folder,
+on 8 threads, beside mutant draws and a CI run for part of the time. It
+started at commit 0d16767 and stopped twice on flow errors, each mended by
+a flow change and resumed from the stage that stopped:
+
+* The second clock balance pass stopped with DRT-0206 on ``core_clk_in``.
+  The incremental detailed route had taken up part of the clock trunk of its
+  own accord and left the root buffer's input unvisited. The kit-Liberty
+  stage already releases both trunk nets and routes them from scratch with
+  Metal2 blocked outside the clock pad. Commit 859cd95 does the same in the
+  balance passes and the leaf stage, and the run went on from the first
+  balance pass.
+* The kit-Liberty stage stopped in the antenna margin reader on ``Required
+  ratio: 200.00 (Cumulative area) (VIOLATED)``, a net left over its ratio
+  after the repair, in a form the reader did not know. Commit 18894f5 reads
+  the mark, with a case for it and for an unknown mark, and the run went on
+  from the kit-Liberty stage. In its first pass the margin then put
+  diodes beside two gates of the estimator, at 190.8 and 201.5 of 200 on
+  Metal2, and a second one beside the first at 194.9.
+
+The sources of synthesis to the timing ECO are the same at 0d16767 and at
+18894f5, so the result is what ``make signoff`` at 18894f5 gives. The
+sign-off run and the own checks ran at 18894f5, with the bench of the
+repairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Finished
+   * - synthesis
+     - 20:50
+   * - placement and scan stitching
+     - 20:54
+   * - clock tree
+     - 20:58
+   * - global route
+     - 21:02
+   * - detailed route, merged GDS (``base``)
+     - 21:15
+   * - timing ECO (``base_eco``)
+     - 21:35
+   * - balance passes and leaf stage (``base_bal``), after the restart
+     - 22:58
+   * - kit-Liberty repair, trunk, GDS and fill (``base_kit``), after the
+       restart
+     - 00:20
+   * - the same once more (``base_kit2``)
+     - not finished when this record was written
+   * - sign-off run
+     - not finished when this record was written
+   * - own checks
+     - not finished when this record was written

@@ -12,33 +12,27 @@ sends the codes as 15-bit double data rate with a forwarded clock. The chip,
 
 ## Status
 
-The chip is routed, filled and sealed, but it is **not signed off**. Its
-last full sign-off run (run P) ends with **SIGNOFF OPEN**, with `electrical`
-open on the two tri-state pads. Bench steps added since then found a design
-miss at the start of MBIST: the last lit sample before the start can show a
-stale red code. It fails sign-off's `gatesim` on the final netlist (run S)
-and the own check `mbist-start-timing` on the RTL, and its fix is an RTL
-change with a new layout (see Open below). Every other own check passes.
-The RTL is frozen, with the outline derived in doc/spec.rst (Floorplan).
+The chip is **not signed off**. Commit 0d16767 mends five defects of the
+RTL found after the last signed layout: a stale red code on the last lit
+sample before an MBIST start, a dark picture with ordinary vertical sync and
+back porch, a dark first frame after a reset with nothing flagged, table
+words that a reset inside a macro's write window could corrupt, and fail
+flags that `BIST_STATUS` hid until done (runs/rtl_repairs_signoff.rst).
+Each repair has a bench step or an own check that fails on the RTL before
+it and passes after it. On the repaired RTL the bench passes all 12 runs,
+`make mbist-start-timing` passes at every start timing, the default mutant
+draw catches 29 of 30 and 18 of 20, and CI passed on a clean clone of
+859cd95. The RTL was frozen with the outline derived in doc/spec.rst
+(Floorplan), and the repairs keep that outline.
 
-The figures below come from the database `base_kit2` of run P, with
-sign-off command version 1.6d (runs/new_machine_signoff.rst,
-runs/signoff.csv). Run P was one `make signoff` of commit fbbf907 in a
-clean clone with an empty build folder, on a replaced machine, on 8 threads
-in 5 hours 3 minutes beside other work. It ended with 27 checks passed and
-`electrical` open, every own check passed, and every figure equal to that
-of run M, the same command on commit 32312e5 on the machine before
-(runs/clean_signoff.rst). Since fbbf907 only the bench, the own check
-`mbist-start-timing`, the specification's rules and the documents changed:
-sixteen more steps from seven more mutant draws (doc/verification.rst).
-Eleven of the twelve draws pass, and the twelfth catches 25 of 30, one
-below the bar, with five survivors argued to change no pin. Runs Q, R and S ran the function checks of commits
-1341e2a, 75debbf and 99d372a (bench, coverage, gate-level simulation on
-both netlists and mutants) on run P's database. Q and R passed. S failed
-`gatesim` on the final netlist's `mbist` run with the miss above, and passed
-the rest. Run T ran `gatesim` of commit ec38901, with the steps of the
-eleventh and twelfth draws, and only that `mbist` run failed.
-runs/runs.rst lists every run.
+Run U lays the repaired RTL out from the sources (`make signoff`, with two
+flow errors mended on the way, runs/rtl_repairs_signoff.rst). When this was
+written it had reached the last timing stage, and its sign-off run had not
+ended. **The layout figures below are still those of run P**, the database
+`base_kit2` of the RTL before the repairs, with sign-off command version
+1.6d (runs/new_machine_signoff.rst, runs/signoff.csv). Run P ended with
+**SIGNOFF OPEN**, `electrical` open on the two tri-state pads, and every own
+check passed. runs/runs.rst lists every run.
 
 ## Targets and results
 
@@ -62,22 +56,21 @@ runs/runs.rst lists every run.
 | Port skew | the larger of 3% of the period and 0.5 ns | met at every port register | sign-off `clocks` |
 | Clock trunk | twice minimum width, double vias | every wire at 0.40 um on Metal2 to Metal4, every via two cuts, each net in one piece, no short to the cells on it | `make clock-trunk` |
 | Scan | full scan, 12 chains from `vid_data` to `drv_data` | 12 chains of 276 to 278 flops, each shifting its pattern back at the traced delay on the final netlist | `make scan-shift-sim` |
-| MBIST | working on the final netlist | a clean run and 11 faulted runs on the final netlist, each fault flagged on its own macro alone; open: the last lit sample at the start can show a stale red code (see Open) | `make mbist-netlist-sim`, `make mbist-start-timing`, sign-off `gatesim` |
+| MBIST | working on the final netlist | a clean run and 11 faulted runs on run P's final netlist, each fault flagged on its own macro alone; the start sweep passes on the repaired RTL, and the final netlist of run U is not yet checked (see Open) | `make mbist-netlist-sim`, `make mbist-start-timing`, sign-off `gatesim` |
 | DRC, LVS | clean, no waiver | clean: 591 KLayout rules with density, LVS of the whole chip; with the kit's extra rule groups, which the sign-off run leaves out as at a release of over 10,000 cells, 863 rules and no marker | sign-off `drc`, `lvs`; `make drc-extra` |
 
 ## Closed and open
 
-Closed, passing in the sign-off run of `base_kit2` or in the project's own
-checks on it:
+Closed, passing in the sign-off run of run P's `base_kit2` or in the
+project's own checks on it, and for function on the repaired RTL:
 
-- Function: design, bench (12 runs and 17 items on the RTL), gate-level
-  simulation of every run on the synthesized netlist and of every run but
-  `mbist` on the final netlist,
-  coverage (98.9% of lines, 98.8% of branches), mutants (28 of 30 in all
-  and 18 of 20 in control logic in the default draw, and eleven of twelve
-  draws above the bars, the twelfth at 25 of 30 against 26 with five
-  survivors that change no pin; doc/verification.rst argues each survivor that no
-  step catches).
+- Function on the repaired RTL: design, bench (12 runs and 17 items),
+  coverage (98.9% of lines, 98.8% of branches), mutants (29 of 30 and 18 of
+  20 in the default draw; eleven of twelve
+  draws on the repaired RTL above the bars, the twelfth at 25 of 30 against
+  26 with five registers without reset that change no pin; doc/verification.rst
+  argues the default draw's survivors, and lists which survivors of the other
+  draws are not argued).
 - Logic: size, structure, equivalence of the final netlist with the
   synthesized one and with the RTL, clock-domain crossings.
 - Layout: placement, macros, grid, routing, antennas, power and IR drop,
@@ -86,7 +79,10 @@ checks on it:
   in every mode and corner, the port budgets, clock slew and port skew.
 - Own checks: floorplan and scan targets, scan shift through all 12 chains,
   MBIST with a fault in each macro, four-state reset, supply EM, clock
-  figures, clock trunk and strict antennas.
+  figures, clock trunk and strict antennas on run P. On the repaired RTL,
+  the MBIST start moved over 0 to 7 `tck` periods, and SRAM macro inputs
+  against asynchronous clears on its synthesized netlist (in CI) and on the
+  routed netlist of run U's first stage.
 
 Open, with a row in signoff/pending:
 
@@ -98,23 +94,14 @@ Open, with a row in signoff/pending:
   push-pull pad would break the bus release that IEEE 1149.1 and a shared
   SPI bus need. The specification gives the 10 pF load only for the drive
   port. Every slew, capacitance and fanout limit of the core is met.
-- `gatesim` and `mbist_start_timing` (own check `make mbist-start-timing`,
-  run by `make signoff` after the sign-off run): a lit sample in flight at
-  the start of MBIST must carry the codes of its own table words
-  (doc/spec.rst, MBIST), and the design misses that at some start timings.
-  Table r's BIST enable can come on the edge of the last lit sample's red
-  read, so the read is lost and the sample shows the red word of the sample
-  before. On the final netlist the bench's own `mbist` run meets it (sample
-  2877, red 125 for 113, from all four starting states, run S). On the RTL
-  it passes at the bench's timing, and the sweep of the start over 0 to 7
-  `tck` periods fails at 3, 4 and 6 (394 for 382 at 3 periods). The MBIST
-  controller waits two lead cycles, three too few: the last sample that
-  passed its lag check reads table r up to seven edges after the controller
-  goes active, and table r's BIST enable comes at the sixth. The fix, five
-  lead cycles in `rtl/mbist.sv`, is on branch `mbist-lead` (commit 34809a2):
-  there the bench passes and the sweep passes at 0 to 7 `tck` periods (0 to
-  23 in a longer trial, where the current RTL fails 12 of 24). It has not
-  been synthesized or laid out, and needs a new layout and sign-off run.
+- `gatesim`: on run P's final netlist the last lit sample before an MBIST
+  start showed a stale red code (run S). The repaired RTL passes the bench,
+  and the own check `make mbist-start-timing` passes at every start timing
+  (it failed at 3, 4 and 6 `tck` periods before the repair). The row stays
+  open until run U's final netlist passes `gatesim`.
+- The new layout itself: run U's sign-off run, and the own checks on its
+  final netlist, `make macro-inputs` among them, had not ended when this was
+  written.
 
 Not run by `make signoff`: `make drc-extra` (sign-off's DRC with the kit's
 extra rule groups, which a release run leaves out above 10,000 cells). It
@@ -132,13 +119,16 @@ passed. Each record gives the cause, the fix and the figures.
 | The hand-off Liberty models counted the board driver into every input arc | `make handoff` writes each model without it | runs/handoff_liberty.rst |
 | The own clock-trunk check passed a pad stub shorted to the pad's obstruction, and earlier a trunk net open at one sink | the check also reads the cells' pins and obstructions and counts each net's pieces | runs/clock_leaves.rst, runs/routed_balance.rst |
 | check_antennas and the kit's antenna deck passed two gates at 200.2 and 222.4 against a ratio of 200 | the own check `antenna-strict` and a diode margin in the flow | runs/strict_antenna.rst, runs/antenna_margin.rst |
+| Five RTL defects passed the bench and every check: a stale red code at an MBIST start, a dark picture with ordinary vertical timing, a dark first frame after a reset with nothing flagged, a reset inside a table macro's write window, and fail flags hidden in `BIST_STATUS` until done | one RTL change (0d16767), a new layout (run U), and for each a bench step or the own check `macro-inputs` that fails before the change and passes after it | runs/rtl_repairs_signoff.rst |
 | Mutant draws with other seeds left survivors that a bench step could catch; the fifth draw caught 24 of 30, the eighth 23, the ninth 24 and the twelfth 24, below the bar of 85% | twenty-nine bench steps, several for rules that the specification now states (among them `TABLE_DATA` after a reset, `rst_n` during a video reset, a start of MBIST clearing `done`, a pixel dropped at a `vid_vsync` rise, a video reset request held across test mode, thermal states of 0 after a reset in test mode, lit samples in flight at the MBIST start, `TABLE_DATA` after a reset with a queued access, a line past a lowered height); the fifth draw now catches 28 of 30, the eighth 28, the ninth 27 and the twelfth 25 | doc/verification.rst |
 
 ## RTL freeze
 
 The RTL is frozen with a square die of 2364 um and a square core of 1624 um,
-set by the pad ring (doc/spec.rst, Floorplan). One change was made after the
-freeze, for a failing sign-off check: `rtl` found 17 bits of
+set by the pad ring (doc/spec.rst, Floorplan). Two changes were made after
+the freeze. The later one, commit 0d16767, mends the five defects above,
+each found at the pins or against the specification, and is laid out again
+in run U. The earlier one was for a failing sign-off check: `rtl` found 17 bits of
 `u_predist.code_linear_q` that differed in next state, because synthesis had
 merged the third bit of `word_select_q` into `emitter_captured_q[1]`. Commit
 350fd32 makes `word_select_q` two bits and takes blue from
@@ -151,7 +141,7 @@ merged the third bit of `word_select_q` into `emitter_captured_q[1]`. Commit
 | rtl/ | SystemVerilog RTL, one module a file; `lbs_chip` is the top |
 | tb/ | top-level testbench and its drivers |
 | model/ | reference model, its self-check, and generators of the cases and the sine table |
-| tests/ | the project's own checks: floorplan, netlist simulations (tests/sim/), supply EM, clock trunk, clock figures, strict antennas; tests/cases/ holds the model's cases and every check's bad inputs |
+| tests/ | the project's own checks: floorplan, netlist simulations (tests/sim/), supply EM, clock trunk, clock figures, strict antennas, SRAM macro inputs against asynchronous clears; tests/cases/ holds the model's cases and every check's bad inputs |
 | constraints/ | SDC for every mode, and the flow's |
 | flow/ | flow settings and scripts on OpenROAD-flow-scripts, the ECO and the GDS finishing |
 | signoff/ | sign-off configuration, the specification's locked limits, open items |
@@ -180,13 +170,14 @@ KLayout and Python 3.
     make drc-extra      # sign-off's drc with the kit's extra rule groups on the final GDS
     make antenna-margin-cases # the cases of the flow's antenna margin reader
     make antenna-pin-metal1   # each cell input's Metal1 against its gate area
+    make macro-inputs   # no SRAM macro input behind an asynchronous clear, on NETLIST (the final one by default)
+    make mbist-start-timing   # the bench's mbist run with the MBIST start moved by 0 to 7 tck periods
     make image-routed   # runs/routed_layout.png from the final database
     make handoff        # hand-off views, pinout, IR and EM reports in build/handoff, after make signoff
     make ci             # the test command: what CI runs
 
 `make ci` is the test command, and `.ci/run` installs what it needs and
-calls it. With an empty HOME it passed on a clean clone of commit ec38901
-in 1146 s (mutants alone 1065 s, with four jobs), beside two mutant draws
-and a gate-level run. `make signoff` runs outside CI and takes about 4.5 hours on 8
+calls it. With an empty HOME it passed on a clean clone of commit 859cd95
+in 552 s (mutants alone 505 s, with four jobs), beside a layout run. `make signoff` runs outside CI and takes about 4.5 hours on 8
 threads (runs/clean_signoff.rst gives each stage). `make handoff` then
 writes the hand-off views and reports (doc/integration.rst) in under two minutes.
