@@ -245,7 +245,8 @@ balance-leaves:
 # +0.051 ns at the slow corner and the routed result read -0.004 ns; the
 # second pass sized one more buffer and read +0.067 ns when routed.
 KIT_VARIANT ?= $(FLOW_VARIANT)_kit
-FINAL_VARIANT ?= $(FLOW_VARIANT)_kit2
+KIT2_VARIANT = $(FLOW_VARIANT)_kit2
+FINAL_VARIANT ?= $(FLOW_VARIANT)_elec
 KIT_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lbs_chip/$(KIT_VARIANT)
 KIT_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/lbs_chip/$(KIT_VARIANT)
 KIT_INPUT_VARIANT ?= $(BALANCE_VARIANT)
@@ -310,6 +311,37 @@ SIGNOFF_CHECKS_BESIDE = scan-shift-sim mbist-netlist-sim reset-x-sim clock-trunk
 SIGNOFF_CHECKS_AFTER = em-supply clock-figures mbist-start-timing
 SIGNOFF_CHECKS = $(SIGNOFF_CHECKS_BESIDE) $(SIGNOFF_CHECKS_AFTER)
 
+# Electrical ECO on the second kit stage's routed database, into the variant
+# $(FLOW_VARIANT)_elec that is signed: every buffer over the fanout limit of
+# 8 is cloned, and each SRAM output over its capacitance limit gets a buffer
+# at the pin (flow/scripts/eco_electrical.tcl). The trunk's pin-access paths
+# are then widened again.
+ELEC_INPUT_VARIANT ?= $(KIT2_VARIANT)
+ELEC_INPUT_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lbs_chip/$(ELEC_INPUT_VARIANT)
+ELEC_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lbs_chip/$(FINAL_VARIANT)
+ELEC_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/lbs_chip/$(FINAL_VARIANT)
+ELEC_PARASITICS = build/signoff/elec_parasitics/parasitics
+
+.PHONY: eco-electrical
+eco-electrical:
+	mkdir -p $(ELEC_RESULTS) $(ELEC_LOGS)
+	cp -p $(ELEC_INPUT_RESULTS)/1_2_yosys.v $(ELEC_INPUT_RESULTS)/6_final.sdc $(ELEC_RESULTS)/
+	cp $(ELEC_INPUT_RESULTS)/6_final.sdc $(ELEC_RESULTS)/6_1_fill.sdc
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(ELEC_INPUT_VARIANT) -j 2 --out build/signoff/elec_parasitics > build/elec_parasitics.log 2>&1; \
+	  ls $(ELEC_PARASITICS)/slow_1p08V_125C.spef
+	ECO_SDC=constraints/lbs_chip.sdc ECO_SPEF=$(ELEC_PARASITICS)/slow_1p08V_125C.spef \
+	  ECO_INPUT_DB=$(ELEC_INPUT_RESULTS)/6_final.odb ECO_OUTPUT_DB=$(ELEC_RESULTS)/6_1_electrical.odb \
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	  $(OPENROAD) flow/scripts/eco_electrical.tcl > $(ELEC_LOGS)/electrical.log 2>&1 || \
+	  { tail -30 $(ELEC_LOGS)/electrical.log; exit 1; }
+	grep "^eco_electrical:" $(ELEC_LOGS)/electrical.log
+	WIDEN_INPUT_DB=$(ELEC_RESULTS)/6_1_electrical.odb WIDEN_OUTPUT_DB=$(ELEC_RESULTS)/6_1_fill.odb \
+	  $(OPENROAD) flow/scripts/trunk_widen.tcl > $(ELEC_LOGS)/trunk_widen.log 2>&1 || \
+	  { tail -30 $(ELEC_LOGS)/trunk_widen.log; exit 1; }
+	grep "^trunk:" $(ELEC_LOGS)/trunk_widen.log
+	$(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) do-6_report do-gds
+	$(MAKE) --no-print-directory final-gds FLOW_VARIANT=$(FINAL_VARIANT)
+
 .PHONY: signoff signoff-run signoff-checks signoff-checks-beside signoff-checks-after
 
 signoff:
@@ -318,7 +350,8 @@ signoff:
 	$(MAKE) --no-print-directory eco-db
 	$(MAKE) --no-print-directory balance
 	$(MAKE) --no-print-directory eco-kit
-	$(MAKE) --no-print-directory eco-kit KIT_INPUT_VARIANT=$(KIT_VARIANT) KIT_VARIANT=$(FINAL_VARIANT)
+	$(MAKE) --no-print-directory eco-kit KIT_INPUT_VARIANT=$(KIT_VARIANT) KIT_VARIANT=$(KIT2_VARIANT)
+	$(MAKE) --no-print-directory eco-electrical
 	$(MAKE) -k -j 2 --no-print-directory signoff-run signoff-checks-beside FLOW_VARIANT=$(FINAL_VARIANT); \
 	  status=$$?; $(MAKE) --no-print-directory signoff-checks-after FLOW_VARIANT=$(FINAL_VARIANT) && exit $$status
 
