@@ -109,8 +109,57 @@ repairs.
        restart
      - 00:20
    * - the same once more (``base_kit2``)
-     - not finished when this record was written
+     - 01:07
    * - sign-off run
-     - not finished when this record was written
+     - 01:38
    * - own checks
-     - not finished when this record was written
+     - 01:38
+
+The sign-off run of ``base_kit2`` ended with::
+
+    SIGNOFF FAIL lbs_chip (not signed off): 25 passed; failed: gatesim, clocks; open: electrical
+
+``gatesim`` passed all 24 items, the ``mbist`` run on the final netlist from
+all four starting states included, and failed only because its pending row
+had nothing left to fail (the row is now closed). ``make mbist-start-timing``
+passed at every start timing, and the own checks beside the run passed,
+``macro-inputs`` on the final netlist among them (909 pins, 181 launch
+registers). Three limits are missed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run P
+     - Run U
+   * - ``clocks``: clock slew at typical, at most 150 ps
+     - 141.0 ps
+     - 154.5 ps at ``u_lut_b.addr_fall_q[0]``, 2 of 3432 pins over
+   * - ``make clock-figures``: register skew at slow, at most 0.30 ns
+     - 0.277 ns
+     - 0.400 ns (0.287 ns at fast)
+   * - ``make clock-figures``: insertion delay at slow, at most 2.5 ns
+     - 2.482 ns
+     - 2.629 ns
+   * - ``electrical``: fanout at most 8, capacitance within Liberty
+     - only the tri-state pads open
+     - also ``clkbuf_0_tck_in`` driving 16 fan buffers, and two SRAM
+       outputs over 64 fF (o3 ``A_DOUT[19]`` 74.5 fF, table b
+       ``A_DOUT[13]`` 67.2 fF at slow)
+
+Everything else passed: setup in every mode and corner (+0.353 ns at the
+slow corner in ``func``), hold (+0.056 ns at fast), DRC, LVS, IR drop
+(0.28%), supply EM (45.9% of the derated limit, VDD Metal1), 57.88 mW on
+the workload, 36,512 placed cells and 51.6% utilization, and scan chains of
+277 to 279 cells.
+
+The clock tree of the new netlist came out wider at the slow corner than
+run P's, and the balance passes did not bring it back under 0.30 ns. Its
+cause has not been traced yet, and the clock misses need clock work and a
+new layout run. For the electrical misses, the stage
+``make eco-electrical`` (commit 0b4fbcf, now part of ``make signoff``)
+clones every buffer over the fanout limit and puts a buffer at each SRAM
+output over its limit, into the variant ``base_elec``. On run U's database
+it cloned ``clkbuf_0_tck_in`` (8 of 16 loads) and buffered both outputs,
+with no antenna repair needed. Its sign-off run had not ended when this
+record was written.

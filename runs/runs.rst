@@ -356,12 +356,12 @@ stated.
      -
      - :doc:`new_machine_signoff`
    * - run U: ``make signoff`` of the repaired RTL (0d16767, flow from 18894f5 after two flow errors)
-     - laid out through ``base_kit2``; sign-off run not finished when recorded
-     - not yet counted
-     - not yet timed
+     - ``base_kit2`` signed: FAIL on ``clocks`` (slew 154.5 ps), open ``electrical`` (tck fanout 16, two SRAM outputs over 64 fF, the tri-state pads); clock figures 0.400 ns skew and 2.629 ns insertion at slow
+     - 36,512
+     - +0.353
+     - 0
+     - +0.056
      -
-     -
-     -
-     -
-     -
+     - 0
+     - 573,096
      - :doc:`rtl_repairs_signoff`

@@ -13,26 +13,35 @@ sends the codes as 15-bit double data rate with a forwarded clock. The chip,
 ## Status
 
 The chip is **not signed off**. Commit 0d16767 mends five defects of the
-RTL found after the last signed layout: a stale red code on the last lit
+RTL found after the previous layout: a stale red code on the last lit
 sample before an MBIST start, a dark picture with ordinary vertical sync and
 back porch, a dark first frame after a reset with nothing flagged, table
 words that a reset inside a macro's write window could corrupt, and fail
-flags that `BIST_STATUS` hid until done (runs/rtl_repairs_signoff.rst).
-Each repair has a bench step or an own check that fails on the RTL before
-it and passes after it. On the repaired RTL the bench passes all 12 runs,
-`make mbist-start-timing` passes at every start timing, the default mutant
-draw catches 29 of 30 and 18 of 20, and CI passed on a clean clone of
-859cd95. The RTL was frozen with the outline derived in doc/spec.rst
-(Floorplan), and the repairs keep that outline.
+flags that `BIST_STATUS` hid until done. Each repair has a bench step or an
+own check that fails on the RTL before it and passes after it
+(runs/rtl_repairs_signoff.rst). The RTL was frozen with the outline derived
+in doc/spec.rst (Floorplan), and the repairs keep that outline.
 
-Run U lays the repaired RTL out from the sources (`make signoff`, with two
-flow errors mended on the way, runs/rtl_repairs_signoff.rst). When this was
-written it had reached the last timing stage, and its sign-off run had not
-ended. **The layout figures below are still those of run P**, the database
-`base_kit2` of the RTL before the repairs, with sign-off command version
-1.6d (runs/new_machine_signoff.rst, runs/signoff.csv). Run P ended with
-**SIGNOFF OPEN**, `electrical` open on the two tri-state pads, and every own
-check passed. runs/runs.rst lists every run.
+Run U laid the repaired RTL out from the sources with `make signoff` in a
+clean clone, on 8 threads. It stopped twice on flow errors, each mended in
+the flow and resumed from the stage that stopped (commits 859cd95 and
+18894f5), so its result is that of `make signoff` at 18894f5. The figures
+below come from its database `base_kit2` and sign-off command 1.6d
+(runs/signoff.csv), except where a row names run P, the previous layout
+(runs/new_machine_signoff.rst).
+Run U ended with **SIGNOFF FAIL**: `clocks` failed on clock slew (154.5 ps
+on two pins against 150 ps), `gatesim` failed only on its pending row, which
+is now closed, and `electrical` is open. The own check `clock-figures`
+fails on register skew and insertion delay at the slow corner. Every other
+check and own check passed, the gate-level `mbist` run and the MBIST start
+sweep among them.
+
+The stage `make eco-electrical` (commit 0b4fbcf) now follows the kit stages
+in `make signoff`. It clones every buffer over the fanout limit and puts a
+buffer at each SRAM output over its capacitance limit, into the variant
+`base_elec`. On run U's database it mended the electrical misses of the
+core, but its sign-off run had not ended when this was written, and the
+clock misses remain. runs/runs.rst lists every run.
 
 ## Targets and results
 
@@ -40,49 +49,48 @@ check passed. runs/runs.rst lists every run.
 |---|---|---|---|
 | Throughput | one drive sample every 3 core cycles | 3 | bench `workload` through `signoff` |
 | Phase latency | at most 28 cycles, always the same | 27 on every sample, spread 0 | bench `workload` and `track` |
-| Core clock | 118 MHz (8.474 ns) at 1.08 V, 125 C | met in every mode and corner; worst +0.375 ns in `func` and `mbist` at slow; `shift` at 0.000 ns on a lockup latch that borrows | sign-off `slack` |
-| Hold | every mode at the slow and fast corners | met everywhere; worst +0.055 ns at fast | sign-off `slack` |
-| Drive port | 5.7 ns setup, 1 ns hold at the laser driver, 10 pF | met at every corner | sign-off `slack` |
-| Video and ADC inputs | 2 to 8 ns from PCLK, 30 ns after `adc_clk` | met at every corner | sign-off `slack` |
-| Size | about 31,000 placed instances | 35,554 placed cells (with antenna and clock cells), plus 11 macros and 79 pads; 28,721 cells synthesized without buffers and ties (`THERMAL_TAUS` = 1) | sign-off `size` |
-| Outline | square die; core by the pad ring or 52% utilization | die 2364 um, core 1624 um set by the pad ring (1543 um at 52%); utilization 51.0% with macros, standard cells 30.2% of the core left by macros | doc/spec.rst, `make clock-figures` |
-| Layers | signals on Metal1 to Metal5 | met, no router marker, no open or short | sign-off `routing` |
-| Antennas | the kit's rules | met by check_antennas, which cannot judge the pad inputs, and counted layer by layer on the filled GDS, no marker | sign-off `antenna`, `make antenna-strict` |
-| IR drop | 2% per rail at 1.25 x the workload's power | worst rail 0.32% (limit 1.6%) | sign-off `ir` |
-| Power | reported | 54.56 mW at the typical corner on the `workload` run | sign-off `power` |
-| EM | 60% of the LEF DC limits at 1.25 x the workload's current | worst 42.8% of that derated limit (VSS, Metal1); cut layers per via, as the process specification gives them | `make em-supply` |
-| Clock tree | skew 0.30 ns, insertion delay 2.5 ns | skew 0.277 ns at slow and 0.158 ns at fast; insertion delay 2.482 ns | `make clock-figures` |
-| Clock slew | 150 ps at the typical corner | met at every clock pin, worst 141.0 ps | sign-off `clocks` |
-| Port skew | the larger of 3% of the period and 0.5 ns | met at every port register | sign-off `clocks` |
-| Clock trunk | twice minimum width, double vias | every wire at 0.40 um on Metal2 to Metal4, every via two cuts, each net in one piece, no short to the cells on it | `make clock-trunk` |
-| Scan | full scan, 12 chains from `vid_data` to `drv_data` | 12 chains of 276 to 278 flops, each shifting its pattern back at the traced delay on the final netlist | `make scan-shift-sim` |
-| MBIST | working on the final netlist | a clean run and 11 faulted runs on run P's final netlist, each fault flagged on its own macro alone; the start sweep passes on the repaired RTL, and the final netlist of run U is not yet checked (see Open) | `make mbist-netlist-sim`, `make mbist-start-timing`, sign-off `gatesim` |
-| DRC, LVS | clean, no waiver | clean: 591 KLayout rules with density, LVS of the whole chip; with the kit's extra rule groups, which the sign-off run leaves out as at a release of over 10,000 cells, 863 rules and no marker | sign-off `drc`, `lvs`; `make drc-extra` |
+| Core clock | 118 MHz (8.474 ns) at 1.08 V, 125 C | met in every mode and corner; worst +0.353 ns in `func` at slow; `shift` at 0.000 ns on a lockup latch that borrows | sign-off `slack`, run U |
+| Hold | every mode at the slow and fast corners | met everywhere; worst +0.056 ns at fast | sign-off `slack`, run U |
+| Drive port | 5.7 ns setup, 1 ns hold at the laser driver, 10 pF | met at every corner | sign-off `slack`, run U |
+| Video and ADC inputs | 2 to 8 ns from PCLK, 30 ns after `adc_clk` | met at every corner | sign-off `slack`, run U |
+| Size | about 31,000 placed instances | 36,512 placed cells (with antenna and clock cells), plus 11 macros and 79 pads; 28,858 cells synthesized without buffers and ties (`THERMAL_TAUS` = 1) | sign-off `size`, run U |
+| Outline | square die; core by the pad ring or 52% utilization | die 2364 um, core 1624 um set by the pad ring (1543 um at 52%); utilization 51.6% with macros, standard cells 31.0% of the core left by macros | doc/spec.rst, `make clock-figures`, run U |
+| Layers | signals on Metal1 to Metal5 | met, no router marker, no open or short | sign-off `routing`, run U |
+| Antennas | the kit's rules | met by check_antennas, which cannot judge the pad inputs, and counted layer by layer on the filled GDS, no marker | sign-off `antenna`, `make antenna-strict`, run U |
+| IR drop | 2% per rail at 1.25 x the workload's power | worst rail 0.28% (limit 1.6%) | sign-off `ir`, run U |
+| Power | reported | 57.88 mW at the typical corner on the `workload` run | sign-off `power`, run U |
+| EM | 60% of the LEF DC limits at 1.25 x the workload's current | worst 45.9% of that derated limit (VDD, Metal1); cut layers per via, as the process specification gives them | `make em-supply`, run U |
+| Clock tree | skew 0.30 ns, insertion delay 2.5 ns | **missed**: skew 0.400 ns at slow and 0.287 ns at fast; insertion delay 2.629 ns (run P: 0.277 ns and 2.482 ns) | `make clock-figures`, run U |
+| Clock slew | 150 ps at the typical corner | **missed** on 2 of 3432 clock pins, worst 154.5 ps (run P: 141.0 ps) | sign-off `clocks`, run U |
+| Port skew | the larger of 3% of the period and 0.5 ns | met at every port register | sign-off `clocks`, run U |
+| Electrical | Liberty's slew, capacitance and fanout limits | **missed** in run U: `clkbuf_0_tck_in` fanout 16 (limit 8), two SRAM outputs at 74.5 and 67.2 fF (limit 64); mended by `make eco-electrical`, not yet signed; the tri-state pads as below | sign-off `electrical`, run U |
+| Clock trunk | twice minimum width, double vias | every wire at 0.40 um on Metal2 to Metal4, every via two cuts, each net in one piece, no short to the cells on it | `make clock-trunk`, run U |
+| Scan | full scan, 12 chains from `vid_data` to `drv_data` | 12 chains of 277 to 279 cells, each shifting its pattern back at the traced delay on the final netlist | `make scan-shift-sim`, run U |
+| MBIST | working on the final netlist | a clean run and 11 faulted runs, each fault flagged on its own macro alone; the bench's `mbist` run passes on the final netlist from four starting states; the start sweep passes at every timing | `make mbist-netlist-sim`, sign-off `gatesim`, `make mbist-start-timing`, run U |
+| DRC, LVS | clean, no waiver | clean: KLayout rules with density, LVS of the whole chip; the kit's extra rule groups, which the sign-off run leaves out as at a release of over 10,000 cells, passed with 863 rules on run P's GDS and have not run on run U's | sign-off `drc`, `lvs`, run U; `make drc-extra`, run P |
 
 ## Closed and open
 
-Closed, passing in the sign-off run of run P's `base_kit2` or in the
-project's own checks on it, and for function on the repaired RTL:
+Closed, passing in the sign-off run of run U's `base_kit2` or in the
+project's own checks on it:
 
-- Function on the repaired RTL: design, bench (12 runs and 17 items),
+- Function: design, bench (12 runs and 17 items on the RTL), gate-level
+  simulation of every run on the synthesized and the final netlist,
   coverage (98.9% of lines, 98.8% of branches), mutants (29 of 30 and 18 of
-  20 in the default draw; eleven of twelve
-  draws on the repaired RTL above the bars, the twelfth at 25 of 30 against
-  26 with five registers without reset that change no pin; doc/verification.rst
-  argues the default draw's survivors, and lists which survivors of the other
-  draws are not argued).
+  20 in control logic in the default draw; eleven of twelve draws above the
+  bars, the twelfth at 25 of 30 against 26 with five registers without
+  reset that change no pin; doc/verification.rst argues the default draw's
+  survivors, and says which survivors of the other draws are not argued).
 - Logic: size, structure, equivalence of the final netlist with the
   synthesized one and with the RTL, clock-domain crossings.
 - Layout: placement, macros, grid, routing, antennas, power and IR drop,
   DRC, LVS, extraction and corners.
-- Constraints and clocks: sdc, constrained and exceptions, setup and hold
-  in every mode and corner, the port budgets, clock slew and port skew.
+- Constraints: sdc, constrained and exceptions, setup and hold in every
+  mode and corner, the port budgets and port skew.
 - Own checks: floorplan and scan targets, scan shift through all 12 chains,
-  MBIST with a fault in each macro, four-state reset, supply EM, clock
-  figures, clock trunk and strict antennas on run P. On the repaired RTL,
-  the MBIST start moved over 0 to 7 `tck` periods, and SRAM macro inputs
-  against asynchronous clears on its synthesized netlist (in CI) and on the
-  routed netlist of run U's first stage.
+  MBIST with a fault in each macro, the MBIST start moved over 0 to 7 `tck`
+  periods, four-state reset, SRAM macro inputs against asynchronous clears,
+  supply EM, clock trunk and strict antennas.
 
 Open, with a row in signoff/pending:
 
@@ -93,19 +101,18 @@ Open, with a row in signoff/pending:
   0.37 pF of its own on the pin, so no choice of pad meets it, and a
   push-pull pad would break the bus release that IEEE 1149.1 and a shared
   SPI bus need. The specification gives the 10 pF load only for the drive
-  port. Every slew, capacitance and fanout limit of the core is met.
-- `gatesim`: on run P's final netlist the last lit sample before an MBIST
-  start showed a stale red code (run S). The repaired RTL passes the bench,
-  and the own check `make mbist-start-timing` passes at every start timing
-  (it failed at 3, 4 and 6 `tck` periods before the repair). The row stays
-  open until run U's final netlist passes `gatesim`.
-- The new layout itself: run U's sign-off run, and the own checks on its
-  final netlist, `make macro-inputs` among them, had not ended when this was
-  written.
+  port. In run U the core also missed a fanout and two capacitance limits,
+  which `make eco-electrical` mends in `base_elec`, not yet signed.
+- `clocks` and `clock_figures`: clock slew up to 154.5 ps on two clock pins
+  at typical, the worst at `u_lut_b.addr_fall_q[0]`, and at the slow corner a
+  register skew of 0.400 ns and an insertion delay of 2.629 ns. The clock
+  tree of the repaired netlist came out wider than run P's, the cause is not
+  yet traced, and it needs clock work and a new layout run.
 
 Not run by `make signoff`: `make drc-extra` (sign-off's DRC with the kit's
 extra rule groups, which a release run leaves out above 10,000 cells). It
-passed with 863 rules and no marker on run P's GDS in 3 hours 46 minutes
+has not run on run U's GDS. It passed with 863 rules and no marker on run
+P's GDS in 3 hours 46 minutes
 (runs/drc_extra_rules.rst), as it had on run M's shapes.
 
 ## Weaknesses found and mended
