@@ -156,7 +156,11 @@ the workload, 36,512 placed cells and 51.6% utilization, and scan chains of
 The clock tree of the new netlist came out wider at the slow corner than
 run P's, and the balance passes did not bring it back under 0.30 ns. Its
 cause has not been traced yet, and the clock misses need clock work and a
-new layout run. For the electrical misses, the stage
+new layout run. One finding: the worst slew pin, the clock pin of
+``u_lut_b.addr_fall_q[0]``, is on ``clknet_fall_2_split``, whose driver
+``clkinv_fall_2_split`` (an ``sg13g2_inv_8`` that the balance passes split
+off) stands at y = 1527 um while its four sinks spread from y = 1228 to
+1599 um, so about 300 um of wire hangs on one inverter. For the electrical misses, the stage
 ``make eco-electrical`` (commit 0b4fbcf, now part of ``make signoff``)
 clones every buffer over the fanout limit and puts a buffer at each SRAM
 output over its limit, into the variant ``base_elec``. On run U's database
