@@ -160,8 +160,9 @@ new layout run. One finding: the worst slew pin, the clock pin of
 ``u_lut_b.addr_fall_q[0]``, is on ``clknet_fall_2_split``, whose driver
 ``clkinv_fall_2_split`` (an ``sg13g2_inv_8`` that the balance passes split
 off) stands at y = 1527 um while its four sinks spread from y = 1228 to
-1599 um, so about 300 um of wire hangs on one inverter. For the electrical misses, the stage
-``make eco-electrical`` (commit 0b4fbcf, now part of ``make signoff``)
+1599 um, so about 300 um of wire hangs on one inverter.
+
+For the electrical misses, the stage ``make eco-electrical`` (commit 0b4fbcf, now part of ``make signoff``)
 clones every buffer over the fanout limit and puts a buffer at each SRAM
 output over its limit, into the variant ``base_elec``. On run U's database
 it cloned ``clkbuf_0_tck_in`` (8 of 16 loads) and buffered both outputs,
