@@ -133,8 +133,10 @@ Results
 
 On the RTL of commit 0d16767, with the bench of commit 203a476, all twelve
 runs pass, ``make mbist-start-timing`` passes at every start timing, and
-coverage is 98.9% of lines and 98.8% of branches. Mutant draws on that RTL
-are in `Draws on the repaired RTL`_. The results below, up to that section,
+coverage is 98.9% of lines and 98.8% of branches. On the final netlist of
+its layout (run U, ``base_elec``) every run passes from all four starting
+states (``gatesim``, 24 items), the ``mbist`` run included. Mutant draws on
+that RTL are in `Draws on the repaired RTL`_. The results below, up to that section,
 were obtained on the RTL before the repairs.
 
 In the full sign-off run of the routed chip (``make signoff`` from a clean

@@ -166,5 +166,27 @@ For the electrical misses, the stage ``make eco-electrical`` (commit 0b4fbcf, no
 clones every buffer over the fanout limit and puts a buffer at each SRAM
 output over its limit, into the variant ``base_elec``. On run U's database
 it cloned ``clkbuf_0_tck_in`` (8 of 16 loads) and buffered both outputs,
-with no antenna repair needed. Its sign-off run had not ended when this
-record was written.
+with no antenna repair needed.
+
+Sign-off of ``base_elec``
+=========================
+
+The sign-off run and own checks of ``base_elec`` (``make signoff-run
+signoff-checks-beside signoff-checks-after FLOW_VARIANT=base_elec`` at
+commit 976b702) were started a minute before the stage had written its
+filled GDS, so ``drc`` and ``lvs`` stopped on the missing file, and were run
+again alone on the finished GDS (``signoff run --only drc,lvs -D
+variant=base_elec``), where both passed. The two runs gave::
+
+    SIGNOFF FAIL lbs_chip (not signed off): 24 passed; failed: drc, lvs, clocks; open: electrical
+    PASS  drc          3 of 3 items passed, 900 s
+    PASS  lvs          25 of 25 items passed, 1085 s
+
+``electrical`` is open only on the tri-state pads: the fanout of 16 and the
+two SRAM outputs are gone. Setup stays at +0.353 ns at slow in ``func`` with
+the two output buffers, hold at +0.056 ns, 36,515 placed cells, 57.88 mW,
+IR drop 0.28% and supply EM 45.9%. ``gatesim`` passes all 24 items, and
+every own check but ``clock-figures`` passes (``macro-inputs``: 909 pins,
+181 launch registers). The clock misses are those of ``base_kit2``: clock
+slew 154.5 ps on two pins at typical, and at slow a register skew of 0.400 ns
+and an insertion delay of 2.630 ns.

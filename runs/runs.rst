@@ -365,3 +365,13 @@ stated.
      - 0
      - 573,096
      - :doc:`rtl_repairs_signoff`
+   * - run U, ``base_elec``: ``make eco-electrical`` (0b4fbcf) on run U's ``base_kit2``, then its sign-off run
+     - FAIL on ``clocks`` alone (slew 154.5 ps), with ``drc`` and ``lvs`` passed in a second run on the finished GDS; ``electrical`` open on the tri-state pads only; clock figures 0.400 ns skew and 2.630 ns insertion at slow
+     - 36,515
+     - +0.353
+     - 0
+     - +0.056
+     -
+     - 0
+     - 573,160
+     - :doc:`rtl_repairs_signoff`

@@ -25,23 +25,20 @@ in doc/spec.rst (Floorplan), and the repairs keep that outline.
 Run U laid the repaired RTL out from the sources with `make signoff` in a
 clean clone, on 8 threads. It stopped twice on flow errors, each mended in
 the flow and resumed from the stage that stopped (commits 859cd95 and
-18894f5), so its result is that of `make signoff` at 18894f5. The figures
-below come from its database `base_kit2` and sign-off command 1.6d
-(runs/signoff.csv), except where a row names run P, the previous layout
-(runs/new_machine_signoff.rst).
-Run U ended with **SIGNOFF FAIL**: `clocks` failed on clock slew (154.5 ps
-on two pins against 150 ps), `gatesim` failed only on its pending row, which
-is now closed, and `electrical` is open. The own check `clock-figures`
-fails on register skew and insertion delay at the slow corner. Every other
-check and own check passed, the gate-level `mbist` run and the MBIST start
-sweep among them.
-
-The stage `make eco-electrical` (commit 0b4fbcf) now follows the kit stages
-in `make signoff`. It clones every buffer over the fanout limit and puts a
-buffer at each SRAM output over its capacitance limit, into the variant
-`base_elec`. On run U's database it mended the electrical misses of the
-core, but its sign-off run had not ended when this was written, and the
-clock misses remain. runs/runs.rst lists every run.
+18894f5). Its sign-off run of `base_kit2` then found a fanout and two
+capacitance limits missed in the core, and the stage `make eco-electrical`
+(commit 0b4fbcf, now part of `make signoff`) mends them into the variant
+`base_elec`, which is what `make signoff` at 0b4fbcf signs. The figures
+below come from `base_elec` and sign-off command 1.6d (runs/signoff.csv),
+except where a row names run P, the previous layout
+(runs/new_machine_signoff.rst). Its sign-off run ends with
+**SIGNOFF FAIL** on `clocks`: clock slew of 154.5 ps on two clock pins
+against 150 ps. `electrical` is open only on the two tri-state pads, and
+the own check `clock-figures` fails on register skew and insertion delay at
+the slow corner. Every other check and own check passed, the gate-level
+`mbist` run and the MBIST start sweep among them (DRC and LVS in a second run, since the first started before the stage had written the filled GDS).
+runs/rtl_repairs_signoff.rst gives the runs, and runs/runs.rst lists every
+run.
 
 ## Targets and results
 
@@ -49,30 +46,30 @@ clock misses remain. runs/runs.rst lists every run.
 |---|---|---|---|
 | Throughput | one drive sample every 3 core cycles | 3 | bench `workload` through `signoff` |
 | Phase latency | at most 28 cycles, always the same | 27 on every sample, spread 0 | bench `workload` and `track` |
-| Core clock | 118 MHz (8.474 ns) at 1.08 V, 125 C | met in every mode and corner; worst +0.353 ns in `func` at slow; `shift` at 0.000 ns on a lockup latch that borrows | sign-off `slack`, run U |
-| Hold | every mode at the slow and fast corners | met everywhere; worst +0.056 ns at fast | sign-off `slack`, run U |
-| Drive port | 5.7 ns setup, 1 ns hold at the laser driver, 10 pF | met at every corner | sign-off `slack`, run U |
-| Video and ADC inputs | 2 to 8 ns from PCLK, 30 ns after `adc_clk` | met at every corner | sign-off `slack`, run U |
-| Size | about 31,000 placed instances | 36,512 placed cells (with antenna and clock cells), plus 11 macros and 79 pads; 28,858 cells synthesized without buffers and ties (`THERMAL_TAUS` = 1) | sign-off `size`, run U |
-| Outline | square die; core by the pad ring or 52% utilization | die 2364 um, core 1624 um set by the pad ring (1543 um at 52%); utilization 51.6% with macros, standard cells 31.0% of the core left by macros | doc/spec.rst, `make clock-figures`, run U |
-| Layers | signals on Metal1 to Metal5 | met, no router marker, no open or short | sign-off `routing`, run U |
-| Antennas | the kit's rules | met by check_antennas, which cannot judge the pad inputs, and counted layer by layer on the filled GDS, no marker | sign-off `antenna`, `make antenna-strict`, run U |
-| IR drop | 2% per rail at 1.25 x the workload's power | worst rail 0.28% (limit 1.6%) | sign-off `ir`, run U |
-| Power | reported | 57.88 mW at the typical corner on the `workload` run | sign-off `power`, run U |
-| EM | 60% of the LEF DC limits at 1.25 x the workload's current | worst 45.9% of that derated limit (VDD, Metal1); cut layers per via, as the process specification gives them | `make em-supply`, run U |
-| Clock tree | skew 0.30 ns, insertion delay 2.5 ns | **missed**: skew 0.400 ns at slow and 0.287 ns at fast; insertion delay 2.629 ns (run P: 0.277 ns and 2.482 ns) | `make clock-figures`, run U |
-| Clock slew | 150 ps at the typical corner | **missed** on 2 of 3432 clock pins, worst 154.5 ps (run P: 141.0 ps) | sign-off `clocks`, run U |
-| Port skew | the larger of 3% of the period and 0.5 ns | met at every port register | sign-off `clocks`, run U |
-| Electrical | Liberty's slew, capacitance and fanout limits | **missed** in run U: `clkbuf_0_tck_in` fanout 16 (limit 8), two SRAM outputs at 74.5 and 67.2 fF (limit 64); mended by `make eco-electrical`, not yet signed; the tri-state pads as below | sign-off `electrical`, run U |
-| Clock trunk | twice minimum width, double vias | every wire at 0.40 um on Metal2 to Metal4, every via two cuts, each net in one piece, no short to the cells on it | `make clock-trunk`, run U |
-| Scan | full scan, 12 chains from `vid_data` to `drv_data` | 12 chains of 277 to 279 cells, each shifting its pattern back at the traced delay on the final netlist | `make scan-shift-sim`, run U |
-| MBIST | working on the final netlist | a clean run and 11 faulted runs, each fault flagged on its own macro alone; the bench's `mbist` run passes on the final netlist from four starting states; the start sweep passes at every timing | `make mbist-netlist-sim`, sign-off `gatesim`, `make mbist-start-timing`, run U |
-| DRC, LVS | clean, no waiver | clean: KLayout rules with density, LVS of the whole chip; the kit's extra rule groups, which the sign-off run leaves out as at a release of over 10,000 cells, passed with 863 rules on run P's GDS and have not run on run U's | sign-off `drc`, `lvs`, run U; `make drc-extra`, run P |
+| Core clock | 118 MHz (8.474 ns) at 1.08 V, 125 C | met in every mode and corner; worst +0.353 ns in `func` at slow; `shift` at 0.000 ns on a lockup latch that borrows | sign-off `slack`, `base_elec` |
+| Hold | every mode at the slow and fast corners | met everywhere; worst +0.056 ns at fast | sign-off `slack`, `base_elec` |
+| Drive port | 5.7 ns setup, 1 ns hold at the laser driver, 10 pF | met at every corner | sign-off `slack`, `base_elec` |
+| Video and ADC inputs | 2 to 8 ns from PCLK, 30 ns after `adc_clk` | met at every corner | sign-off `slack`, `base_elec` |
+| Size | about 31,000 placed instances | 36,515 placed cells (with antenna and clock cells), plus 11 macros and 79 pads; 28,858 cells synthesized without buffers and ties (`THERMAL_TAUS` = 1) | sign-off `size`, `base_elec` |
+| Outline | square die; core by the pad ring or 52% utilization | die 2364 um, core 1624 um set by the pad ring (1543 um at 52%); utilization 51.6% with macros, standard cells 31.0% of the core left by macros | doc/spec.rst, `make clock-figures`, `base_elec` |
+| Layers | signals on Metal1 to Metal5 | met, no router marker, no open or short | sign-off `routing`, `base_elec` |
+| Antennas | the kit's rules | met by check_antennas, which cannot judge the pad inputs, and counted layer by layer on the filled GDS, no marker | sign-off `antenna`, `make antenna-strict`, `base_elec` |
+| IR drop | 2% per rail at 1.25 x the workload's power | worst rail 0.28% (limit 1.6%) | sign-off `ir`, `base_elec` |
+| Power | reported | 57.88 mW at the typical corner on the `workload` run | sign-off `power`, `base_elec` |
+| EM | 60% of the LEF DC limits at 1.25 x the workload's current | worst 45.9% of that derated limit (VDD, Metal1); cut layers per via, as the process specification gives them | `make em-supply`, `base_elec` |
+| Clock tree | skew 0.30 ns, insertion delay 2.5 ns | **missed**: skew 0.400 ns at slow and 0.287 ns at fast; insertion delay 2.630 ns (run P: 0.277 ns and 2.482 ns) | `make clock-figures`, `base_elec` |
+| Clock slew | 150 ps at the typical corner | **missed** on 2 of 3432 clock pins, worst 154.5 ps (run P: 141.0 ps) | sign-off `clocks`, `base_elec` |
+| Port skew | the larger of 3% of the period and 0.5 ns | met at every port register | sign-off `clocks`, `base_elec` |
+| Electrical | Liberty's slew, capacitance and fanout limits | met in the core; in `base_kit2` `clkbuf_0_tck_in` drove 16 (limit 8) and two SRAM outputs 74.5 and 67.2 fF (limit 64) before `make eco-electrical`; the tri-state pads open as below | sign-off `electrical`, `base_elec` |
+| Clock trunk | twice minimum width, double vias | every wire at 0.40 um on Metal2 to Metal4, every via two cuts, each net in one piece, no short to the cells on it | `make clock-trunk`, `base_elec` |
+| Scan | full scan, 12 chains from `vid_data` to `drv_data` | 12 chains of 277 to 279 cells, each shifting its pattern back at the traced delay on the final netlist | `make scan-shift-sim`, `base_elec` |
+| MBIST | working on the final netlist | a clean run and 11 faulted runs, each fault flagged on its own macro alone; the bench's `mbist` run passes on the final netlist from four starting states; the start sweep passes at every timing | `make mbist-netlist-sim`, sign-off `gatesim`, `make mbist-start-timing`, `base_elec` |
+| DRC, LVS | clean, no waiver | clean: KLayout rules with density, LVS of the whole chip; the kit's extra rule groups, which the sign-off run leaves out as at a release of over 10,000 cells, passed with 863 rules on run P's GDS and have not run on `base_elec`'s | sign-off `drc`, `lvs`, `base_elec`; `make drc-extra`, run P |
 
 ## Closed and open
 
-Closed, passing in the sign-off run of run U's `base_kit2` or in the
-project's own checks on it:
+Closed, passing in the sign-off run of `base_elec` or in the project's own
+checks on it:
 
 - Function: design, bench (12 runs and 17 items on the RTL), gate-level
   simulation of every run on the synthesized and the final netlist,
@@ -101,17 +98,17 @@ Open, with a row in signoff/pending:
   0.37 pF of its own on the pin, so no choice of pad meets it, and a
   push-pull pad would break the bus release that IEEE 1149.1 and a shared
   SPI bus need. The specification gives the 10 pF load only for the drive
-  port. In run U the core also missed a fanout and two capacitance limits,
-  which `make eco-electrical` mends in `base_elec`, not yet signed.
+  port. Every slew, capacitance and fanout limit of the core is met in
+  `base_elec`.
 - `clocks` and `clock_figures`: clock slew up to 154.5 ps on two clock pins
   at typical, the worst at `u_lut_b.addr_fall_q[0]`, and at the slow corner a
-  register skew of 0.400 ns and an insertion delay of 2.629 ns. The clock
+  register skew of 0.400 ns and an insertion delay of 2.630 ns. The clock
   tree of the repaired netlist came out wider than run P's, the cause is not
   yet traced, and it needs clock work and a new layout run.
 
 Not run by `make signoff`: `make drc-extra` (sign-off's DRC with the kit's
 extra rule groups, which a release run leaves out above 10,000 cells). It
-has not run on run U's GDS. It passed with 863 rules and no marker on run
+has not run on the GDS of the repaired RTL. It passed with 863 rules and no marker on run
 P's GDS in 3 hours 46 minutes
 (runs/drc_extra_rules.rst), as it had on run M's shapes.
 
@@ -184,7 +181,7 @@ KLayout and Python 3.
     make ci             # the test command: what CI runs
 
 `make ci` is the test command, and `.ci/run` installs what it needs and
-calls it. With an empty HOME it passed on a clean clone of commit 859cd95
-in 552 s (mutants alone 505 s, with four jobs), beside a layout run. `make signoff` runs outside CI and takes about 4.5 hours on 8
+calls it. With an empty HOME it passed on a clean clone of commit c3d9716
+in 574 s, beside a layout run. `make signoff` runs outside CI and takes about 4.5 hours on 8
 threads (runs/clean_signoff.rst gives each stage). `make handoff` then
 writes the hand-off views and reports (doc/integration.rst) in under two minutes.
