@@ -254,15 +254,16 @@ module scan_mapper (
   // vertical sync and back porch: the frame marker sets -2.5 rows and holds
   // the ramp there, and the frame's first line marker (the end of line 0)
   // sets -1.5 rows and lets it run. The ramp leaves reset held at -2.5 rows,
-  // outside the picture, so no sample is judged against a ramp from before
-  // the first frame.
+  // outside the picture, and is held there while the video read side is in
+  // reset, so no sample is judged against a ramp from before the first frame
+  // after rst_n or after a video reset.
   logic ramp_hold_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ramp_q <= RAMP_START;
       ramp_hold_q <= 1'b1;
-    end else if (frame_marker) begin
+    end else if (frame_marker | video_in_reset) begin
       ramp_q <= RAMP_START;
       ramp_hold_q <= 1'b1;
     end else if (ramp_hold_q) begin
