@@ -273,8 +273,9 @@ Shared resources and ordering
      - a prefetch is started after the write, so it returns the new word
    * - ``video_reset`` against a frame in flight
      - the frame is dropped, counted as lost, and the laser is blanked through
-       ``lag_valid``; writing resumes at the first frame marker after the read
-       side leaves reset
+       ``lag_valid``. Writing resumes at the first frame marker after the read
+       side leaves reset, and that marker sets ``lag_valid``, so the first
+       whole frame is shown
    * - ``video_reset``, or the end of test mode with a request held, against
        an entry still crossing the video FIFO
      - the entry is taken or dropped with its frame. The request takes effect

@@ -184,7 +184,8 @@ edge starts a frame.
      - functional ports are not affected
    * - ``CTRL.video_reset``
      - the video domain, the whole video FIFO (both pointers and both pointer
-       synchronizers) and the line-buffer writer
+       synchronizers) and the line-buffer writer; the vertical ramp is held
+       at -2.5 rows
      - video pixels are dropped and counted as a lost frame; the laser is
        blanked through the lag status. ``LINE_PERIOD`` is cleared, and the
        ramp keeps its step until a new ``P`` is measured
@@ -211,7 +212,8 @@ shows the write side out of reset, so ``STATUS.video_in_reset`` reads 1 until
 
 After any video reset, and after ``rst_n``, the line-buffer writer drops FIFO
 entries until it pops a frame marker, so the first line that it writes is the
-first line of a whole frame.
+first line of a whole frame. That frame is shown: its marker sets
+``STATUS.lag_valid`` (see Vertical ramp and lag).
 
 Video path
 ==========
@@ -296,8 +298,10 @@ reaches ``PIC_SIZE.height`` rows, where it stops. Line ``w`` starts at the
 line marker that ends line ``w - 1``, so the ramp trails the written line by
 2.5 line periods: when line ``w`` starts, the ramp is at ``w - 2.5``,
 however many lines of vertical sync and back porch come before line 0. The
-ramp leaves reset at -2.5 rows, held as after a frame marker, so no sample
-is inside the picture before the first frame. The step is 0 after ``rst_n``
+ramp is held at -2.5 rows, as after a frame marker, from ``rst_n`` and for as
+long as the video read side is in reset, so after either reset no sample is
+inside the picture before the first frame, and that frame's marker sets
+``lag_valid``. The step is 0 after ``rst_n``
 until the end of line 1 gives the first ``P``, so the ramp of the first
 frame runs a line late. With ``ROW_OFFSET`` at 0 its rows enter the picture
 half a line before line 3 ends, and the end of line 3 raises lag lost.

@@ -69,7 +69,13 @@ probe, so a pad that drives when it should not fails. Every run ends with
        ``vid_pclk`` stopped; a short ``rst_n`` pulse during a video reset,
        with a frame marker in the first period after it; a pixel in the
        period of a ``vid_vsync`` rise, and a waiting frame marker against a
-       pulse of ``rst_n`` in test mode
+       pulse of ``rst_n`` in test mode; eight video resets in mid-picture,
+       after the source has left the frame at a line end, each followed at
+       once by a new frame whose first period starts 0 to 3 core edges
+       after a sample edge, in both halves of the ``core_clk`` period: that
+       frame must be shown with ``lag_valid`` set by its marker and
+       ``IRQ_STATUS`` at 0, and a frame blanked by the cut source must
+       carry its frame error
      - DR1, SR2
    * - ``resets``
      - ``rst_n`` in mid-traffic, SPI during reset, an access in the first cycle

@@ -1477,6 +1477,10 @@
     end_window(sample_total - 1, 1'b1);
     frame_segments = 1'b0;
 
+    // The sensor plays the case's last mirror turn again from here, so that
+    // the lock holds for the reset in mid-picture
+    adc.replay_length = int'(4294967296.0 / (8.0 * real'(case_freq_nom)) + 0.5);
+
     // With vid_pclk stopped the write side cannot leave reset, and so the
     // read side stays in reset too
     step = "video reset with the clock stopped";
@@ -1508,10 +1512,158 @@
           $sformatf("frames lost went from %0d to %0d over the reset with the clock stopped",
                     frames_before[31:16], data[31:16]));
 
+    reset_in_mid_picture();
     rst_n_in_video_reset();
     held_marker_against_test_reset();
     sync_pulse_across_frame_start();
     required_checks = sample_total / 2;
+  endtask
+
+  // The source idles at 6 core periods a vid_pclk period. One idle period is
+  // stretched so that the next one, which starts the frame, rises the given
+  // fraction of a core period after an edge t0 + 3s + offset.
+  task automatic start_frame_at(input int offset, input real fraction);
+    realtime next_rise;
+    longint  start_edge;
+    @(posedge vid_pclk);
+    next_rise = $realtime + video.period_ns;
+    start_edge = edge_at(next_rise + 40.0) + 1;
+    while ((start_edge - t0_edge - longint'(offset)) % 3 != 0)
+      start_edge++;
+    video.period_ns = edge_time(start_edge) + fraction * period_ns - next_rise;
+    @(posedge vid_pclk);
+    video.period_ns = 6.0 * period_ns;
+    video.running = 1'b1;
+  endtask
+
+  task automatic stop_at_line_end();
+    @(video.line_ended);
+    video.running = 1'b0;
+  endtask
+
+  // A video reset with the rows of the frame well inside the picture, and
+  // the next frame started as soon as the read side is out of reset. A ramp
+  // left running from the cut frame would fail the lag check against line 0
+  // in the cycle of the new frame marker, and that failure wins over the
+  // marker's set, so the frame would stay dark with no flag. The mapper
+  // judges a sample in every third core cycle, and the marker reaches it a
+  // fixed count of core edges after the vid_pclk edge that starts the frame.
+  // That edge is therefore swept over four consecutive core edges, once in
+  // the high and once in the low phase of core_clk. COL_MAP gives half the
+  // usual sweep, so every sample whose rows are inside the picture is lit.
+  localparam int MID_PICTURE_LINES = 20;
+
+  task automatic reset_in_mid_picture();
+    int          case_width;
+    logic [31:0] column_map;
+    logic [31:0] data;
+    logic [31:0] status;
+    longint      marker;
+    longint      ramp_start;
+    int          first;
+    int          lit_segment;
+    int          offset;
+    real         fraction;
+    real         stale_row;
+    string       what;
+
+    step = "video reset in mid-picture";
+    follow_frames = 1'b0;
+    video.running = 1'b0;
+    video.abort = 1'b1;
+    wait (!video.abort);
+
+    // Picture of 24 x 20, lines of 64 periods at 6 core periods
+    case_width = width;
+    width = 24;
+    video.width = width;
+    video.back_porch = 30;
+    video.period_ns = 6.0 * period_ns;
+    line_period = 6.0 * real'(video.line_cycles(width, 0));
+    column_map = 32'h0;
+    for (int i = 0; i < write_total - 1; i++)
+      if (writes[i][39:32] == 8'(COL_MAP))
+        column_map = writes[i][31:0];
+    write_register(COL_MAP, {16'(int'(column_map[31:16]) * width / case_width / 2), 16'((width - 1) * 32)});
+    write_height(2);
+    write_register(IRQ_STATUS, 32'hFF);
+    expect_register(STATUS, 32'h3, 32'h3, "STATUS.locked and amp_ok before the video reset in mid-picture");
+
+    // The source cut the frame before, so the two-line frame is blanked by a
+    // frame error. It gives the line period of the narrow picture.
+    video.frame_lines = 2;
+    video.vsync_gate = 1'b1;
+    video.running = 1'b1;
+    await_frame(marker, first);
+    video.frame_lines = MID_PICTURE_LINES;
+    cycles(100);
+    expect_irq_status(8'hFF, 8'h1 << FRAME_ERROR, "the frame marker after the source cut a frame");
+    expect_register(STATUS, 32'h1 << LAG_VALID, 32'h0, "lag valid after a frame error");
+    write_register(IRQ_STATUS, 32'hFF);
+    video.vsync_gate = 1'b0;
+    await_frame(marker, first);
+    ramp_start = ramp_start_edge();
+    write_height(MID_PICTURE_LINES);
+
+    for (int k = 0; k <= 8; k++) begin
+      what = (k == 0) ? "the frame before the first reset" :
+             $sformatf("the first frame after video reset %0d", k);
+
+      // The frame is shown
+      rx.add_segment(ramp_start + line_edges(1.5 - offset_low) + 60, NEVER, LIT);
+      lit_segment = rx.segment_count - 1;
+      wait_edge(ramp_start + line_edges(1.5));
+      read_register(STATUS, status);
+      read_register(IRQ_STATUS, data);
+      check(status[LAG_VALID], $sformatf("STATUS reads %02h in %s, lag_valid clear", status[7:0], what));
+      check(status[LAG_VALID] || (data & 32'h1C) != 32'h0,
+            $sformatf("STATUS.lag_valid clear in %s with no lag, line or frame error flag", what));
+      check(data[7:0] == 8'h00, $sformatf("IRQ_STATUS reads %02h in %s", data[7:0], what));
+      if (k == 8) begin
+        wait_edge(ramp_start + line_edges(4.0));
+      end
+      else begin
+        stop_at_line_end();
+        write_with_rule(CTRL, case_ctrl | (32'h1 << VIDEO_RESET), DARK);
+        write_register(CTRL, case_ctrl);
+      end
+      check(rx.segment_dark[lit_segment] == 0 && rx.segment_lit[lit_segment] >= int'(line_period / 3.0),
+            $sformatf("%0d lit and %0d dark samples with the rows of %s inside the picture",
+                      rx.segment_lit[lit_segment], rx.segment_dark[lit_segment], what));
+      if (k == 8)
+        break;
+
+      // Out of reset, then at once the next frame
+      read_register(STATUS, status);
+      check(!status[LAG_VALID], $sformatf("STATUS reads %02h after video reset %0d, lag_valid set",
+                                          status[7:0], k + 1));
+      for (int i = 0; i < 10 && status[VIDEO_IN_RESET]; i++)
+        read_register(STATUS, status);
+      check(!status[VIDEO_IN_RESET], $sformatf("STATUS.video_in_reset stays set after video reset %0d", k + 1));
+      write_register(IRQ_STATUS, 32'hFF);
+      offset = k % 4;
+      fraction = (k < 4) ? 0.25 : 0.75;
+      start_frame_at(offset, fraction);
+      await_frame(marker, first);
+      stale_row = real'(marker - ramp_start) / line_period - 1.5;
+      ramp_start = ramp_start_edge();
+      frame_start_segments(marker, ramp_start);
+
+      // Without the reset, the ramp of the cut frame would still be inside
+      // the picture at the new frame marker
+      check(stale_row >= 1.0 && stale_row <= real'(MID_PICTURE_LINES) - 3.0,
+            $sformatf("the ramp of the cut frame would be at row %0.1f at the frame marker", stale_row));
+      $display("video reset %0d: frame %0d edges after a sample edge and %0.2f into the core period, %s",
+               k + 1, offset, fraction, $sformatf("rows of the cut frame at %0.1f", stale_row));
+    end
+
+    // Back to the case's picture, with the source idle
+    stop_at_line_end();
+    width = case_width;
+    video.width = width;
+    video.back_porch = 6;
+    video.period_ns = 40.0;
+    line_period = real'(video.line_cycles(width, 0)) * video.period_ns / period_ns;
   endtask
 
   // rst_n also ends a video reset in progress. A pulse between two core_clk
