@@ -19,12 +19,15 @@
 #   the tree net that brings them nearest its middle, predicted from the
 #   extracted arrival there and its own extracted delay.
 # The nets whose pins change are routed again, hold and setup are repaired on
-# the extraction, and the chip is routed in detail. The flow runs it twice,
-# each time on a fresh extraction: the second pass, with its window where
-# most registers already are, corrects the first from measured delays.
+# the extraction, and the chip is routed in detail. The flow runs it three
+# times, each time on a fresh extraction: the second pass, with its window
+# where most registers already are, corrects the first from measured delays.
+# The third (BALANCE_WINDOW = late) moves no driver. It feeds each driver
+# that is still late through buffers of its own from an earlier tree net,
+# and splits leaf nets whose clock pins are slow.
 #
 # Inputs: BALANCE_INPUT_DB, BALANCE_INPUT_SDC, BALANCE_SPEF_SLOW,
-# BALANCE_SPEF_FAST, BALANCE_WINDOW (median or densest); output
+# BALANCE_SPEF_FAST, BALANCE_WINDOW (median, densest or late); output
 # BALANCE_OUTPUT_DB.
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -238,7 +241,7 @@ if { [info exists ::env(BALANCE_WINDOW)] } {
 if { $window_rule eq "median" } {
   set median [lindex $all_latencies [expr { [llength $all_latencies] / 2 }]]
   set window_low [expr { $median - $window_ns / 2 }]
-} elseif { $window_rule eq "densest" } {
+} elseif { $window_rule in {densest late} } {
   set best_count 0
   set last 0
   set count [llength $all_latencies]
@@ -254,7 +257,7 @@ if { $window_rule eq "median" } {
   }
   puts [format "balance: %d of %d register pins in the densest window" $best_count $count]
 } else {
-  error "balance: BALANCE_WINDOW is median or densest, not $window_rule"
+  error "balance: BALANCE_WINDOW is median, densest or late, not $window_rule"
 }
 if { $window_rule eq "median" } {
   set window_high [expr { $median + $window_ns / 2 }]
@@ -336,7 +339,7 @@ set ::clustered {}
 dict for {name latencies} $nets {
   set net [$block findNet $name]
   set driver [net_driver $net]
-  if { $driver eq "NULL" } {
+  if { $driver eq "NULL" || $window_rule eq "late" } {
     continue
   }
   set inst [$driver getInst]
@@ -399,6 +402,10 @@ proc registers_below { inst } {
   return [list $latencies [lsort -unique $edge_parity]]
 }
 
+# The last pass moves no driver: it feeds each late one through buffers of
+# its own (see Late drivers below).
+set late_margin_ns 0.08
+set late {}
 set retaps 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -434,6 +441,18 @@ foreach inst [$block getInsts] {
   set edge [expr { $parity ? "fall" : "rise" }]
   set latency [mean $latencies]
   set stage [expr { $latency - [edge_arrival $input $edge] }]
+  if { $window_rule eq "late" } {
+    if { $high_latency > $window_high + $late_margin_ns } {
+      set direct 0
+      foreach iterm [net_sinks $output_net] {
+        if { [is_clock_sink $iterm] } {
+          set direct 1
+        }
+      }
+      lappend late [list $inst $input $current $edge $stage $latency $high_latency $direct]
+    }
+    continue
+  }
   # a buffer of falling-edge inverters may reach far: its own output is short
   set limit $branch_limit_um
   if { [string match clkbuf_fall_* [$inst getName]] } {
@@ -617,6 +636,128 @@ dict for {tap_name inverters} $clusters {
   }
 }
 puts "balance: $new_cells buffers and split inverters for $cluster_index falling-edge chunks"
+
+
+# Late drivers
+#
+# A driver can stay late after the passes that move drivers: the nearest
+# taps are far away, or its tap became slower with the loads that those
+# passes added (two leaves moved onto a tap with an 800 um branch were
+# predicted at 2.43 ns and came out at 2.62 ns). Its tap is then left as it
+# is, and the driver is fed from an earlier tap through a row of one to
+# three buffers, evenly spaced up to the driver's input, so that no new
+# branch is longer than a segment and the driver's input edge is sharp.
+set segment_um 300
+set sharp_stage_ns 0.13
+set feeds 0
+foreach entry $late {
+  lassign $entry inst input current edge stage latency high_latency direct
+  set position [iterm_xy $input]
+  # a leaf's own delay falls with a sharp input edge; a driver of further
+  # drivers keeps the delay below it
+  set after $stage
+  if { $direct } {
+    set after [expr { min($stage, $sharp_stage_ns) }]
+  }
+  set best {}
+  foreach buffers {1 2 3} {
+    set option [best_tap $position $edge [expr { $buffers * $buffer_stage_ns + $after }] $target [expr { $buffers * $segment_um }]]
+    if { [llength $option] > 0 && ([llength $best] == 0 || [lindex $option 0] < [lindex $best 0]) } {
+      set best [list {*}$option $buffers]
+    }
+  }
+  if { [llength $best] == 0 } {
+    puts [format "balance: late %s (%.3f to %.3f ns): no tap within reach" [$inst getName] [expr { $latency - ($high_latency - $latency) }] $high_latency]
+    continue
+  }
+  lassign $best cost tap prediction distance tap_x tap_y buffers
+  if { $prediction > $high_latency - 0.03 } {
+    puts [format "balance: late %s (%.3f ns) left: best feed predicts %.3f ns" [$inst getName] $high_latency $prediction]
+    continue
+  }
+  dict incr ::added [$tap getName]
+  lassign $position x y
+  set source $tap
+  for { set index 1 } { $index <= $buffers } { incr index } {
+    set buffer [odb::dbInst_create $block $buffer_master [free_name inst clkbuf_feed_${feeds}_$index]]
+    set buffer_net [odb::dbNet_create $block [free_name net clknet_feed_${feeds}_$index]]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $buffer_net
+    place_at $buffer [expr { $tap_x + ($x - $tap_x) * $index / $buffers }] [expr { $tap_y + ($y - $tap_y) * $index / $buffers }]
+    incr new_cells
+    dict set changed_nets [$buffer_net getName] 1
+    set source $buffer_net
+  }
+  $input disconnect
+  $input connect $source
+  dict set changed_nets [$current getName] 1
+  dict set changed_nets [$tap getName] 1
+  puts [format "balance: late %s (%.3f ns) fed by %d buffers from %s (predicted %.3f ns, branch %.0f um)" \
+    [$inst getName] $high_latency $buffers [$tap getName] $prediction $distance]
+  incr feeds
+}
+puts "balance: $feeds late drivers fed"
+
+# Slow clock pins
+#
+# A leaf net whose clock pins are slower than the slew limit at the slow
+# corner (which keeps the typical corner under the specification's 150 ps)
+# is split in two along the wider side of its registers, each half driven
+# from its centre by a copy of its driver on the same input.
+set slew_limit_ns 0.18
+set splits 0
+if { $window_rule eq "late" } {
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    set driver [net_driver $net]
+    if { $driver eq "NULL" || [dict exists $changed_nets $name] } {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if { ![regexp {^sg13g2_(buf|inv)_} [$master getName]] } {
+      continue
+    }
+    set pins [net_sinks $net]
+    set slew 0
+    foreach iterm $pins {
+      set slew [expr { max($slew, [get_property [sta_pin $iterm] slew_max]) }]
+    }
+    if { $slew <= $slew_limit_ns || [llength $pins] < 2 } {
+      continue
+    }
+    set input_net [[$inst findITerm A] getNet]
+    set xs [lmap pin $pins { lindex [iterm_xy $pin] 0 }]
+    set ys [lmap pin $pins { lindex [iterm_xy $pin] 1 }]
+    set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                     >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1 }]
+    set sorted [lsort -integer -command [list apply {{axis a b} {
+      expr { [lindex [iterm_xy $a] $axis] - [lindex [iterm_xy $b] $axis] }
+    }} $axis] $pins]
+    set half [expr { [llength $sorted] / 2 }]
+    set first [lrange $sorted 0 [expr { $half - 1 }]]
+    set second [lrange $sorted $half end]
+    set twin [odb::dbInst_create $block $master [free_name inst [$inst getName]_half]]
+    set twin_net [odb::dbNet_create $block [free_name net ${name}_half]]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect $input_net
+    [$twin findITerm [[$driver getMTerm] getName]] connect $twin_net
+    foreach pin $second {
+      $pin disconnect
+      $pin connect $twin_net
+    }
+    place_at $inst {*}[centre $first]
+    place_at $twin {*}[centre $second]
+    incr new_cells
+    dict set changed_nets $name 1
+    dict set changed_nets [$twin_net getName] 1
+    dict set changed_nets [$input_net getName] 1
+    puts [format "balance: %s split, clock slew %.3f ns at the slow corner on %d pins" [$inst getName] $slew [llength $pins]]
+    incr splits
+  }
+}
+puts "balance: $splits slow leaf nets split"
 
 
 
