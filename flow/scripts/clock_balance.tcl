@@ -642,10 +642,9 @@ puts "balance: $new_cells buffers and split inverters for $cluster_index falling
 #
 # A driver can stay late after the passes that move drivers: the nearest
 # taps are far away, or its tap became slower with the loads that those
-# passes added (two leaves moved onto a tap with an 800 um branch were
-# predicted at 2.43 ns and came out at 2.62 ns). Its tap is then left as it
-# is, and the driver is fed from an earlier tap through a row of one to
-# three buffers, evenly spaced up to the driver's input, so that no new
+# passes added, which their prediction does not count. Its tap is then left
+# as it is, and the driver is fed from an earlier tap through a row of one
+# to three buffers, evenly spaced up to the driver's input, so that no new
 # branch is longer than a segment and the driver's input edge is sharp.
 set segment_um 300
 set sharp_stage_ns 0.13
