@@ -727,6 +727,10 @@ if { $window_rule eq "late" } {
       continue
     }
     set input_net [[$inst findITerm A] getNet]
+    if { [llength [net_sinks $input_net]] >= 8 } {
+      puts [format "balance: %s left, clock slew %.3f ns at the slow corner: its input net has no room" [$inst getName] $slew]
+      continue
+    }
     set xs [lmap pin $pins { lindex [iterm_xy $pin] 0 }]
     set ys [lmap pin $pins { lindex [iterm_xy $pin] 1 }]
     set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]

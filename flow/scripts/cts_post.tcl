@@ -350,17 +350,36 @@ foreach inst [$block getInsts] {
   }
   set desired [expr { [pin_arrival "[$driver getName]/X" fall] + $target - [register_latency $inst] }]
   lassign [$inst getLocation] x y
-  dict lappend groups [choose_tap $x $y $desired fall] [list $inst $x $desired]
+  dict lappend groups [choose_tap $x $y $desired fall] [list $inst $x $desired $y]
   if { [lsearch -exact $old_inverters $inverter] < 0 } {
     lappend old_inverters $inverter
   }
 }
 
+# Each tap's registers are halved along the wider side of their spread until
+# each part has eight or fewer, so that one inverter's registers lie close
+# together. The SRAM launch registers stand in columns along the macros'
+# pin edges, and chunks of eight in x alone took registers of three macros,
+# 400 um apart, onto one inverter.
 set group 0
 dict for {first_tap members} $groups {
-  set members [lsort -integer -index 1 $members]
-  for { set first 0 } { $first < [llength $members] } { incr first 8 } {
-    set chunk [lrange $members $first [expr { $first + 7 }]]
+  set parts [list $members]
+  set chunks {}
+  while { [llength $parts] > 0 } {
+    set parts [lassign $parts part]
+    if { [llength $part] <= 8 } {
+      lappend chunks $part
+      continue
+    }
+    set xs [lmap member $part { lindex $member 1 }]
+    set ys [lmap member $part { lindex $member 3 }]
+    set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                     >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 3 }]
+    set sorted [lsort -integer -index $axis $part]
+    set half [expr { [llength $sorted] / 2 }]
+    lappend parts [lrange $sorted 0 [expr { $half - 1 }]] [lrange $sorted $half end]
+  }
+  foreach chunk $chunks {
     set x 0
     set y 0
     foreach member $chunk {
