@@ -356,27 +356,40 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Each tap's registers are halved along the wider side of their spread until
-# each part has eight or fewer, so that one inverter's registers lie close
-# together. The SRAM launch registers stand in columns along the macros'
-# pin edges, and chunks of eight in x alone took registers of three macros,
-# 400 um apart, onto one inverter.
+# Each tap's registers are cut in two along the wider side of their spread
+# until each part has eight or fewer within 150 um (width plus height), so
+# that one inverter's registers lie close together. The SRAM launch registers stand
+# in columns along the macros' pin edges, and chunks of eight in x alone
+# took registers of three macros, 400 um apart, onto one inverter.
+set units [$block getDbUnitsPerMicron]
 set group 0
 dict for {first_tap members} $groups {
   set parts [list $members]
   set chunks {}
   while { [llength $parts] > 0 } {
     set parts [lassign $parts part]
-    if { [llength $part] <= 8 } {
+    set xs [lmap member $part { lindex $member 1 }]
+    set ys [lmap member $part { lindex $member 3 }]
+    set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+    set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+    if { [llength $part] == 1 || ([llength $part] <= 8 && $width + $height <= 150 * $units) } {
       lappend chunks $part
       continue
     }
-    set xs [lmap member $part { lindex $member 1 }]
-    set ys [lmap member $part { lindex $member 3 }]
-    set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                     >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 3 }]
+    # a wide part is cut at its largest gap, a crowded one in the middle
+    set axis [expr { $width >= $height ? 1 : 3 }]
     set sorted [lsort -integer -index $axis $part]
     set half [expr { [llength $sorted] / 2 }]
+    if { $width + $height > 150 * $units } {
+      set gap -1
+      for { set index 1 } { $index < [llength $sorted] } { incr index } {
+        set step [expr { [lindex $sorted $index $axis] - [lindex $sorted [expr { $index - 1 }] $axis] }]
+        if { $step > $gap } {
+          set gap $step
+          set half $index
+        }
+      }
+    }
     lappend parts [lrange $sorted 0 [expr { $half - 1 }]] [lrange $sorted $half end]
   }
   foreach chunk $chunks {
