@@ -1,0 +1,128 @@
+===================================================
+Video reset repair and a new layout (run W)
+===================================================
+
+After a video reset in mid-picture the first whole frame could stay dark,
+with ``STATUS.lag_valid`` clear and no interrupt flag. The RTL was mended
+(commit 637a5c0), the bench got a step for it (commit 4c041e1), the clock
+balance got a third pass for the clock misses of run U (commit 26a5688),
+and the chip was laid out again from the sources in run W.
+
+Repair
+======
+
+A video reset restarts the line-buffer writer's line count, but the ramp
+of the frame that the reset cut off kept running. When the next frame
+marker came before that ramp had left the picture, the sample judged in
+the marker's cycle failed the lag condition against ``write_line`` 0. That
+failure wins over the marker's set, and lag lost is raised only when a
+failing sample clears a set ``lag_valid``, so nothing was flagged. The
+ramp's hold is now taken on ``frame_marker | video_in_reset``: the ramp
+stands at -2.5 rows, outside the picture, for as long as the video read
+side is in reset, as it does out of ``rst_n``.
+
+The ``vreset`` run now cuts a shown 24 x 20 picture at a line end with the
+ramp inside it, issues the video reset, and starts the next frame at once,
+eight times, with the frame's first period 0 to 3 core edges after a
+sample edge and in both halves of the ``core_clk`` period. On the RTL
+before the repair four of the eight resets (one drive phase) failed::
+
+    ERROR 1356.246 us video reset in mid-picture: STATUS reads 9b in the first frame after video reset 1, lag_valid clear
+    ERROR 1356.246 us video reset in mid-picture: STATUS.lag_valid clear in the first frame after video reset 1 with no lag, line or frame error flag
+    ERROR 1367.642 us video reset in mid-picture: 0 lit and 575 dark samples with the rows of the first frame after video reset 1 inside the picture
+    run vreset: 179702 checks, 12 errors, 195124 core cycles, 1654.2 us
+
+On 637a5c0 the run passes with 0 errors (Verilator seeds 1 to 3), and the
+whole bench passes (``design`` 14 of 14, ``bench`` 17 of 17). The run grew
+from 154,908 to 195,124 core cycles.
+
+Clock balance, third pass
+=========================
+
+Run U missed the clock tree's skew (0.400 ns) and insertion delay
+(2.630 ns) at the slow corner and the clock slew at typical (154.5 ps). Its
+latest registers were three leaves of drive output registers by the east
+pads, ``clkbuf_leaf_216`` to ``218``. The second balance pass had moved two
+of them onto ``clknet_7_125``, whose 900 um branch already reached the
+third. It predicted 2.44 and 2.42 ns for them and they came out at 2.62 ns,
+since the prediction counts the tap's arrival before the move and not the
+load that the move adds. The input edge of each of the three leaves was
+then 0.22 ns slow, and the leaf buffers took 0.19 ns. The leaf stage can
+only delay early leaves, so it delayed 465 of them to within 0.285 ns of
+that maximum. The worst slew pin hung on ``clkinv_fall_2_split``, a split
+falling-edge inverter at 0.202 ns at the slow corner.
+
+The new pass (``BALANCE_WINDOW = late``) moves no driver. It feeds each
+driver still 0.08 ns past the densest window from an earlier tree net
+through one to three buffers, evenly spaced up to its input, so that no
+new branch is over 300 um and the driver's input edge is sharp, and it
+splits each leaf net with clock pins slower than the limit at the slow
+corner. On run U's second balance database and its sign-off extraction
+(with a split limit of 0.19 ns; the flow uses 0.18 ns) it fed 23 drivers
+and split four falling-edge nets. Extracted again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run U, slow corner
+     - Registers
+     - Leaf stage plan
+   * - after the second pass
+     - 2.018 to 2.585 ns
+     - 465 buffers, 2.210 to 2.617 ns predicted
+   * - after the third pass
+     - 2.058 to 2.426 ns
+     - 48 buffers, 2.142 to 2.426 ns predicted
+
+A first version clamped the delay below every fed driver to that of a leaf
+with a sharp input. It fed three buffers of falling-edge inverter groups
+too, whose own delay is about 0.4 ns, and made them 0.25 ns later (2.705 ns
+at worst); the clamp now holds only for drivers of registers.
+
+Falling-edge groups at the clock tree
+=====================================
+
+Run W started at commit 26a5688 with the third pass in the flow. Its
+second balance pass left the registers at 2.091 to 2.527 ns, and the third
+pass found its latest driver, ``clkbuf_fall_2``, with no earlier feed
+(best 2.605 ns against 2.558 ns now)::
+
+    balance: late clkbuf_fall_2 (2.558 ns) left: best feed predicts 2.605 ns
+
+Below it hung the falling-edge launch registers of the line-buffer macros
+o0, o1, o2 and e2, at up to 2.586 ns, and each of its inverters drove
+registers of several macros: ``clkinv_fall_22`` had sinks from y = 809 to
+1213 um at x = 648 to 651 um. The clock tree script chunked each tap's
+falling-edge registers eight at a time in x alone, and the SRAM launch
+registers stand in columns along the macros' pin edges. The run was
+stopped in the leaf stage.
+
+Commits afaf75a and b63d637 group them by location: each tap's registers
+are cut in two along the wider side of their spread until a part has
+eight or fewer within 150 um (width plus height), a wide part at its
+largest gap and a crowded one in the middle. Run W went on from the clock
+tree stage with the same synthesis and placement. The tree stage then put
+48 inverters (36 with halving alone, 29 before) in place of 209, the widest
+spanning 92 um, where five had spanned 400 to 800 um after halving alone.
+
+Run W, from the clock tree
+==========================
+
+With the falling-edge groups by location, the balance passes read (slow
+corner, sign-off extraction of each pass's input):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Registers before it
+     - Edits
+   * - first (median window)
+     - 2.019 to 2.597 ns
+     - 31 drivers to other taps
+   * - second (densest window)
+     - 1.931 to 2.559 ns
+     - 49 drivers to other taps
+   * - third (late)
+     - 2.009 to 2.516 ns
+     - 11 late drivers fed (three of them clock gates), no slow leaf net

@@ -12,7 +12,19 @@ sends the codes as 15-bit double data rate with a forwarded clock. The chip,
 
 ## Status
 
-The chip is **not signed off**. Commit 0d16767 mends five defects of the
+The chip is **not signed off**. Commit 637a5c0 mends one more defect of
+the RTL: after a video reset in mid-picture the first whole frame could
+stay dark with `lag_valid` clear and nothing flagged, because the ramp of
+the frame that the reset cut off kept running. The ramp is now held at
+-2.5 rows while the video read side is in reset, and a `vreset` bench step
+fails on the RTL before the change and passes after it
+(runs/video_reset_signoff.rst). The flow has a third clock balance pass
+and groups falling-edge registers by location at the clock tree, for the
+clock misses below. This RTL and flow are being laid out again (run W); no
+layout of them has been signed yet, and the figures below are those of run
+U, on the RTL of commit 0d16767.
+
+Commit 0d16767 mends five defects of the
 RTL found after the previous layout: a stale red code on the last lit
 sample before an MBIST start, a dark picture with ordinary vertical sync and
 back porch, a dark first frame after a reset with nothing flagged, table
