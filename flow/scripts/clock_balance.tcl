@@ -660,8 +660,8 @@ puts "balance: $new_cells buffers and split inverters for $cluster_index falling
 # as it is, and the driver is fed from an earlier tap through a row of one
 # to three buffers, evenly spaced up to the driver's input, so that no new
 # branch is longer than a segment and the driver's input edge is sharp. The
-# taps of the tree's first three levels feed no late driver, since a load
-# added there delays a whole quarter of the chip. An early driver, for which
+# root's net and the two below it feed no late driver, since a load added
+# there delays half of the chip. An early driver, for which
 # no later tap is near, is fed through the same row of buffers, mostly from
 # its own tap, where the row's first buffer takes the driver's place.
 set segment_um 300
@@ -675,7 +675,7 @@ foreach entry $late {
   set after $stage
   set lowest_level 0
   if { $kind eq "late" } {
-    set lowest_level 3
+    set lowest_level 2
     if { $direct } {
       set after [expr { min($stage, $sharp_stage_ns) }]
     }
