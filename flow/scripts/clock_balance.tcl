@@ -218,13 +218,6 @@ foreach net [$block getNets] {
 }
 puts "balance: [llength $taps] register-tree nets above the leaves"
 
-# Level of each tap in the tree, from its driver's name (clkbuf_0_ is the root)
-set ::tap_level [dict create]
-foreach tap $taps {
-  regexp {^clkbuf_([0-9]+)_} [[[net_driver $tap] getInst] getName] -> level
-  dict set ::tap_level [$tap getName] $level
-}
-
 # Each tap's pins with their arrivals, read once before any edit: a net whose
 # pins change loses its extracted parasitics, and everything below it would
 # then read early.
@@ -304,13 +297,12 @@ proc tap_reach { tap position edge } {
 # The tap that brings a predicted latency nearest the aim: latency = arrival
 # near the point + branch + the given delay after the branch. Each tap takes
 # two new loads at most, and keeps to the fanout limit of 8.
-proc best_tap { position edge after aim limit_um { lowest_level 0 } } {
+proc best_tap { position edge after aim limit_um } {
   set best {}
   foreach tap $::taps {
     set name [$tap getName]
     set new_loads [expr { [dict exists $::added $name] ? [dict get $::added $name] : 0 }]
-    if { [llength [dict get $::tap_pins $name]] - 1 + $new_loads >= 8 || $new_loads >= 2
-         || [dict get $::tap_level $name] < $lowest_level } {
+    if { [llength [dict get $::tap_pins $name]] - 1 + $new_loads >= 8 || $new_loads >= 2 } {
       continue
     }
     lassign [tap_reach $tap $position $edge] arrival distance tap_x tap_y
@@ -410,13 +402,9 @@ proc registers_below { inst } {
   return [list $latencies [lsort -unique $edge_parity]]
 }
 
-# The last pass moves no driver: it feeds each late or early one through
-# buffers of its own (see Late and early drivers below). A driver is late
-# past the window, or past the specification's 2.5 ns of insertion delay
-# less what the later stages were seen to add.
+# The last pass moves no driver: it feeds each late one through buffers of
+# its own (see Late drivers below).
 set late_margin_ns 0.08
-set late_limit [expr { min($window_high + $late_margin_ns, 2.5 - $late_margin_ns) }]
-set early_limit [expr { $window_low - $late_margin_ns }]
 set late {}
 set retaps 0
 foreach inst [$block getInsts] {
@@ -454,16 +442,14 @@ foreach inst [$block getInsts] {
   set latency [mean $latencies]
   set stage [expr { $latency - [edge_arrival $input $edge] }]
   if { $window_rule eq "late" } {
-    set direct 0
-    foreach iterm [net_sinks $output_net] {
-      if { [is_clock_sink $iterm] } {
-        set direct 1
+    if { $high_latency > $window_high + $late_margin_ns } {
+      set direct 0
+      foreach iterm [net_sinks $output_net] {
+        if { [is_clock_sink $iterm] } {
+          set direct 1
+        }
       }
-    }
-    if { $high_latency > $late_limit } {
-      lappend late [list late $inst $input $current $edge $stage $latency $low_latency $high_latency $direct]
-    } elseif { $low_latency < $early_limit } {
-      lappend late [list early $inst $input $current $edge $stage $latency $low_latency $high_latency $direct]
+      lappend late [list $inst $input $current $edge $stage $latency $high_latency $direct]
     }
     continue
   }
@@ -652,49 +638,40 @@ dict for {tap_name inverters} $clusters {
 puts "balance: $new_cells buffers and split inverters for $cluster_index falling-edge chunks"
 
 
-# Late and early drivers
+# Late drivers
 #
 # A driver can stay late after the passes that move drivers: the nearest
 # taps are far away, or its tap became slower with the loads that those
 # passes added, which their prediction does not count. Its tap is then left
 # as it is, and the driver is fed from an earlier tap through a row of one
 # to three buffers, evenly spaced up to the driver's input, so that no new
-# branch is longer than a segment and the driver's input edge is sharp. The
-# root's net and the two below it feed no late driver, since a load added
-# there delays half of the chip. An early driver, for which
-# no later tap is near, is fed through the same row of buffers, mostly from
-# its own tap, where the row's first buffer takes the driver's place.
+# branch is longer than a segment and the driver's input edge is sharp.
 set segment_um 300
 set sharp_stage_ns 0.13
 set feeds 0
 foreach entry $late {
-  lassign $entry kind inst input current edge stage latency low_latency high_latency direct
+  lassign $entry inst input current edge stage latency high_latency direct
   set position [iterm_xy $input]
   # a leaf's own delay falls with a sharp input edge; a driver of further
   # drivers keeps the delay below it
   set after $stage
-  set lowest_level 0
-  if { $kind eq "late" } {
-    set lowest_level 2
-    if { $direct } {
-      set after [expr { min($stage, $sharp_stage_ns) }]
-    }
+  if { $direct } {
+    set after [expr { min($stage, $sharp_stage_ns) }]
   }
   set best {}
   foreach buffers {1 2 3} {
-    set option [best_tap $position $edge [expr { $buffers * $buffer_stage_ns + $after }] $target [expr { $buffers * $segment_um }] $lowest_level]
+    set option [best_tap $position $edge [expr { $buffers * $buffer_stage_ns + $after }] $target [expr { $buffers * $segment_um }]]
     if { [llength $option] > 0 && ([llength $best] == 0 || [lindex $option 0] < [lindex $best 0]) } {
       set best [list {*}$option $buffers]
     }
   }
   if { [llength $best] == 0 } {
-    puts [format "balance: %s %s (%.3f to %.3f ns): no tap within reach" $kind [$inst getName] $low_latency $high_latency]
+    puts [format "balance: late %s (%.3f to %.3f ns): no tap within reach" [$inst getName] [expr { $latency - ($high_latency - $latency) }] $high_latency]
     continue
   }
   lassign $best cost tap prediction distance tap_x tap_y buffers
-  set shift [expr { $prediction - $latency }]
-  if { ($kind eq "late" && $shift > -0.03) || ($kind eq "early" && ($shift < 0.03 || $high_latency + $shift > $late_limit)) } {
-    puts [format "balance: %s %s (%.3f to %.3f ns) left: best feed predicts %.3f ns" $kind [$inst getName] $low_latency $high_latency $prediction]
+  if { $prediction > $high_latency - 0.03 } {
+    puts [format "balance: late %s (%.3f ns) left: best feed predicts %.3f ns" [$inst getName] $high_latency $prediction]
     continue
   }
   dict incr ::added [$tap getName]
@@ -715,11 +692,11 @@ foreach entry $late {
   $input connect $source
   dict set changed_nets [$current getName] 1
   dict set changed_nets [$tap getName] 1
-  puts [format "balance: %s %s (%.3f to %.3f ns) fed by %d buffers from %s (predicted %.3f ns, branch %.0f um)" \
-    $kind [$inst getName] $low_latency $high_latency $buffers [$tap getName] $prediction $distance]
+  puts [format "balance: late %s (%.3f ns) fed by %d buffers from %s (predicted %.3f ns, branch %.0f um)" \
+    [$inst getName] $high_latency $buffers [$tap getName] $prediction $distance]
   incr feeds
 }
-puts "balance: $feeds late or early drivers fed"
+puts "balance: $feeds late drivers fed"
 
 # Slow clock pins
 #
