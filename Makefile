@@ -166,17 +166,21 @@ eco-gds:
 # leaf stage, each on the sign-off extraction of its input. The first two
 # move drivers to other tree nets, the third feeds the drivers that are still
 # late through buffers of their own and splits leaf nets with slow clock
-# pins. They write the variants $(FLOW_VARIANT)_bal1, $(FLOW_VARIANT)_bal2,
-# $(FLOW_VARIANT)_bal3 and $(FLOW_VARIANT)_bal.
+# pins. The leaf stage then runs twice, since one delay buffer lifts a leaf
+# by 0.17 ns at most. They write the variants $(FLOW_VARIANT)_bal1,
+# $(FLOW_VARIANT)_bal2, $(FLOW_VARIANT)_bal3, $(FLOW_VARIANT)_bal and
+# $(FLOW_VARIANT)_leaf2.
 # The clock trunk is routed again in eco-kit, after the last edit.
 BALANCE_VARIANT ?= $(FLOW_VARIANT)_bal
 BALANCE1_VARIANT = $(FLOW_VARIANT)_bal1
 BALANCE2_VARIANT = $(FLOW_VARIANT)_bal2
 BALANCE3_VARIANT = $(FLOW_VARIANT)_bal3
+LEAF2_VARIANT = $(FLOW_VARIANT)_leaf2
 BALANCE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lbs_chip/$(BALANCE_VARIANT)
 BALANCE1_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lbs_chip/$(BALANCE1_VARIANT)
 BALANCE2_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lbs_chip/$(BALANCE2_VARIANT)
 BALANCE3_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lbs_chip/$(BALANCE3_VARIANT)
+LEAF2_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lbs_chip/$(LEAF2_VARIANT)
 BALANCE_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/lbs_chip/$(BALANCE_VARIANT)
 
 # $(call balance_pass,input variant,input results,output odb,log name,window rule)
@@ -196,15 +200,17 @@ endef
 
 .PHONY: balance balance-leaves
 balance:
-	mkdir -p $(BALANCE1_RESULTS) $(BALANCE2_RESULTS) $(BALANCE3_RESULTS) $(BALANCE_RESULTS) $(BALANCE_LOGS)
+	mkdir -p $(BALANCE1_RESULTS) $(BALANCE2_RESULTS) $(BALANCE3_RESULTS) $(BALANCE_RESULTS) $(LEAF2_RESULTS) $(BALANCE_LOGS)
 	cp -p $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/6_final.sdc $(BALANCE1_RESULTS)/
 	cp -p $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/6_final.sdc $(BALANCE2_RESULTS)/
 	cp -p $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/6_final.sdc $(BALANCE3_RESULTS)/
 	cp -p $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/6_final.sdc $(BALANCE_RESULTS)/
+	cp -p $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/6_final.sdc $(LEAF2_RESULTS)/
 	$(call balance_pass,$(ECO_VARIANT),$(ECO_RESULTS),$(BALANCE1_RESULTS)/6_final.odb,balance1,median)
 	$(call balance_pass,$(BALANCE1_VARIANT),$(BALANCE1_RESULTS),$(BALANCE2_RESULTS)/6_final.odb,balance2,densest)
 	$(call balance_pass,$(BALANCE2_VARIANT),$(BALANCE2_RESULTS),$(BALANCE3_RESULTS)/6_final.odb,balance3,late)
 	$(MAKE) --no-print-directory balance-leaves LEAF_INPUT_VARIANT=$(BALANCE3_VARIANT)
+	$(MAKE) --no-print-directory balance-leaves LEAF_INPUT_VARIANT=$(BALANCE_VARIANT) BALANCE_VARIANT=$(LEAF2_VARIANT)
 
 # Early leaves delayed: the slow corner chooses the buffers, the fast corner
 # reports hold with them, and the slow corner makes the edit and routes it
@@ -256,7 +262,7 @@ KIT2_VARIANT = $(FLOW_VARIANT)_kit2
 FINAL_VARIANT ?= $(FLOW_VARIANT)_elec
 KIT_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lbs_chip/$(KIT_VARIANT)
 KIT_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/lbs_chip/$(KIT_VARIANT)
-KIT_INPUT_VARIANT ?= $(BALANCE_VARIANT)
+KIT_INPUT_VARIANT ?= $(LEAF2_VARIANT)
 KIT_INPUT_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lbs_chip/$(KIT_INPUT_VARIANT)
 KIT_PARASITICS = build/signoff/kit_parasitics/parasitics
 KIT_ENV = ECO_SDC=constraints/lbs_chip.sdc MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
