@@ -126,3 +126,35 @@ corner, sign-off extraction of each pass's input):
    * - third (late)
      - 2.009 to 2.516 ns
      - 11 late drivers fed (three of them clock gates), no slow leaf net
+   * - leaf stage
+     - 2.010 to 2.495 ns
+     - 161 early leaves delayed, 2.135 to 2.495 ns predicted
+
+The leaf stage could lift the earliest leaves, falling-edge inverters under
+one buffer at 2.01 ns, only to 2.135 ns with one delay buffer, for 0.360 ns
+of predicted skew. The latest registers, the estimator's by the north edge
+at 2.49 to 2.495 ns, were under the third pass's threshold of 2.451 ns
+before it. They hang below ``clknet_1_1_0``, from which the pass fed the
+estimator's clock gate through two buffers.
+
+Run X tried a third pass that also fed early drivers, counted a driver as
+late past 2.42 ns (the specification's 2.5 ns less 0.08 ns) and fed late
+drivers only from taps of level 2 and deeper (commits f3e5fca and
+7bba95d), from run W's second balance database. It fed 39 drivers, and
+the loads it added to taps of levels 2 to 5 made whole subtrees later::
+
+    leaf: core_clk latency before, slow corner: 3015 register clock pins, 2.119 to 2.616 ns, skew 0.497 ns
+
+with 902 registers over 2.45 ns. Run X was stopped there and the pass put
+back as it was in run W (commit e016ebd). Feeding from the tree adds load
+where every register below it feels it, and the pass is kept to the few
+drivers that are far out.
+
+A second leaf stage on run W's leaf result needs no change of the script:
+the delayed leaf nets keep their names, and a leaf that is still early
+gets a second buffer beside the first. Planned on run W's extraction after
+the first kit stage, it delayed 5 leaves and predicted 2.215 to 2.499 ns.
+The Makefile runs the leaf stage twice from commit a7660a1, the second
+time into the variant ``base_leaf2`` that the kit stage reads. Run Y takes
+run W's database up to its first leaf stage and makes the rest of ``make
+signoff`` from there.
