@@ -137,12 +137,15 @@ after a reset is dark until the host sets ``tables_loaded``.
 Results
 =======
 
-On the RTL of commit 0d16767, with the bench of commit 203a476, all twelve
+On the RTL of commit 637a5c0, with the bench of commit 4c041e1, all twelve
 runs pass, ``make mbist-start-timing`` passes at every start timing, and
 coverage is 98.9% of lines and 98.8% of branches. On the final netlist of
-its layout (run U, ``base_elec``) every run passes from all four starting
-states (``gatesim``, 24 items), the ``mbist`` run included. Mutant draws on
-that RTL are in `Draws on the repaired RTL`_. The results below, up to that section,
+its layout (run Y, ``base_elec``) every run passes from all four starting
+states (``gatesim``, 24 items), the ``mbist`` run included, and the default
+mutant draw catches 29 of 30 and 18 of 20 in control logic. The draws on the
+RTL of commit 0d16767 are in `Draws on the repaired RTL`_; of them only the
+twelfth was drawn again on 637a5c0, with the same result (25 of 30, the same
+five registers without reset, and 18 of 20). The results below, up to that section,
 were obtained on the RTL before the repairs.
 
 In the full sign-off run of the routed chip (``make signoff`` from a clean

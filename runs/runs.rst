@@ -375,3 +375,33 @@ stated.
      - 0
      - 573,160
      - :doc:`rtl_repairs_signoff`
+   * - run W: ``make signoff`` of 637a5c0 with the third balance pass, stopped in the leaf stage, then from the clock tree at b63d637 with falling-edge groups by location
+     - ``base_elec`` signed: FAIL on ``clocks`` only for the closed slew row (87.0 ps), open ``electrical`` (tri-state pads); clock figures 0.358 ns skew (fail) and 2.499 ns insertion at slow
+     - 36,337
+     - +0.174
+     - 0
+     - +0.060
+     -
+     - 0
+     - 570,540
+     - :doc:`video_reset_signoff`
+   * - run X: run W's second balance database, third pass of f3e5fca and 7bba95d
+     - stopped after the third pass: 2.119 to 2.616 ns, 902 registers over 2.45 ns
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`video_reset_signoff`
+   * - run Y: run W's database to its first leaf stage, then ``make signoff``'s remaining steps at a7660a1 (second leaf stage), signed again at 07d5e7c
+     - ``base_elec`` signed: OPEN on ``electrical`` alone (tri-state pads), every other check passed; clock figures 0.286 ns skew and 2.498 ns insertion at slow, 0.191 ns at fast; every own check passed
+     - 36,341
+     - +0.174
+     - 0
+     - +0.060
+     -
+     - 0
+     - 570,589
+     - :doc:`video_reset_signoff`

@@ -12,45 +12,34 @@ sends the codes as 15-bit double data rate with a forwarded clock. The chip,
 
 ## Status
 
-The chip is **not signed off**. Commit 637a5c0 mends one more defect of
-the RTL: after a video reset in mid-picture the first whole frame could
-stay dark with `lag_valid` clear and nothing flagged, because the ramp of
-the frame that the reset cut off kept running. The ramp is now held at
--2.5 rows while the video read side is in reset, and a `vreset` bench step
-fails on the RTL before the change and passes after it
-(runs/video_reset_signoff.rst). The flow has a third clock balance pass
-and groups falling-edge registers by location at the clock tree, for the
-clock misses below. This RTL and flow are being laid out again (run W); no
-layout of them has been signed yet, and the figures below are those of run
-U, on the RTL of commit 0d16767.
+The chip is **not signed off**: the sign-off run of the final layout ends
+with **SIGNOFF OPEN**, every check passed but `electrical`, which is open on
+the two tri-state pads alone (see Closed and open). Every own check passes
+on it, the clock figures among them.
 
-Commit 0d16767 mends five defects of the
-RTL found after the previous layout: a stale red code on the last lit
-sample before an MBIST start, a dark picture with ordinary vertical sync and
-back porch, a dark first frame after a reset with nothing flagged, table
-words that a reset inside a macro's write window could corrupt, and fail
-flags that `BIST_STATUS` hid until done. Each repair has a bench step or an
-own check that fails on the RTL before it and passes after it
-(runs/rtl_repairs_signoff.rst). The RTL was frozen with the outline derived
-in doc/spec.rst (Floorplan), and the repairs keep that outline.
+Commit 637a5c0 mends a defect of the RTL found after the last layout:
+after a video reset in mid-picture the first whole frame could stay dark,
+with `lag_valid` clear and nothing flagged, because the ramp of the frame
+that the reset cut off kept running. The ramp is now held at -2.5 rows
+while the video read side is in reset, as it is out of `rst_n`, and a
+`vreset` bench step fails on the RTL before the change and passes after it.
+Commit 0d16767 had mended five earlier defects (runs/rtl_repairs_signoff.rst).
 
-Run U laid the repaired RTL out from the sources with `make signoff` in a
-clean clone, on 8 threads. It stopped twice on flow errors, each mended in
-the flow and resumed from the stage that stopped (commits 859cd95 and
-18894f5). Its sign-off run of `base_kit2` then found a fanout and two
-capacitance limits missed in the core, and the stage `make eco-electrical`
-(commit 0b4fbcf, now part of `make signoff`) mends them into the variant
-`base_elec`, which is what `make signoff` at 0b4fbcf signs. The figures
-below come from `base_elec` and sign-off command 1.6d (runs/signoff.csv),
-except where a row names run P, the previous layout
-(runs/new_machine_signoff.rst). Its sign-off run ends with
-**SIGNOFF FAIL** on `clocks`: clock slew of 154.5 ps on two clock pins
-against 150 ps. `electrical` is open only on the two tri-state pads, and
-the own check `clock-figures` fails on register skew and insertion delay at
-the slow corner. Every other check and own check passed, the gate-level
-`mbist` run and the MBIST start sweep among them (DRC and LVS in a second run, since the first started before the stage had written the filled GDS).
-runs/rtl_repairs_signoff.rst gives the runs, and runs/runs.rst lists every
-run.
+The flow changed for the clock misses of the last layout (skew 0.400 ns,
+insertion delay 2.630 ns, clock slew 154.5 ps): the clock tree script groups
+falling-edge registers by location, a third balance pass feeds the drivers
+that are still late, and the leaf stage runs twice. The figures below come
+from run Y, the layout of this RTL and flow (runs/video_reset_signoff.rst),
+and sign-off command 1.6d (runs/signoff.csv). Run Y is run W's database up
+to its first leaf stage, laid out by the steps of `make signoff` at commit
+b63d637 from the clock tree on (its synthesis and placement ran at 637a5c0,
+whose sources for them are the same), and then the rest of `make signoff` at commit a7660a1: the
+second leaf stage, both kit stages, the electrical stage, the sign-off run
+and the own checks. Its sign-off run at a7660a1 failed only on the pending
+row for clock slew, which had nothing left to fail; the row was removed
+(commit 07d5e7c) and the sign-off run repeated on the same database, which
+gave the verdict above. A whole `make signoff` from a clean checkout of the
+current commit has not been run; runs/runs.rst lists every run.
 
 ## Targets and results
 
@@ -58,48 +47,50 @@ run.
 |---|---|---|---|
 | Throughput | one drive sample every 3 core cycles | 3 | bench `workload` through `signoff` |
 | Phase latency | at most 28 cycles, always the same | 27 on every sample, spread 0 | bench `workload` and `track` |
-| Core clock | 118 MHz (8.474 ns) at 1.08 V, 125 C | met in every mode and corner; worst +0.353 ns in `func` at slow; `shift` at 0.000 ns on a lockup latch that borrows | sign-off `slack`, `base_elec` |
-| Hold | every mode at the slow and fast corners | met everywhere; worst +0.056 ns at fast | sign-off `slack`, `base_elec` |
-| Drive port | 5.7 ns setup, 1 ns hold at the laser driver, 10 pF | met at every corner | sign-off `slack`, `base_elec` |
-| Video and ADC inputs | 2 to 8 ns from PCLK, 30 ns after `adc_clk` | met at every corner | sign-off `slack`, `base_elec` |
-| Size | about 31,000 placed instances | 36,515 placed cells (with antenna and clock cells), plus 11 macros and 79 pads; 28,858 cells synthesized without buffers and ties (`THERMAL_TAUS` = 1) | sign-off `size`, `base_elec` |
-| Outline | square die; core by the pad ring or 52% utilization | die 2364 um, core 1624 um set by the pad ring (1543 um at 52%); utilization 51.6% with macros, standard cells 31.0% of the core left by macros | doc/spec.rst, `make clock-figures`, `base_elec` |
-| Layers | signals on Metal1 to Metal5 | met, no router marker, no open or short | sign-off `routing`, `base_elec` |
-| Antennas | the kit's rules | met by check_antennas, which cannot judge the pad inputs, and counted layer by layer on the filled GDS, no marker | sign-off `antenna`, `make antenna-strict`, `base_elec` |
-| IR drop | 2% per rail at 1.25 x the workload's power | worst rail 0.28% (limit 1.6%) | sign-off `ir`, `base_elec` |
-| Power | reported | 57.88 mW at the typical corner on the `workload` run | sign-off `power`, `base_elec` |
-| EM | 60% of the LEF DC limits at 1.25 x the workload's current | worst 45.9% of that derated limit (VDD, Metal1); cut layers per via, as the process specification gives them | `make em-supply`, `base_elec` |
-| Clock tree | skew 0.30 ns, insertion delay 2.5 ns | **missed**: skew 0.400 ns at slow and 0.287 ns at fast; insertion delay 2.630 ns (run P: 0.277 ns and 2.482 ns) | `make clock-figures`, `base_elec` |
-| Clock slew | 150 ps at the typical corner | **missed** on 2 of 3432 clock pins, worst 154.5 ps (run P: 141.0 ps) | sign-off `clocks`, `base_elec` |
-| Port skew | the larger of 3% of the period and 0.5 ns | met at every port register | sign-off `clocks`, `base_elec` |
-| Electrical | Liberty's slew, capacitance and fanout limits | met in the core; in `base_kit2` `clkbuf_0_tck_in` drove 16 (limit 8) and two SRAM outputs 74.5 and 67.2 fF (limit 64) before `make eco-electrical`; the tri-state pads open as below | sign-off `electrical`, `base_elec` |
-| Clock trunk | twice minimum width, double vias | every wire at 0.40 um on Metal2 to Metal4, every via two cuts, each net in one piece, no short to the cells on it | `make clock-trunk`, `base_elec` |
-| Scan | full scan, 12 chains from `vid_data` to `drv_data` | 12 chains of 277 to 279 cells, each shifting its pattern back at the traced delay on the final netlist | `make scan-shift-sim`, `base_elec` |
-| MBIST | working on the final netlist | a clean run and 11 faulted runs, each fault flagged on its own macro alone; the bench's `mbist` run passes on the final netlist from four starting states; the start sweep passes at every timing | `make mbist-netlist-sim`, sign-off `gatesim`, `make mbist-start-timing`, `base_elec` |
-| DRC, LVS | clean, no waiver | clean: KLayout rules with density, LVS of the whole chip; the kit's extra rule groups, which the sign-off run leaves out as at a release of over 10,000 cells, passed with 863 rules on run P's GDS and have not run on `base_elec`'s | sign-off `drc`, `lvs`, `base_elec`; `make drc-extra`, run P |
+| Core clock | 118 MHz (8.474 ns) at 1.08 V, 125 C | met in every mode and corner; 0 ns at the lockup latch `scan_lockup_1`, which borrows, and +0.174 ns at the worst register (a falling-edge table address register, from the core reset synchronizer) in `func` at slow | sign-off `slack`, run Y |
+| Hold | every mode at the slow and fast corners | met everywhere; worst +0.060 ns at fast in `shift`, +0.065 ns in `func` | sign-off `slack`, run Y |
+| Drive port | 5.7 ns setup, 1 ns hold at the laser driver, 10 pF | met at every corner | sign-off `slack`, run Y |
+| Video and ADC inputs | 2 to 8 ns from PCLK, 30 ns after `adc_clk` | met at every corner | sign-off `slack`, run Y |
+| Size | about 31,000 placed instances | 36,341 placed cells (with antenna and clock cells), plus 11 macros and 79 pads; 28,708 cells synthesized without buffers and ties (`THERMAL_TAUS` = 1) | sign-off `size`, run Y |
+| Outline | square die; core by the pad ring or 52% utilization | die 2364 um, core 1624 um set by the pad ring (1543 um at 52%); utilization 51.5% with macros, standard cells 30.9% of the core left by macros | doc/spec.rst, `make clock-figures`, run Y |
+| Layers | signals on Metal1 to Metal5 | met, no router marker, no open or short | sign-off `routing`, run Y |
+| Antennas | the kit's rules | met by check_antennas, which cannot judge the pad inputs, and counted layer by layer on the filled GDS, no marker | sign-off `antenna`, `make antenna-strict`, run Y |
+| IR drop | 2% per rail at 1.25 x the workload's power | worst rail 0.38% (limit 1.6%) | sign-off `ir`, run Y |
+| Power | reported | 56.54 mW at the typical corner on the `workload` run | sign-off `power`, run Y |
+| EM | 60% of the LEF DC limits at 1.25 x the workload's current | worst 48.2% of that derated limit (VDD, Metal1); cut layers per via, as the process specification gives them | `make em-supply`, run Y |
+| Clock tree | skew 0.30 ns, insertion delay 2.5 ns | met: skew 0.286 ns at slow and 0.191 ns at fast; insertion delay 2.498 ns at slow, 2 ps inside the limit | `make clock-figures`, run Y |
+| Clock slew | 150 ps at the typical corner | met, worst 82.6 ps of 3432 clock pins | sign-off `clocks`, run Y |
+| Port skew | the larger of 3% of the period and 0.5 ns | met at every port register | sign-off `clocks`, run Y |
+| Electrical | Liberty's slew, capacitance and fanout limits | met in the core (the electrical stage buffered one SRAM output, e3 `A_DOUT[18]`); the tri-state pads open as below | sign-off `electrical`, run Y |
+| Clock trunk | twice minimum width, double vias | every wire at 0.40 um on Metal2 to Metal4, every via two cuts, each net in one piece, no short to the cells on it | `make clock-trunk`, run Y |
+| Scan | full scan, 12 chains from `vid_data` to `drv_data` | 12 chains of 278 to 279 cells, each shifting its pattern back at the traced delay on the final netlist | `make scan-shift-sim`, run Y |
+| MBIST | working on the final netlist | a clean run and 11 faulted runs, each fault flagged on its own macro alone; the bench's `mbist` run passes on the final netlist from four starting states; the start sweep passes at every timing | `make mbist-netlist-sim`, sign-off `gatesim`, `make mbist-start-timing`, run Y |
+| DRC, LVS | clean, no waiver | clean: KLayout rules with density, LVS of the whole chip; the kit's extra rule groups, which the sign-off run leaves out as at a release of over 10,000 cells, passed with 863 rules on run P's GDS and have not run on run Y's | sign-off `drc`, `lvs`, run Y; `make drc-extra`, run P |
 
 ## Closed and open
 
-Closed, passing in the sign-off run of `base_elec` or in the project's own
-checks on it:
+Closed, passing in the sign-off run of run Y or in the project's own checks
+on it:
 
 - Function: design, bench (12 runs and 17 items on the RTL), gate-level
   simulation of every run on the synthesized and the final netlist,
   coverage (98.9% of lines, 98.8% of branches), mutants (29 of 30 and 18 of
-  20 in control logic in the default draw; eleven of twelve draws above the
-  bars, the twelfth at 25 of 30 against 26 with five registers without
-  reset that change no pin; doc/verification.rst argues the default draw's
+  20 in control logic in the default draw; on the RTL of 0d16767 eleven of
+  twelve draws were above the bars, the twelfth at 25 of 30 against 26 with
+  five registers without reset that change no pin, and the twelfth gives
+  the same on 637a5c0; doc/verification.rst argues the default draw's
   survivors, and says which survivors of the other draws are not argued).
 - Logic: size, structure, equivalence of the final netlist with the
   synthesized one and with the RTL, clock-domain crossings.
 - Layout: placement, macros, grid, routing, antennas, power and IR drop,
   DRC, LVS, extraction and corners.
+- Clocks: the tree's skew and insertion delay, clock slew and port skew.
 - Constraints: sdc, constrained and exceptions, setup and hold in every
   mode and corner, the port budgets and port skew.
 - Own checks: floorplan and scan targets, scan shift through all 12 chains,
   MBIST with a fault in each macro, the MBIST start moved over 0 to 7 `tck`
   periods, four-state reset, SRAM macro inputs against asynchronous clears,
-  supply EM, clock trunk and strict antennas.
+  supply EM, clock figures, clock trunk and strict antennas.
 
 Open, with a row in signoff/pending:
 
@@ -110,19 +101,18 @@ Open, with a row in signoff/pending:
   0.37 pF of its own on the pin, so no choice of pad meets it, and a
   push-pull pad would break the bus release that IEEE 1149.1 and a shared
   SPI bus need. The specification gives the 10 pF load only for the drive
-  port. Every slew, capacitance and fanout limit of the core is met in
-  `base_elec`.
-- `clocks` and `clock_figures`: clock slew up to 154.5 ps on two clock pins
-  at typical, the worst at `u_lut_b.addr_fall_q[0]`, and at the slow corner a
-  register skew of 0.400 ns and an insertion delay of 2.630 ns. The clock
-  tree of the repaired netlist came out wider than run P's, the cause is not
-  yet traced, and it needs clock work and a new layout run.
+  port. Every slew, capacitance and fanout limit of the core is met.
+
+Thin margins: the insertion delay is 2 ps inside its limit, and the clock
+tree is balanced after routing by passes whose predictions have missed by
+up to 0.2 ns (runs/video_reset_signoff.rst), so another layout can land on
+either side of 2.5 ns.
 
 Not run by `make signoff`: `make drc-extra` (sign-off's DRC with the kit's
 extra rule groups, which a release run leaves out above 10,000 cells). It
-has not run on the GDS of the repaired RTL. It passed with 863 rules and no marker on run
-P's GDS in 3 hours 46 minutes
-(runs/drc_extra_rules.rst), as it had on run M's shapes.
+has not run on the GDS of the repaired RTL. It passed with 863 rules and no
+marker on run P's GDS in 3 hours 46 minutes (runs/drc_extra_rules.rst), as
+it had on run M's shapes.
 
 ## Weaknesses found and mended
 
@@ -136,15 +126,18 @@ passed. Each record gives the cause, the fix and the figures.
 | The own clock-trunk check passed a pad stub shorted to the pad's obstruction, and earlier a trunk net open at one sink | the check also reads the cells' pins and obstructions and counts each net's pieces | runs/clock_leaves.rst, runs/routed_balance.rst |
 | check_antennas and the kit's antenna deck passed two gates at 200.2 and 222.4 against a ratio of 200 | the own check `antenna-strict` and a diode margin in the flow | runs/strict_antenna.rst, runs/antenna_margin.rst |
 | Five RTL defects passed the bench and every check: a stale red code at an MBIST start, a dark picture with ordinary vertical timing, a dark first frame after a reset with nothing flagged, a reset inside a table macro's write window, and fail flags hidden in `BIST_STATUS` until done | one RTL change (0d16767), a new layout (run U), and for each a bench step or the own check `macro-inputs` that fails before the change and passes after it | runs/rtl_repairs_signoff.rst |
+| A video reset in mid-picture could leave the next whole frame dark with nothing flagged, while the bench and every check passed | the ramp is held while the video read side is in reset (637a5c0); a `vreset` step with the new frame at every drive phase fails before and passes after | runs/video_reset_signoff.rst |
+| Clock balance passes predicted a tap's arrival without the load they added to it, and the clock tree chunked falling-edge registers in x alone, 400 um apart; skew, insertion delay and clock slew were missed in run U | falling-edge registers grouped by location, a third balance pass for late drivers and a second leaf stage (run Y: 0.286 ns, 2.498 ns, 82.6 ps) | runs/video_reset_signoff.rst |
 | Mutant draws with other seeds left survivors that a bench step could catch; the fifth draw caught 24 of 30, the eighth 23, the ninth 24 and the twelfth 24, below the bar of 85% | twenty-nine bench steps, several for rules that the specification now states (among them `TABLE_DATA` after a reset, `rst_n` during a video reset, a start of MBIST clearing `done`, a pixel dropped at a `vid_vsync` rise, a video reset request held across test mode, thermal states of 0 after a reset in test mode, lit samples in flight at the MBIST start, `TABLE_DATA` after a reset with a queued access, a line past a lowered height); the fifth draw now catches 28 of 30, the eighth 28, the ninth 27 and the twelfth 25 | doc/verification.rst |
 
 ## RTL freeze
 
 The RTL is frozen with a square die of 2364 um and a square core of 1624 um,
-set by the pad ring (doc/spec.rst, Floorplan). Two changes were made after
-the freeze. The later one, commit 0d16767, mends the five defects above,
-each found at the pins or against the specification, and is laid out again
-in run U. The earlier one was for a failing sign-off check: `rtl` found 17 bits of
+set by the pad ring (doc/spec.rst, Floorplan). Three changes were made after
+the freeze. The latest, commit 637a5c0, holds the vertical ramp while the
+video read side is in reset and is laid out in run Y. Commit 0d16767 mends
+five defects, each found at the pins or against the specification, laid
+out in run U. The earliest was for a failing sign-off check: `rtl` found 17 bits of
 `u_predist.code_linear_q` that differed in next state, because synthesis had
 merged the third bit of `word_select_q` into `emitter_captured_q[1]`. Commit
 350fd32 makes `word_select_q` two bits and takes blue from
@@ -177,7 +170,7 @@ KLayout and Python 3.
     make bench          # every bench run on the RTL, through signoff
     make finish         # synthesis to the routed database and merged GDS, in build/flow
     make eco            # timing ECO on the routed database, as the variant <variant>_eco
-    make balance        # clock balance passes and leaf stage on the ECO's database, as <variant>_bal
+    make balance        # three clock balance passes and two leaf stages on the ECO's database, as <variant>_leaf2
     make eco-kit        # timing repair on the kit's Liberty, trunk routed again and widened, GDS, as <variant>_kit
     make layer-rc       # the flow's layer RC, fitted to the sign-off extraction of a routed variant
     make final-gds      # seal ring and fill on the merged GDS; make density checks it
@@ -193,7 +186,9 @@ KLayout and Python 3.
     make ci             # the test command: what CI runs
 
 `make ci` is the test command, and `.ci/run` installs what it needs and
-calls it. With an empty HOME it passed on a clean clone of commit c3d9716
-in 574 s, beside a layout run. `make signoff` runs outside CI and takes about 4.5 hours on 8
-threads (runs/clean_signoff.rst gives each stage). `make handoff` then
+calls it. With an empty HOME it passed on a clean clone of commit 31aac3a
+in 450 s, beside a layout run. `make signoff` runs outside CI. On 8 threads run U took about 4.5 hours,
+and run W's stages from synthesis to its sign-off run added up to about 3
+hours on a less loaded machine (runs/clean_signoff.rst gives each stage of
+an earlier run). `make handoff` then
 writes the hand-off views and reports (doc/integration.rst) in under two minutes.
