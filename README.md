@@ -39,7 +39,10 @@ and the own checks. Its sign-off run at a7660a1 failed only on the pending
 row for clock slew, which had nothing left to fail; the row was removed
 (commit 07d5e7c) and the sign-off run repeated on the same database, which
 gave the verdict above. A whole `make signoff` from a clean checkout of the
-current commit has not been run; runs/runs.rst lists every run.
+current commit has not been run; runs/runs.rst lists every run. Every
+ECO stage in the tree (timing ECO, clock balance, kit-Liberty repair and the
+electrical stage) is a step of `make signoff` and ran in run Y; none is left
+outside the build.
 
 ## Targets and results
 
