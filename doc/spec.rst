@@ -212,8 +212,9 @@ shows the write side out of reset, so ``STATUS.video_in_reset`` reads 1 until
 
 After any video reset, and after ``rst_n``, the line-buffer writer drops FIFO
 entries until it pops a frame marker, so the first line that it writes is the
-first line of a whole frame. That frame is shown: its marker sets
-``STATUS.lag_valid`` (see Vertical ramp and lag).
+first line of a whole frame. Its marker sets ``STATUS.lag_valid``. After a
+video reset that frame is shown; after ``rst_n`` its ramp runs a line late
+(see Vertical ramp and lag).
 
 Video path
 ==========
