@@ -113,10 +113,14 @@ foreach inst [$block getInsts] {
   set across_low [expr { min($pin_low, $ring_low) }]
   set across_high [expr { max($pin_high, $ring_high) }]
 
-  # Nearest spot to the pin's centre that keeps 2 um from the other net's
+  # Nearest spot to the pin's centre that keeps 5 um from the other net's
   # shapes on the strap's layer, such as mesh straps that end at the ring
+  # and the straps that pdngen draws to the next pad. The kit's recommended
+  # rule TM2.bR asks 5 um beside a TopMetal2 line wider than 5 um over a
+  # parallel run of more than 50 um, and a strap is 20 um wide and runs
+  # 70 um from pad to ring; TopMetal1 keeps the same clearance.
   set half [expr { round($strap_width * $dbu / 2) }]
-  set clearance [expr { 2 * $dbu }]
+  set clearance [expr { 5 * $dbu }]
   set other [$block findNet [expr { [$net getName] == "VDD" ? "VSS" : "VDD" }]]
   set blocked {}
   foreach swire [$other getSWires] {
