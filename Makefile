@@ -127,6 +127,7 @@ ci-layout:
 	$(MAKE) --no-print-directory floorplan-check-cases
 	$(MAKE) --no-print-directory antenna-strict-cases
 	$(MAKE) --no-print-directory antenna-margin-cases
+	$(MAKE) --no-print-directory wide-space-cases
 	$(MAKE) --no-print-directory signoff-early
 
 # ECO on the routed database: timing repair with the sign-off extraction of
@@ -320,7 +321,7 @@ layer-rc:
 # read its current files and extraction, and follow it. Each step runs even
 # when an earlier check fails; the summary lists the failures.
 SIGNOFF_FULL_OUT = build/signoff/lbs_chip
-SIGNOFF_CHECKS_BESIDE = scan-shift-sim mbist-netlist-sim reset-x-sim clock-trunk floorplan-check antenna-strict macro-inputs
+SIGNOFF_CHECKS_BESIDE = scan-shift-sim mbist-netlist-sim reset-x-sim clock-trunk floorplan-check antenna-strict macro-inputs wide-space
 SIGNOFF_CHECKS_AFTER = em-supply clock-figures mbist-start-timing
 SIGNOFF_CHECKS = $(SIGNOFF_CHECKS_BESIDE) $(SIGNOFF_CHECKS_AFTER)
 

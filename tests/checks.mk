@@ -23,7 +23,7 @@ endef
 
 .PHONY: em-supply clock-trunk clock-figures clock-figures-slow clock-figures-fast checks-cases
 .PHONY: em-supply-cases clock-trunk-cases clock-figures-cases antenna-strict antenna-strict-cases antenna-margin-cases antenna-pin-metal1
-.PHONY: macro-inputs macro-inputs-cases
+.PHONY: macro-inputs macro-inputs-cases wide-space wide-space-cases
 
 # ---------------------------------------------------------------------------
 # Supply EM, on the currents of the sign-off IR run
@@ -109,6 +109,32 @@ clock-figures-cases:
 	@echo "clock_figures delayed_register: rejected"
 
 # ---------------------------------------------------------------------------
+# Spacing beside wide TopMetal2 lines on the filled GDS: the kit's
+# recommended rule TM2.bR, which its deck does not check between two wide
+# lines (tests/wide_space.py)
+# ---------------------------------------------------------------------------
+
+WIDE_SPACE_GDS ?= $(CHECKS_RESULTS)/6_final_filled.gds
+WIDE_SPACE_RULES = --rule TM2.bR:134/0:5.0:50.0:5.0
+
+wide-space:
+	$(call run_check,wide_space,python3 tests/wide_space.py $(WIDE_SPACE_GDS) --top lbs_chip $(WIDE_SPACE_RULES),PASS wide_space)
+
+# The check must fail on the cases' GDS with exactly the markers that the
+# generator expects
+wide-space-cases:
+	mkdir -p $(CHECKS_OUT)/cases/wide_space
+	python3 tests/cases/wide_space_cases.py $(CHECKS_OUT)/cases/wide_space
+	if python3 tests/wide_space.py $(CHECKS_OUT)/cases/wide_space/wide_space.gds --top TOP $(WIDE_SPACE_RULES) \
+	  > $(CHECKS_OUT)/cases/wide_space/check.log 2>&1; then \
+	  cat $(CHECKS_OUT)/cases/wide_space/check.log; echo "wide_space: the check passed the cases' GDS"; exit 1; \
+	fi
+	grep "^FAIL\|^  marker" $(CHECKS_OUT)/cases/wide_space/check.log
+	grep "^  marker" $(CHECKS_OUT)/cases/wide_space/check.log | sort > $(CHECKS_OUT)/cases/wide_space/found.txt
+	sort $(CHECKS_OUT)/cases/wide_space/expected.txt | diff - $(CHECKS_OUT)/cases/wide_space/found.txt
+	@echo "wide_space cases: failed with the expected markers"
+
+# ---------------------------------------------------------------------------
 # Antennas layer by layer on the filled GDS, stricter than the kit's deck
 # ---------------------------------------------------------------------------
 
@@ -175,4 +201,4 @@ macro-inputs-cases:
 	  echo "$$name: rejected"; \
 	done
 
-checks-cases: em-supply-cases clock-trunk-cases clock-figures-cases antenna-strict-cases antenna-margin-cases macro-inputs-cases
+checks-cases: em-supply-cases clock-trunk-cases clock-figures-cases antenna-strict-cases antenna-margin-cases macro-inputs-cases wide-space-cases
