@@ -23,7 +23,7 @@ endef
 
 .PHONY: em-supply clock-trunk clock-figures clock-figures-slow clock-figures-fast checks-cases
 .PHONY: em-supply-cases clock-trunk-cases clock-figures-cases antenna-strict antenna-strict-cases antenna-margin-cases antenna-pin-metal1
-.PHONY: macro-inputs macro-inputs-cases wide-space wide-space-cases
+.PHONY: macro-inputs macro-inputs-cases wide-space wide-space-cases wide-space-chip-case
 
 # ---------------------------------------------------------------------------
 # Supply EM, on the currents of the sign-off IR run
@@ -133,6 +133,20 @@ wide-space-cases:
 	grep "^  marker" $(CHECKS_OUT)/cases/wide_space/check.log | sort > $(CHECKS_OUT)/cases/wide_space/found.txt
 	sort $(CHECKS_OUT)/cases/wide_space/expected.txt | diff - $(CHECKS_OUT)/cases/wide_space/found.txt
 	@echo "wide_space cases: failed with the expected markers"
+
+# On the chip: the VDD pad straps moved back by the 3 um that the fix moved
+# them, on a copy of WIDE_SPACE_GDS; the check must fail with the two markers
+# of the straps at 2 um
+wide-space-chip-case:
+	mkdir -p $(CHECKS_OUT)/cases/wide_space
+	python3 tests/cases/wide_space_strap_back.py $(WIDE_SPACE_GDS) $(CHECKS_OUT)/cases/wide_space/strap_back.gds
+	if python3 tests/wide_space.py $(CHECKS_OUT)/cases/wide_space/strap_back.gds --top lbs_chip $(WIDE_SPACE_RULES) \
+	  > $(CHECKS_OUT)/cases/wide_space/strap_back.log 2>&1; then \
+	  cat $(CHECKS_OUT)/cases/wide_space/strap_back.log; echo "wide_space: the check passed the straps at 2 um"; exit 1; \
+	fi
+	grep "^FAIL\|^  marker" $(CHECKS_OUT)/cases/wide_space/strap_back.log
+	test $$(grep -c "^  marker TM2.bR" $(CHECKS_OUT)/cases/wide_space/strap_back.log) -eq 2
+	@echo "wide_space strap_back: rejected"
 
 # ---------------------------------------------------------------------------
 # Antennas layer by layer on the filled GDS, stricter than the kit's deck
