@@ -405,3 +405,13 @@ stated.
      - 0
      - 570,589
      - :doc:`video_reset_signoff`
+   * - run Z: one ``make signoff`` from an empty build folder at 5854752 (pad straps 5 um from the other supply), with the own check ``wide-space`` of 23ef6ba
+     - ``base_elec`` signed: OPEN on ``electrical`` alone (tri-state pads), every other check passed; runs/signoff.csv and the figures of this table as in run Y; every own check passed, ``wide-space`` with no TM2.bR marker
+     - 36,341
+     - +0.174
+     - 0
+     - +0.060
+     -
+     - 0
+     - 570,589
+     - :doc:`tm2_wide_space`

@@ -17,32 +17,25 @@ with **SIGNOFF OPEN**, every check passed but `electrical`, which is open on
 the two tri-state pads alone (see Closed and open). Every own check passes
 on it, the clock figures among them.
 
-Commit 637a5c0 mends a defect of the RTL found after the last layout:
-after a video reset in mid-picture the first whole frame could stay dark,
-with `lag_valid` clear and nothing flagged, because the ramp of the frame
-that the reset cut off kept running. The ramp is now held at -2.5 rows
-while the video read side is in reset, as it is out of `rst_n`, and a
-`vreset` bench step fails on the RTL before the change and passes after it.
-Commit 0d16767 had mended five earlier defects (runs/rtl_repairs_signoff.rst).
+Commit 5854752 moves the VDD pad straps of the west and east sides 3 um
+along their pads, to 5 um from the VSS strap that the grid draws to the next
+pad. At 2 um, over 50.08 um and both 20 um wide, they broke the kit's
+recommended rule TM2.bR twice, at (325.04, 1896.00) and (2038.96,
+1921.00). Sign-off's `drc` cannot show such a marker: the kit's deck
+checks a wide TopMetal2 line against narrow ones only. The own check
+`wide-space` (commit 23ef6ba) checks the rule on the filled GDS in `make
+signoff`, and fails at those two places when the straps are moved back
+(runs/tm2_wide_space.rst).
 
-The flow changed for the clock misses of the last layout (skew 0.400 ns,
-insertion delay 2.630 ns, clock slew 154.5 ps): the clock tree script groups
-falling-edge registers by location, a third balance pass feeds the drivers
-that are still late, and the leaf stage runs twice. The figures below come
-from run Y, the layout of this RTL and flow (runs/video_reset_signoff.rst),
-and sign-off command 1.6d (runs/signoff.csv). Run Y is run W's database up
-to its first leaf stage, laid out by the steps of `make signoff` at commit
-b63d637 from the clock tree on (its synthesis and placement ran at 637a5c0,
-whose sources for them are the same), and then the rest of `make signoff` at commit a7660a1: the
-second leaf stage, both kit stages, the electrical stage, the sign-off run
-and the own checks. Its sign-off run at a7660a1 failed only on the pending
-row for clock slew, which had nothing left to fail; the row was removed
-(commit 07d5e7c) and the sign-off run repeated on the same database, which
-gave the verdict above. A whole `make signoff` from a clean checkout of the
-current commit has not been run; runs/runs.rst lists every run. Every
-ECO stage in the tree (timing ECO, clock balance, kit-Liberty repair and the
-electrical stage) is a step of `make signoff` and ran in run Y; none is left
-outside the build.
+The figures below come from run Z, one whole `make signoff` from an empty
+build folder on 8 threads, with the sources of commit 5854752 for every
+stage and the own checks of 23ef6ba, and sign-off command 1.6d
+(runs/signoff.csv). Its sign-off record came out byte for byte the same as
+run Y's, the last layout before the strap move, and so did every figure
+read from its reports. Every ECO stage in the tree (timing ECO, clock
+balance, kit-Liberty repair and the electrical stage) is a step of `make
+signoff` and ran in run Z; none is left outside the build. runs/runs.rst
+lists every run.
 
 ## Targets and results
 
@@ -50,29 +43,29 @@ outside the build.
 |---|---|---|---|
 | Throughput | one drive sample every 3 core cycles | 3 | bench `workload` through `signoff` |
 | Phase latency | at most 28 cycles, always the same | 27 on every sample, spread 0 | bench `workload` and `track` |
-| Core clock | 118 MHz (8.474 ns) at 1.08 V, 125 C | met in every mode and corner; 0 ns at the lockup latch `scan_lockup_1`, which borrows, and +0.174 ns at the worst register (a falling-edge table address register, from the core reset synchronizer) in `func` at slow | sign-off `slack`, run Y |
-| Hold | every mode at the slow and fast corners | met everywhere; worst +0.060 ns at fast in `shift`, +0.065 ns in `func` | sign-off `slack`, run Y |
-| Drive port | 5.7 ns setup, 1 ns hold at the laser driver, 10 pF | met at every corner | sign-off `slack`, run Y |
-| Video and ADC inputs | 2 to 8 ns from PCLK, 30 ns after `adc_clk` | met at every corner | sign-off `slack`, run Y |
-| Size | about 31,000 placed instances | 36,341 placed cells (with antenna and clock cells), plus 11 macros and 79 pads; 28,708 cells synthesized without buffers and ties (`THERMAL_TAUS` = 1) | sign-off `size`, run Y |
-| Outline | square die; core by the pad ring or 52% utilization | die 2364 um, core 1624 um set by the pad ring (1543 um at 52%); utilization 51.5% with macros, standard cells 30.9% of the core left by macros | doc/spec.rst, `make clock-figures`, run Y |
-| Layers | signals on Metal1 to Metal5 | met, no router marker, no open or short | sign-off `routing`, run Y |
-| Antennas | the kit's rules | met by check_antennas, which cannot judge the pad inputs, and counted layer by layer on the filled GDS, no marker | sign-off `antenna`, `make antenna-strict`, run Y |
-| IR drop | 2% per rail at 1.25 x the workload's power | worst rail 0.38% (limit 1.6%) | sign-off `ir`, run Y |
-| Power | reported | 56.54 mW at the typical corner on the `workload` run | sign-off `power`, run Y |
-| EM | 60% of the LEF DC limits at 1.25 x the workload's current | worst 48.2% of that derated limit (VDD, Metal1); cut layers per via, as the process specification gives them | `make em-supply`, run Y |
-| Clock tree | skew 0.30 ns, insertion delay 2.5 ns | met: skew 0.286 ns at slow and 0.191 ns at fast; insertion delay 2.498 ns at slow, 2 ps inside the limit | `make clock-figures`, run Y |
-| Clock slew | 150 ps at the typical corner | met, worst 82.6 ps of 3432 clock pins | sign-off `clocks`, run Y |
-| Port skew | the larger of 3% of the period and 0.5 ns | met at every port register | sign-off `clocks`, run Y |
-| Electrical | Liberty's slew, capacitance and fanout limits | met in the core (the electrical stage buffered one SRAM output, e3 `A_DOUT[18]`); the tri-state pads open as below | sign-off `electrical`, run Y |
-| Clock trunk | twice minimum width, double vias | every wire at 0.40 um on Metal2 to Metal4, every via two cuts, each net in one piece, no short to the cells on it | `make clock-trunk`, run Y |
-| Scan | full scan, 12 chains from `vid_data` to `drv_data` | 12 chains of 278 to 279 cells, each shifting its pattern back at the traced delay on the final netlist | `make scan-shift-sim`, run Y |
-| MBIST | working on the final netlist | a clean run and 11 faulted runs, each fault flagged on its own macro alone; the bench's `mbist` run passes on the final netlist from four starting states; the start sweep passes at every timing | `make mbist-netlist-sim`, sign-off `gatesim`, `make mbist-start-timing`, run Y |
-| DRC, LVS | clean, no waiver | clean: KLayout rules with density, LVS of the whole chip; the kit's extra rule groups, which the sign-off run leaves out as at a release of over 10,000 cells, passed with 863 rules on run P's GDS and have not run on run Y's | sign-off `drc`, `lvs`, run Y; `make drc-extra`, run P |
+| Core clock | 118 MHz (8.474 ns) at 1.08 V, 125 C | met in every mode and corner; 0 ns at the lockup latch `scan_lockup_1`, which borrows, and +0.174 ns at the worst register (a falling-edge table address register, from the core reset synchronizer) in `func` at slow | sign-off `slack`, run Z |
+| Hold | every mode at the slow and fast corners | met everywhere; worst +0.060 ns at fast in `shift`, +0.065 ns in `func` | sign-off `slack`, run Z |
+| Drive port | 5.7 ns setup, 1 ns hold at the laser driver, 10 pF | met at every corner | sign-off `slack`, run Z |
+| Video and ADC inputs | 2 to 8 ns from PCLK, 30 ns after `adc_clk` | met at every corner | sign-off `slack`, run Z |
+| Size | about 31,000 placed instances | 36,341 placed cells (with antenna and clock cells), plus 11 macros and 79 pads; 28,708 cells synthesized without buffers and ties (`THERMAL_TAUS` = 1) | sign-off `size`, run Z |
+| Outline | square die; core by the pad ring or 52% utilization | die 2364 um, core 1624 um set by the pad ring (1543 um at 52%); utilization 51.5% with macros, standard cells 30.9% of the core left by macros | doc/spec.rst, `make clock-figures`, run Z |
+| Layers | signals on Metal1 to Metal5 | met, no router marker, no open or short | sign-off `routing`, run Z |
+| Antennas | the kit's rules | met by check_antennas, which cannot judge the pad inputs, and counted layer by layer on the filled GDS, no marker | sign-off `antenna`, `make antenna-strict`, run Z |
+| IR drop | 2% per rail at 1.25 x the workload's power | worst rail 0.38% (limit 1.6%) | sign-off `ir`, run Z |
+| Power | reported | 56.54 mW at the typical corner on the `workload` run | sign-off `power`, run Z |
+| EM | 60% of the LEF DC limits at 1.25 x the workload's current | worst 48.2% of that derated limit (VDD, Metal1); cut layers per via, as the process specification gives them | `make em-supply`, run Z |
+| Clock tree | skew 0.30 ns, insertion delay 2.5 ns | met: skew 0.286 ns at slow and 0.191 ns at fast; insertion delay 2.498 ns at slow, 2 ps inside the limit | `make clock-figures`, run Z |
+| Clock slew | 150 ps at the typical corner | met, worst 82.6 ps of 3432 clock pins | sign-off `clocks`, run Z |
+| Port skew | the larger of 3% of the period and 0.5 ns | met at every port register | sign-off `clocks`, run Z |
+| Electrical | Liberty's slew, capacitance and fanout limits | met in the core (the electrical stage buffered one SRAM output, e3 `A_DOUT[18]`); the tri-state pads open as below | sign-off `electrical`, run Z |
+| Clock trunk | twice minimum width, double vias | every wire at 0.40 um on Metal2 to Metal4, every via two cuts, each net in one piece, no short to the cells on it | `make clock-trunk`, run Z |
+| Scan | full scan, 12 chains from `vid_data` to `drv_data` | 12 chains of 278 to 279 cells, each shifting its pattern back at the traced delay on the final netlist | `make scan-shift-sim`, run Z |
+| MBIST | working on the final netlist | a clean run and 11 faulted runs, each fault flagged on its own macro alone; the bench's `mbist` run passes on the final netlist from four starting states; the start sweep passes at every timing | `make mbist-netlist-sim`, sign-off `gatesim`, `make mbist-start-timing`, run Z |
+| DRC, LVS | clean, no waiver | clean: KLayout rules with density, LVS of the whole chip; TopMetal2 space beside wide lines (the kit's recommended TM2.bR, which its deck checks against narrow lines only), no marker; the kit's extra rule groups, which the sign-off run leaves out as at a release of over 10,000 cells, passed with 863 rules on run P's GDS and have not run on run Y's or run Z's | sign-off `drc`, `lvs`, `make wide-space`, run Z; `make drc-extra`, run P |
 
 ## Closed and open
 
-Closed, passing in the sign-off run of run Y or in the project's own checks
+Closed, passing in the sign-off run of run Z or in the project's own checks
 on it:
 
 - Function: design, bench (12 runs and 17 items on the RTL), gate-level
@@ -93,7 +86,8 @@ on it:
 - Own checks: floorplan and scan targets, scan shift through all 12 chains,
   MBIST with a fault in each macro, the MBIST start moved over 0 to 7 `tck`
   periods, four-state reset, SRAM macro inputs against asynchronous clears,
-  supply EM, clock figures, clock trunk and strict antennas.
+  supply EM, clock figures, clock trunk, strict antennas and TopMetal2
+  space beside wide lines (TM2.bR).
 
 Open, with a row in signoff/pending:
 
@@ -117,6 +111,16 @@ has not run on the GDS of the repaired RTL. It passed with 863 rules and no
 marker on run P's GDS in 3 hours 46 minutes (runs/drc_extra_rules.rst), as
 it had on run M's shapes.
 
+Known gap: the kit's Metal1 rules M1.e and M1.f (space beside lines wider
+than 0.3 um and 10 um) are written as TM2.bR is, so sign-off's `drc`
+checks a wide Metal1 line against narrow ones only, and no check of the
+project measures two wide Metal1 lines against each other. A run of
+tests/wide_space.py with those rules on the flattened Metal1 of run Z's
+unfilled GDS was stopped by its 50-minute limit before it ended. Mn.e and
+Mn.f share the construct; the same script run by hand with their values on
+Metal2 to Metal5 of run Z's filled GDS found no marker
+(runs/tm2_wide_space.rst), but no check of the build repeats it.
+
 ## Weaknesses found and mended
 
 Each was found by a probe or a later run while the check that covered it
@@ -128,6 +132,7 @@ passed. Each record gives the cause, the fix and the figures.
 | The hand-off Liberty models counted the board driver into every input arc | `make handoff` writes each model without it | runs/handoff_liberty.rst |
 | The own clock-trunk check passed a pad stub shorted to the pad's obstruction, and earlier a trunk net open at one sink | the check also reads the cells' pins and obstructions and counts each net's pieces | runs/clock_leaves.rst, runs/routed_balance.rst |
 | check_antennas and the kit's antenna deck passed two gates at 200.2 and 222.4 against a ratio of 200 | the own check `antenna-strict` and a diode margin in the flow | runs/strict_antenna.rst, runs/antenna_margin.rst |
+| The VDD pad straps of the west and east sides lay 2 um beside the next pad's VSS strap over 50.08 um, both 20 um wide, against the kit's recommended TM2.bR (5 um); the kit's deck checks a wide line against narrow lines only, so sign-off's `drc` passed them | the straps keep 5 um from the other supply (5854752), and the own check `wide-space` checks TM2.bR on the filled GDS, failing at the two places when the straps are moved back | runs/tm2_wide_space.rst |
 | Five RTL defects passed the bench and every check: a stale red code at an MBIST start, a dark picture with ordinary vertical timing, a dark first frame after a reset with nothing flagged, a reset inside a table macro's write window, and fail flags hidden in `BIST_STATUS` until done | one RTL change (0d16767), a new layout (run U), and for each a bench step or the own check `macro-inputs` that fails before the change and passes after it | runs/rtl_repairs_signoff.rst |
 | A video reset in mid-picture could leave the next whole frame dark with nothing flagged, while the bench and every check passed | the ramp is held while the video read side is in reset (637a5c0); a `vreset` step with the new frame at every drive phase fails before and passes after | runs/video_reset_signoff.rst |
 | Clock balance passes predicted a tap's arrival without the load they added to it, and the clock tree chunked falling-edge registers in x alone, 400 um apart; skew, insertion delay and clock slew were missed in run U | falling-edge registers grouped by location, a third balance pass for late drivers and a second leaf stage (run Y: 0.286 ns, 2.498 ns, 82.6 ps) | runs/video_reset_signoff.rst |
@@ -138,7 +143,7 @@ passed. Each record gives the cause, the fix and the figures.
 The RTL is frozen with a square die of 2364 um and a square core of 1624 um,
 set by the pad ring (doc/spec.rst, Floorplan). Three changes were made after
 the freeze. The latest, commit 637a5c0, holds the vertical ramp while the
-video read side is in reset and is laid out in run Y. Commit 0d16767 mends
+video read side is in reset and is laid out in runs Y and Z. Commit 0d16767 mends
 five defects, each found at the pins or against the specification, laid
 out in run U. The earliest was for a failing sign-off check: `rtl` found 17 bits of
 `u_predist.code_linear_q` that differed in next state, because synthesis had
@@ -153,7 +158,7 @@ merged the third bit of `word_select_q` into `emitter_captured_q[1]`. Commit
 | rtl/ | SystemVerilog RTL, one module a file; `lbs_chip` is the top |
 | tb/ | top-level testbench and its drivers |
 | model/ | reference model, its self-check, and generators of the cases and the sine table |
-| tests/ | the project's own checks: floorplan, netlist simulations (tests/sim/), supply EM, clock trunk, clock figures, strict antennas, SRAM macro inputs against asynchronous clears; tests/cases/ holds the model's cases and every check's bad inputs |
+| tests/ | the project's own checks: floorplan, netlist simulations (tests/sim/), supply EM, clock trunk, clock figures, strict antennas, SRAM macro inputs against asynchronous clears, space beside wide lines; tests/cases/ holds the model's cases and every check's bad inputs |
 | constraints/ | SDC for every mode, and the flow's |
 | flow/ | flow settings and scripts on OpenROAD-flow-scripts, the ECO and the GDS finishing |
 | signoff/ | sign-off configuration, the specification's locked limits, open items |
@@ -179,6 +184,7 @@ KLayout and Python 3.
     make final-gds      # seal ring and fill on the merged GDS; make density checks it
     make signoff        # everything from the sources: flow, ECOs, balance, GDS, signoff run, own checks
     make antenna-strict # antennas layer by layer on the filled GDS of the final variant
+    make wide-space     # TopMetal2 space beside wide lines (TM2.bR) on the filled GDS of the final variant
     make drc-extra      # sign-off's drc with the kit's extra rule groups on the final GDS
     make antenna-margin-cases # the cases of the flow's antenna margin reader
     make antenna-pin-metal1   # each cell input's Metal1 against its gate area
@@ -189,9 +195,8 @@ KLayout and Python 3.
     make ci             # the test command: what CI runs
 
 `make ci` is the test command, and `.ci/run` installs what it needs and
-calls it. With an empty HOME it passed on a clean clone of commit 31aac3a
-in 450 s, beside a layout run. `make signoff` runs outside CI. On 8 threads run U took about 4.5 hours,
-and run W's stages from synthesis to its sign-off run added up to about 3
-hours on a less loaded machine (runs/clean_signoff.rst gives each stage of
-an earlier run). `make handoff` then
+calls it. With an empty HOME it passed on a clean clone of commit 29817a8
+in 379 s, beside a one-core probe. `make signoff` runs outside CI. On 8 threads run Z took
+about 2 hours 40 minutes from synthesis to the last own check, with a
+one-core probe beside it (runs/tm2_wide_space.rst gives each stage). `make handoff` then
 writes the hand-off views and reports (doc/integration.rst) in under two minutes.
