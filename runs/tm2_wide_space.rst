@@ -82,8 +82,8 @@ with exactly the two expected markers::
 and passes none of ``space_met`` (5 um over 100 um), ``short_run`` (2 um
 over exactly 50 um) or ``not_wide`` (two 5 um lines). ``make
 wide-space-chip-case`` moves the straps back by 3 um on a copy of the
-chip's GDS; on run Z's ``base`` GDS the check failed at the two places of
-the report::
+chip's GDS; on run Z's ``base`` GDS the check failed at the two places
+given at the top::
 
     TM2.bR: 226 merged shapes, 220 wider than 5 um, 2 pairs under 5 um over more than 50 um, 2 markers
       marker TM2.bR at (325.04, 1896.00): space 2.000 um, run 50.08 um
