@@ -797,9 +797,12 @@ Power grid
 ----------
 
 The core ring is on TopMetal1 and TopMetal2, joined to all twelve core supply
-pads. A pad's strap to the ring keeps 5 um from the other supply's shapes on
-its layer, the space that the kit's recommended rule TM2.bR asks beside a
-TopMetal2 line wider than 5 um over a run of more than 50 um. TopMetal1 (vertical) and TopMetal2 (horizontal) form the mesh, and the
+pads. The 20 um strap that the flow adds from each VDD pad, and from each
+VSS pad on the north and south sides, keeps 5 um from the other supply's
+shapes on its layer, the space that the kit's recommended rule TM2.bR asks
+beside a TopMetal2 line wider than 5 um over a run of more than 50 um; the
+own check ``make wide-space`` holds the whole TopMetal2 layer to that rule.
+TopMetal1 (vertical) and TopMetal2 (horizontal) form the mesh, and the
 Metal1 rails are fed from TopMetal1 through via stacks, because Metal1 and
 Metal5 are both horizontal. Metal5 straps run only over the macros, across
 their vertical Metal4 supply pins. The first sizes come from 150 mW of core
